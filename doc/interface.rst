@@ -76,10 +76,12 @@ AHB reset
 
 While ``hresetn`` is low, the AHB slave ignores the bus: no transfer is
 accepted, ``hreadyout`` is high and ``hresp`` is OKAY. The core side keeps
-its registers and counters. A register access that the core side had already
-taken is completed there (a write takes effect), but its response is lost.
-After ``hresetn`` rises, the first access waits with ``hreadyout`` low until
-the core side has finished any earlier exchange, and then completes normally.
+its registers and counters. An access cut by ``hresetn`` can still be served
+by the core side with its own address and data, so a write cut that way may
+or may not take effect, and its response is lost. After ``hresetn`` rises,
+the slave waits a quiet period of 8 ``hclk`` cycles and then until it sees
+the acknowledge of any earlier exchange low. An access in that time waits
+with ``hreadyout`` low, and then completes normally.
 
 West: window loads
 ------------------
@@ -402,7 +404,10 @@ request is sent only after the victim of that miss has been fully read into
 the victim buffer and the victim buffer held no earlier victim. So every beat
 of an earlier victim has been accepted on ``vic_`` before the next request.
 The L2 must apply a victim whose last beat it has accepted before any later
-request to that line.
+request to that line. The L2 must also accept a new request only after every
+beat of its answer to the previous request has been accepted, because after
+a lone core reset the block cannot tell an old answer's beats from a new
+one's. A miss is outstanding from the edge its request is accepted.
 
 North: fills
 ------------
@@ -475,7 +480,8 @@ North: victims
      - Bytes ``16*beat`` to ``16*beat+15`` of the line
 
 Only dirty lines are written back. A victim is sent as four beats in order 0,
-1, 2, 3. A line becomes dirty when a store is written into it. A line whose
+1, 2, 3. A beat 0 starts a new victim, and the L2 discards a partly received
+one, which a core reset can leave behind. A line becomes dirty when a store is written into it. A line whose
 tag shows a parity error is invalidated without a write-back.
 
 Cache behaviour
@@ -744,8 +750,9 @@ Where requests meet
    * - AHB access and ``rst_n``
      - ERROR, for the access in flight and every access until the sweep ends
    * - AHB access and ``hresetn``
-     - The response is lost. A write that the core side took takes effect.
-       The next access waits until the earlier exchange has ended
+     - The response is lost. A write may or may not take effect. The next
+       access waits 8 ``hclk`` cycles and until the earlier exchange has
+       ended
    * - Two AHB writes to one counter and its event
      - The written value wins
    * - Training report and failure for one PC

@@ -242,3 +242,143 @@ each granted early op gives exactly one ``result_valid``.
        ``event_parity``
      - in
      - Counter events, one-cycle pulses in the core domain
+
+Early-load entries
+------------------
+
+``EARLY_ENTRIES`` entries are shared by the speculative queue, the check queue
+and the preload result buffer. An entry is one index into three register
+arrays, each placed next to its readers: the queue fields near the window
+registers, the address and base-register fields of the check queue next to
+the address adder, and the 64-bit preload data at the east end, where the
+``early_`` register reads it.
+
+An entry moves through free, waiting, issued and done, or ends failed. It
+carries a generation bit that flips at each allocation, and every early op
+carries the index and generation of its entry down the pipe. An outcome at L
+whose generation does not match is dropped, so an early op that is still in
+the pipe when its entry is freed and reused never writes the new occupant.
+
+The lookup takes two stages after the west input register. In the first the
+predictor macro captures the set index, the address is added and its
+alignment checked, and the base register is compared with the ``wb_`` lanes.
+In the second the predictor's word is compared, the ``wb_`` lanes are compared
+again, and the entry is written at the end of the cycle. From then on the
+entry compares its base register with all three lanes every cycle. The
+register check thus covers every write captured from the window load's own
+edge until the entry is freed.
+
+Validation happens in the cycle in which the in-order load leaves the west
+input register. The tag is matched, the flags and the address, size and sign
+are compared, and the entry with that tag is freed at the end of the cycle in
+every case. A validated load's index is registered, and the preload data is
+read through a mux in the next cycle into the ``early_`` register.
+
+Data cache
+----------
+
+The cache is 16 KB, four ways, 64-byte lines and 64 sets. Each way is split
+into an even and an odd doubleword bank on address bit 3, and each bank is
+one ``fakeram_256x64`` addressed by bits 11:4. A load reads the addressed
+bank of all four ways, so four of the eight banks are active per access.
+
+Each way has one ``fakeram7_64x28`` tag macro indexed by bits 11:6. Its word
+holds the 24-bit tag (bits 35:12), valid, dirty and an even parity bit over
+those 26 bits. The spare bit is written as zero. Replacement is tree
+pseudo-LRU, three bits per set in flops, with invalid ways first.
+
+Stores read the tags and the four ways of their bank like a load, merge
+their bytes into the hit doubleword at H and write the whole doubleword into
+a two-entry store buffer. The buffer writes the bank, and sets dirty in the
+tag of a clean line, in a slot that no other op uses. A store leaves A only
+if the buffer's free entries outnumber the stores in M and H. Otherwise a
+forced drain takes the slot and the store waits at I. Loads and stores
+forward from the buffer at H by doubleword address and way.
+
+Miss handling
+~~~~~~~~~~~~~
+
+The cache is blocking. A miss at H squashes the younger ops in the pipe into
+a three-entry replay queue, holds the op in the west input register and
+drops ``iss_ready``. Squashed early ops go on down the pipe as dead ops and
+report a failure at L. The sequence is then:
+
+#. The store buffer drains.
+#. The victim is chosen, an invalid way first, else by pseudo-LRU. It is
+   dirty if its tag says so, which includes a line that a drained store
+   wrote.
+#. A dirty victim waits until the victim buffer is empty.
+#. The victim's tag is invalidated, and a dirty victim is read into the
+   victim buffer in four slots, both banks of the way in each.
+#. ``miss_`` sends the line address, once.
+#. Each fill beat writes both banks of the way at its index. Beats that
+   match no outstanding miss are accepted and dropped.
+#. After the fourth beat the tag is written, and the missing op, the replay
+   queue and the op held at I re-enter at A in program order.
+
+Victim beats leave on ``vic_`` as soon as they are in the buffer. No early op
+issues while a miss is handled.
+
+A tag parity error in a valid way at H is handled like a miss without a
+fill: the way is invalidated without a write-back, the error is counted,
+``STATUS.PARITY_ERR`` is set and the op is replayed.
+
+Readiness predictor
+-------------------
+
+One ``fakeram7_128x64`` holds 128 sets of two ways, one set per word,
+indexed by PC bits 7:1. Each way has a valid bit, a 28-bit tag (PC bits
+35:8) and a 2-bit failure counter. With an LRU bit and an even parity bit
+over the other 63 bits the word is full. The single port serves, in order,
+the sweep, window lookups, and then training and failure updates, which
+wait in a four-entry queue and take a read and a write of their set. A set
+with bad parity reads as empty.
+
+AHB registers and resets
+------------------------
+
+The AHB slave runs on ``hclk``. The control register and the event counters
+live in the core domain and are reached through a four-phase request and
+acknowledge handshake with two-flop synchronizers. The address, write flag
+and write data are held in the ``hclk`` domain while the request is high, and
+the read data in the ``clk`` domain while the acknowledge is high.
+
+- ``rst_n`` alone clears the core domain, sweeps the tags (64 cycles) and the
+  predictor (128 cycles) to invalid in parallel, and keeps ``win_ready``,
+  ``iss_ready`` and ``fill_ready`` low until both sweeps end. Dirty lines and
+  a partial victim transfer are lost. The AHB side sees the synchronized
+  core-ready status fall, drops its request, ends a pending access with
+  ERROR and answers ERROR until the core is ready again. After the sweep the
+  core serves nothing until it has seen the request low.
+- ``hresetn`` alone clears the AHB side and drops the request. The core side
+  finishes a request it has already seen, lowers the acknowledge once it
+  sees the request low, and keeps its registers. After its reset the AHB
+  side starts nothing until it sees the acknowledge low, through a
+  synchronizer that ``hresetn`` does not clear.
+
+Decisions from the protocol models
+----------------------------------
+
+The AHB handshake, the L2 exchange and the pipeline were model-checked in
+Murphi before their RTL (doc/models.rst). These rules came out of the runs
+and are part of this specification:
+
+- After ``hresetn`` alone the AHB side waits a quiet period of 8 ``hclk``
+  cycles and then for the acknowledge low. A request cut by ``hresetn`` may
+  still be served, since the held data and the core's read-data register are
+  not reset.
+- After ``rst_n`` alone the core-side request synchronizer starts at
+  "request high", so the core serves nothing until it has sampled the
+  request low after its reset. The 128-cycle sweep outlasts the crossings
+  (about 20 ``clk`` cycles).
+- The L2 accepts a new request only after every beat of its previous answer.
+  Every miss request waits for a victim buffer that holds no other victim,
+  clean victims included. Victim beats leave in order, and beat 0 starts a
+  new victim. Fill beats are counted in a four-bit mask.
+- A drained store-buffer entry stays in the buffer and still forwards until
+  the edge after its bank write.
+- The store admission rule of DR-4 also holds for ops leaving the replay
+  queue, with a forced drain taking the slot of a store held back.
+- At a miss, a drain already past A completes and retires its entry, and a
+  drain at A is dropped with its entry kept. An in-order load squashed at A
+  has already freed its early entry and later runs through the pipe.
