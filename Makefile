@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+CONFIG      ?= signoff/lsu_early.toml
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_J   ?= 8
+
+.PHONY: help ci bench function early vectors vectors_check model signoff
+
+help:
+	@echo "make ci          what CI runs: bench, flow through placement, early sign-off, checks"
+	@echo "make bench       signoff lock, design and bench checks on the RTL"
+	@echo "make function    bench plus mutants"
+	@echo "make place       flow through global placement and placement repair"
+	@echo "make early       signoff --early on the placed database"
+	@echo "make vectors     regenerate tests/cases from the Python model"
+	@echo "make model       Murphi models (not in CI)"
+
+# FUNCTION
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+vectors:
+	python3 model/lsu_model.py --out tests/cases
+
+# The committed vectors must be what the model makes now.
+vectors_check:
+	rm -rf build/vectors
+	python3 model/lsu_model.py --out build/vectors
+	diff -r build/vectors tests/cases --exclude=README* > /dev/null
+
+model:
+	$(MAKE) -C model/murphi
+
+# LAYOUT CHECKS
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
+
+# CI
+ci: vectors_check check_withdrawn_fixture function place check_withdrawn early check_floorplan

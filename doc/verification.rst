@@ -1,0 +1,222 @@
+Verification of lsu_early
+=========================
+
+The top-level testbench ``lsu_early_tb`` drives ``lsu_early`` through its
+ports only and checks it against doc/interface.rst. It is written from that
+note and not from the RTL. The Python model in model/lsu_model.py generates the
+random mixes and the workload and gives their expected results.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - tb/lsu_tb_pkg.sv
+     - Op record, case-file layout, initial memory function, PRNG, memory
+       image, load and store semantics, error reporting
+   * - tb/lsu_l2_model.sv
+     - L2 on the north channels: memory, fills, victims and their checks
+   * - tb/lsu_ahb_master.sv
+     - AHB-Lite master with its protocol monitor, and ``hresetn``
+   * - tb/lsu_early_tb.sv
+     - Clocks and resets, west driver, register file and ``wb_`` lanes,
+       scoreboard, port monitors, directed tests, runs
+
+Every process samples the block's inputs at the rising edge and its outputs
+a fifth of a period later, and drives new inputs only then. A transfer at
+edge n is therefore judged from the inputs seen at n and the ready or valid
+output seen after edge n-1. This keeps the bench free of races on the RTL
+and on zero-delay netlists with clock gates. Random numbers come from our own
+splitmix64 generator seeded by ``+seed``, so a run repeats whatever the
+simulator does with ``$urandom``.
+
+The bench checks nothing before ``rst_n`` has been low for four edges,
+because gate-level runs start from random states.
+
+Memory image
+~~~~~~~~~~~~
+
+Every doubleword starts as a hash of its index (address bits 35:3),
+``init_dword`` in both the package and the model. The bench keeps two images:
+the L2 copy, written only by complete victims, and the program-order image,
+written by every aligned store at its capture on ``iss_``. The expected data
+of a load is taken from the program-order image at its capture. A core reset
+and a tag parity error on a dirty line drop the dirty data, so the
+program-order image falls back to the L2 copy there.
+
+Scoreboard
+~~~~~~~~~~
+
+Every load, and every misaligned store, that is captured on ``iss_`` becomes a
+pending result. The scoreboard checks:
+
+- exactly one result per load, on ``res_`` or ``early_``, with its tag, dst,
+  data and fault,
+- ``res_`` results in capture order, each at least five edges after the capture,
+- ``early_`` results exactly two edges after the capture, for a load and never
+  for a misaligned op,
+- at most one load result per cycle on ``res_`` and ``early_`` together,
+- no ``early_`` result ahead of an older pending load with the same dst,
+- the port and the latency that a directed case expects,
+- the final register file against program order (and against the model in
+  the runs from case files).
+
+The register file is written when a write is reported on ``wb_``. ALU writes
+use lanes 0 and 1 with a delay of zero to three cycles, and every load result
+is reported on lane 2 one cycle after it leaves (two in the violation run).
+
+Port monitors
+~~~~~~~~~~~~~
+
+- While ``rst_n`` has been low for two edges, and through the sweep, every
+  ready and valid output is low. ``win_ready``, ``iss_ready`` and
+  ``fill_ready`` rise together within 145 cycles, and ``win_ready`` and
+  ``fill_ready`` then stay high until the next core reset.
+- ``miss_valid`` and ``vic_valid`` hold their payload until ready.
+- AHB-Lite: ``hreadyout`` low in the first data-phase cycle of every access,
+  two-cycle ERROR, ``hreadyout`` high and OKAY with no transfer in its data
+  phase and while ``hresetn`` is low.
+
+L2 model
+~~~~~~~~
+
+The L2 answers each request after a random delay with four beats, in order
+or shuffled, with random gaps, and can add stray beats with random data.
+``miss_ready`` is tied high or random. ``vic_ready`` is tied high, random, or
+held low for a set time from the first victim beat. It checks:
+
+- one outstanding request at a time, in the block's current life,
+- no request while a victim that started before the previous request is
+  still partly sent, and none for the line of a partly sent victim,
+- victim beats 0 to 3 in order with one line address,
+- every victim line filled since the last core reset and not written back
+  since,
+- victim data equal to the program-order image, allowing for up to eight of
+  the latest stores (those held behind the missing op are not in it yet).
+
+A core reset turns the outstanding request into an orphan. Its beats still
+arrive and the block must accept and drop them.
+
+Runs
+----
+
+Each run is one ``+test`` entry. All runs start with both resets and check
+the event counters (``LOADS``, ``STORES``, ``MISSES``, ``VICTIMS``,
+``EARLY_VALID``) exactly at the end, with the traffic drained. Training reports
+are sent eight cycles apart, because the note gives the predictor's update
+latency and not its rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+     - Review finding
+   * - ``+test=plain``
+     - Fills, hits of every size, sign and byte offset with load-to-use 5,
+       negative offsets, address wrap at bit 36, misaligned loads and
+       stores, stores read back from the buffer and the bank, bursts of
+       three and four stores to one clean line and to one doubleword, store
+       misses, 64 back-to-back hits in 64 cycles, random traffic
+     - DR-4
+   * - ``+test=early``
+     - Untrained PC, a window load eight edges after its report, every size
+       and sign on ``early_``, in-order copy at w+1 (allocation cancelled),
+       w+2 (pipe) and w+3 to w+13, misaligned window load, early op on an
+       uncached line (no miss request), ``EARLY_EN`` and ``TRAIN_EN`` clear,
+       three failures stop the prediction and one report restores it,
+       ``PRED_FLUSH``, ``win_flush`` at w, w+1 and w+2 with the tag then
+       reused at another address, flush of a done entry, 24 window loads at
+       once, random traffic with window copies
+     - DR-10
+   * - ``+test=violation``
+     - Base written on each ``wb_`` lane at w-1 (validated) and at w to w+5
+       (replayed), bypassed producer landing 0, 1 and 2 cycles after the
+       in-order issue (replayed, data from the new base), late write and a
+       store to the same doubleword counted in ``EARLY_FAIL``, store to
+       another doubleword (validated), older store forwarded to the early
+       op, a store at every point of an early op's flight, random traffic
+       with base registers rewritten
+     - DR-2
+   * - ``+test=collide``
+     - Validated load 1 to 5 slots behind a pipe load, to the same and to a
+       different dst, with the port each case must take, a validated load
+       behind a missing pipe load, streams of mixed loads to four dsts,
+       random traffic with window copies
+     - DR-3
+   * - ``+test=miss``
+     - Ready inputs tied high, ``vic_ready`` low for 60 cycles from each
+       victim with two back-to-back misses with dirty victims and both lines
+       reloaded, the clean-victim-with-pending-store sequence in two sets,
+       shuffled beats with gaps and stray beats, misses followed by dense
+       loads and stores
+     - DR-5, DR-6, DR-8
+   * - ``+test=reset_core``
+     - ``rst_n`` alone with a miss outstanding and AHB reads going on, with a
+       victim partly sent, inside the AHB request window (six offsets), and
+       after one to four AHB accesses ending with a counter write. Each is
+       followed by a load and a store in the first cycle after the readies
+       rise, an AHB access that must end in ERROR during the sweep, ``CTRL``
+       at its reset value and cleared counters
+     - DR-7
+   * - ``+test=reset_ahb``
+     - ``hresetn`` alone inside the request window of a write and of a read
+       (eight offsets), and after one to four accesses, each followed by a
+       read and a write in the first cycle after it ends, with core traffic
+       running throughout
+     - DR-7
+   * - ``+test=ahb``
+     - Reset values, unmapped addresses, ERROR for other sizes and
+       alignments with no effect, BUSY and IDLE, every counter written and
+       read back, ``CTRL`` and ``STATUS``, back-to-back reads and reads after
+       idle, counters against traffic, counter wrap, a counter written while
+       its events stream, ``PRED_DROP`` under window loads every cycle
+     - DR-8
+   * - ``+test=parity``
+     - Injected errors on a clean line (hitting way), a dirty line (hitting
+       and other way, store lost, no write-back), a victim invalidation that
+       takes the bad parity, ``STATUS`` write one to clear, then random loads
+       and stores to those sets
+     - DR-9
+   * - ``+test=mix +seed=1``, ``+seed=2``
+     - tests/cases/mix_1.hex and mix_2.hex: about 3,200 ops each of loads,
+       stores, window copies, ALU writes, training reports, flushes with
+       wrong-path window loads and reused tags, stray beats, AHB reads in the
+       background
+     - DR-2, DR-3, DR-4, DR-10
+   * - ``+test=workload``
+     - tests/cases/workload.hex: 3,500 mixed ops, 1,100 back-to-back hits
+       over 32 lines, 3,500 mixed ops, AHB reads in the background. Prints
+       the two figures below
+     - none
+
+The workload prints ``FIGURE load_to_use_cycles`` as the largest number of
+edges from the capture of a load in the back-to-back run to its ``res_``
+result, and ``FIGURE loads_per_cycle`` as the ``res_`` results in the 1,000
+cycles from the first of them, divided by 1,000. It fails above 5 cycles or
+below 1.00.
+
+Case files
+----------
+
+``python3 model/lsu_model.py --out tests/cases`` writes the three case files,
+and ``make vectors_check`` compares them with the committed ones. Each line
+is one op, 64 hex digits, with the field layout of ``unpack_op`` in the
+package. The model keeps the registers and the memory in program order and
+gives every load its address, data and fault, and the final value of every
+register. ``python3 model/lsu_model.py --check CASE LOG`` compares the
+``RESULT`` lines of a run made with ``+trace`` against a case file.
+
+Not covered
+-----------
+
+- A tag parity error on a clean line in a way that the access does not hit.
+  A clean line only gets a tag write at its fill, and the replay of the
+  missing op then finds the error in its own way.
+- The exact predictor LRU choice and ``EARLY_ALLOC`` in the random runs.
+- A counter write in the same cycle as its event is only bounded, since the
+  AHB side cannot place a write on a given core edge.
+- The scan ports stay at zero in every run.

@@ -1,0 +1,2534 @@
+`timescale 1ns/1ps
+
+module lsu_early_tb;
+  import lsu_tb_pkg::*;
+
+  localparam int EXPECT_ANY   = 0;
+  localparam int EXPECT_RES   = 1;
+  localparam int EXPECT_EARLY = 2;
+
+  // CLOCKS
+  real   period_ns;
+  real   tick_ns;
+  logic  clk;
+  logic  hclk;
+  string test;
+  int    seed;
+
+  initial begin
+    clk = 0;
+    period_ns = 1.176;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    tick_ns = period_ns * 0.2;
+    u_l2.tick_ns = tick_ns;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk starts 0.9 ns late, so that its edges drift against clk
+  initial begin
+    hclk = 0;
+    #0.9;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // DUT PORTS
+  logic         rst_n;
+  logic         win_valid;
+  logic         win_ready;
+  logic [5:0]   win_tag;
+  logic [35:1]  win_pc;
+  logic [4:0]   win_base_reg;
+  logic [63:0]  win_base;
+  logic [11:0]  win_offset;
+  logic [1:0]   win_size;
+  logic         win_signed;
+  logic         win_flush;
+  logic         iss_valid;
+  logic         iss_ready;
+  logic [5:0]   iss_tag;
+  logic         iss_store;
+  logic [63:0]  iss_base;
+  logic [11:0]  iss_offset;
+  logic [1:0]   iss_size;
+  logic         iss_signed;
+  logic [4:0]   iss_dst;
+  logic [63:0]  iss_data;
+  logic         trn_valid;
+  logic [35:1]  trn_pc;
+  logic         res_valid;
+  logic [5:0]   res_tag;
+  logic [4:0]   res_dst;
+  logic [63:0]  res_data;
+  logic         res_fault;
+  logic         early_valid;
+  logic [5:0]   early_tag;
+  logic [4:0]   early_dst;
+  logic [63:0]  early_data;
+  logic [2:0]   wb_valid;
+  logic [14:0]  wb_reg;
+  logic         miss_valid;
+  logic         miss_ready;
+  logic [35:6]  miss_addr;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [35:6]  fill_addr;
+  logic [1:0]   fill_beat;
+  logic [127:0] fill_data;
+  logic         vic_valid;
+  logic         vic_ready;
+  logic [35:6]  vic_addr;
+  logic [1:0]   vic_beat;
+  logic [127:0] vic_data;
+  logic         hresetn;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  // Single slave on the bus
+  assign hready = hreadyout;
+
+  lsu_early dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .win_valid    (win_valid),
+    .win_ready    (win_ready),
+    .win_tag      (win_tag),
+    .win_pc       (win_pc),
+    .win_base_reg (win_base_reg),
+    .win_base     (win_base),
+    .win_offset   (win_offset),
+    .win_size     (win_size),
+    .win_signed   (win_signed),
+    .win_flush    (win_flush),
+    .iss_valid    (iss_valid),
+    .iss_ready    (iss_ready),
+    .iss_tag      (iss_tag),
+    .iss_store    (iss_store),
+    .iss_base     (iss_base),
+    .iss_offset   (iss_offset),
+    .iss_size     (iss_size),
+    .iss_signed   (iss_signed),
+    .iss_dst      (iss_dst),
+    .iss_data     (iss_data),
+    .trn_valid    (trn_valid),
+    .trn_pc       (trn_pc),
+    .res_valid    (res_valid),
+    .res_tag      (res_tag),
+    .res_dst      (res_dst),
+    .res_data     (res_data),
+    .res_fault    (res_fault),
+    .early_valid  (early_valid),
+    .early_tag    (early_tag),
+    .early_dst    (early_dst),
+    .early_data   (early_data),
+    .wb_valid     (wb_valid),
+    .wb_reg       (wb_reg),
+    .miss_valid   (miss_valid),
+    .miss_ready   (miss_ready),
+    .miss_addr    (miss_addr),
+    .fill_valid   (fill_valid),
+    .fill_ready   (fill_ready),
+    .fill_addr    (fill_addr),
+    .fill_beat    (fill_beat),
+    .fill_data    (fill_data),
+    .vic_valid    (vic_valid),
+    .vic_ready    (vic_ready),
+    .vic_addr     (vic_addr),
+    .vic_beat     (vic_beat),
+    .vic_data     (vic_data),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  lsu_l2_model u_l2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .miss_valid (miss_valid),
+    .miss_ready (miss_ready),
+    .miss_addr  (miss_addr),
+    .fill_valid (fill_valid),
+    .fill_ready (fill_ready),
+    .fill_addr  (fill_addr),
+    .fill_beat  (fill_beat),
+    .fill_data  (fill_data),
+    .vic_valid  (vic_valid),
+    .vic_ready  (vic_ready),
+    .vic_addr   (vic_addr),
+    .vic_beat   (vic_beat),
+    .vic_data   (vic_data)
+  );
+
+  lsu_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // BENCH STATE
+  event ev_tick;
+
+  typedef struct {
+    longint      seq;
+    logic [5:0]  tag;
+    logic [4:0]  dst;
+    bit          store;
+    logic [63:0] data;
+    bit          fault;
+    longint      captured;
+    int          expect_port;
+    int          expect_latency;
+    bit          segment;
+    bit          held;           // iss_ready low in the cycle after the capture
+  } pending_t;
+
+  typedef struct {
+    longint      edge_number;
+    int          lane;
+    logic [4:0]  register;
+    logic [63:0] value;
+  } wb_write_t;
+
+  pending_t    pending [$];
+  wb_write_t   wb_queue [$];
+  logic [63:0] rf [32];          // register file, written as wb_ reports
+  logic [63:0] rf_expect [32];   // program-order value
+  logic [63:0] reg_arch [32];    // value an issuing op gets, bypass included
+
+  longint seq_count;
+  int     next_expect_port;
+  int     next_expect_latency;
+  int     load_wb_delay;
+
+  // Core-side status
+  int     rst_low_edges;
+  bit     core_checks_on;
+  bit     sweeping;
+  int     sweep_cycles;
+  bit     core_ready;
+  bit     core_ready_rose;
+  longint ready_cycle;
+
+  // Events at the last edge, for the test threads
+  bit     iss_captured;
+  bit     win_captured;
+  bit     res_seen;
+  bit     early_seen;
+  logic [5:0] last_result_tag;
+  longint last_result_cycle;
+  longint last_progress;
+  longint iss_wait_start = 0;
+
+  // Counts since the last core reset
+  int     loads_captured;
+  int     stores_captured;
+  int     early_results;
+  int     res_results;
+  longint counter_offset [logic [11:0]];
+
+  // Figures
+  bit     segment_active;
+  int     segment_max_latency;
+  int     segment_min_latency;
+  longint segment_first_result;
+  int     segment_results;
+  int     segment_loads;
+
+  // Pre-edge outputs
+  logic   p_win_ready;
+  logic   p_iss_ready;
+
+  // Inputs at the edge
+  logic         s_rst_n;
+  logic         s_iss_valid;
+  logic [5:0]   s_iss_tag;
+  logic         s_iss_store;
+  logic [63:0]  s_iss_base;
+  logic [11:0]  s_iss_offset;
+  logic [1:0]   s_iss_size;
+  logic         s_iss_signed;
+  logic [4:0]   s_iss_dst;
+  logic [63:0]  s_iss_data;
+  logic         s_win_valid;
+  logic         s_win_flush;
+
+  prng bench_random;
+
+  initial begin
+    seq_count = 0;
+    next_expect_port = EXPECT_ANY;
+    next_expect_latency = 0;
+    load_wb_delay = 1;
+    rst_low_edges = 0;
+    core_checks_on = 0;
+    sweeping = 0;
+    sweep_cycles = 0;
+    core_ready = 0;
+    core_ready_rose = 0;
+    ready_cycle = 0;
+    iss_captured = 0;
+    win_captured = 0;
+    res_seen = 0;
+    early_seen = 0;
+    last_result_tag = 0;
+    last_result_cycle = 0;
+    last_progress = 0;
+    loads_captured = 0;
+    stores_captured = 0;
+    early_results = 0;
+    res_results = 0;
+    segment_active = 0;
+    segment_max_latency = 0;
+    segment_min_latency = 1000;
+    segment_first_result = -1;
+    segment_results = 0;
+    segment_loads = 0;
+    p_win_ready = 0;
+    p_iss_ready = 0;
+    s_rst_n = 0;
+    s_iss_valid = 0;
+    s_iss_tag = 0;
+    s_iss_store = 0;
+    s_iss_base = 0;
+    s_iss_offset = 0;
+    s_iss_size = 0;
+    s_iss_signed = 0;
+    s_iss_dst = 0;
+    s_iss_data = 0;
+    s_win_valid = 0;
+    s_win_flush = 0;
+    for (int r = 0; r < 32; r++) begin
+      rf[r] = '0;
+      rf_expect[r] = '0;
+      reg_arch[r] = '0;
+    end
+    rst_n = 0;
+    win_valid = 0;
+    win_tag = 0;
+    win_pc = 0;
+    win_base_reg = 0;
+    win_base = 0;
+    win_offset = 0;
+    win_size = 0;
+    win_signed = 0;
+    win_flush = 0;
+    iss_valid = 0;
+    iss_tag = 0;
+    iss_store = 0;
+    iss_base = 0;
+    iss_offset = 0;
+    iss_size = 0;
+    iss_signed = 0;
+    iss_dst = 0;
+    iss_data = 0;
+    trn_valid = 0;
+    trn_pc = 0;
+    wb_valid = 0;
+    wb_reg = 0;
+    scan_en = 0;
+    scan_in = 0;
+    engine_on = 0;
+    engine_done = 0;
+    ip = 0;
+    wp = 0;
+    gap_left = -1;
+    iss_busy = 0;
+    iss_index = 0;
+    win_busy = 0;
+    win_index = 0;
+    win_ahead_min = 3;
+    win_ahead_max = 3;
+    alu_lane = 0;
+  end
+
+  // COUNTS BY REGISTER
+  function automatic longint bench_count(logic [11:0] addr);
+    case (addr)
+      REG_LOADS:       return loads_captured;
+      REG_STORES:      return stores_captured;
+      REG_MISSES:      return u_l2.requests;
+      REG_VICTIMS:     return u_l2.victims;
+      REG_EARLY_VALID: return early_results;
+      default:         return 0;
+    endcase
+  endfunction
+
+  function automatic void clear_counter_offsets();
+    counter_offset.delete();
+  endfunction
+
+  // WRITE-BACK LANES
+  function automatic void schedule_wb(int lane, logic [4:0] register, logic [63:0] value, longint edge_number);
+    bit busy;
+    do begin
+      busy = 0;
+      foreach (wb_queue[i])
+        if (wb_queue[i].lane == lane && wb_queue[i].edge_number == edge_number)
+          busy = 1;
+      if (busy)
+        edge_number++;
+    end while (busy);
+    wb_queue.push_back('{edge_number: edge_number, lane: lane, register: register, value: value});
+  endfunction
+
+  // Value of every register once the queued writes have landed
+  function automatic void settle_expect();
+    for (int r = 0; r < 32; r++)
+      rf_expect[r] = rf[r];
+    foreach (wb_queue[i])
+      rf_expect[wb_queue[i].register] = wb_queue[i].value;
+  endfunction
+
+  // CORE EDGE AND TICK
+  always begin
+    @(posedge clk);
+    s_rst_n = rst_n;
+    s_iss_valid = iss_valid;
+    s_iss_tag = iss_tag;
+    s_iss_store = iss_store;
+    s_iss_base = iss_base;
+    s_iss_offset = iss_offset;
+    s_iss_size = iss_size;
+    s_iss_signed = iss_signed;
+    s_iss_dst = iss_dst;
+    s_iss_data = iss_data;
+    s_win_valid = win_valid;
+    s_win_flush = win_flush;
+    #(tick_ns);
+    cycle++;
+    core_step();
+    if (engine_on)
+      engine_step();
+    p_win_ready = win_ready;
+    p_iss_ready = iss_ready;
+    ->ev_tick;
+    #(tick_ns / 4.0);
+    drive_wb();
+  end
+
+  function automatic void drive_wb();
+    logic [2:0]  valid;
+    logic [14:0] registers;
+    valid = '0;
+    registers = '0;
+    foreach (wb_queue[i])
+      if (wb_queue[i].edge_number == cycle + 1) begin
+        valid[wb_queue[i].lane] = 1'b1;
+        registers[5*wb_queue[i].lane +: 5] = wb_queue[i].register;
+      end
+    wb_valid = valid;
+    wb_reg = registers;
+  endfunction
+
+  int core_resets = 0;
+
+  function automatic void reset_event();
+    core_resets++;
+    pending.delete();
+    arch_forget_all();
+    settle_expect();
+    loads_captured = 0;
+    stores_captured = 0;
+    early_results = 0;
+    res_results = 0;
+    clear_counter_offsets();
+    engine_abort();
+  endfunction
+
+  function automatic void core_step();
+    iss_captured = 0;
+    win_captured = 0;
+    res_seen = 0;
+    early_seen = 0;
+    core_ready_rose = 0;
+
+    // Core reset and sweep
+    if (!s_rst_n) begin
+      rst_low_edges++;
+      if (rst_low_edges == 1)
+        reset_event();
+      if (rst_low_edges >= 4 && !core_checks_on) begin
+        core_checks_on = 1;
+        u_l2.checks_on = 1;
+      end
+      core_ready = 0;
+      sweeping = 0;
+    end else if (rst_low_edges > 0) begin
+      rst_low_edges = 0;
+      sweeping = core_checks_on;
+      sweep_cycles = 0;
+    end
+
+    if (!core_checks_on)
+      return;
+
+    // Registered writes land in the register file
+    for (int i = wb_queue.size() - 1; i >= 0; i--)
+      if (wb_queue[i].edge_number == cycle) begin
+        rf[wb_queue[i].register] = wb_queue[i].value;
+        wb_queue.delete(i);
+      end
+
+    if (rst_low_edges >= 2 || sweeping) begin
+      if (win_ready || iss_ready || fill_ready)
+        if (rst_low_edges >= 2)
+          fail($sformatf("ready high while rst_n is low (win %b iss %b fill %b)", win_ready, iss_ready, fill_ready));
+      if (res_valid || early_valid || miss_valid || vic_valid)
+        fail($sformatf("valid high in reset or sweep (res %b early %b miss %b vic %b)",
+                       res_valid, early_valid, miss_valid, vic_valid));
+    end
+
+    if (sweeping) begin
+      sweep_cycles++;
+      if (win_ready || iss_ready || fill_ready) begin
+        if (!(win_ready && iss_ready && fill_ready))
+          fail($sformatf("readies did not rise together after reset (win %b iss %b fill %b)",
+                         win_ready, iss_ready, fill_ready));
+        sweeping = 0;
+        core_ready = 1;
+        core_ready_rose = 1;
+        ready_cycle = cycle;
+        last_progress = cycle;
+      end else if (sweep_cycles == 146) begin
+        fail("readies still low 145 cycles after rst_n rose");
+      end
+    end else if (core_ready && s_rst_n) begin
+      if (!win_ready || !fill_ready)
+        fail($sformatf("win_ready %b fill_ready %b fell outside reset", win_ready, fill_ready));
+    end
+
+    if (!core_ready || !s_rst_n)
+      return;
+
+    // Results in their registers at this edge
+    if (res_valid && early_valid)
+      fail($sformatf("two load results in one cycle (res_ tag %h, early_ tag %h)", res_tag, early_tag));
+    if (res_valid)
+      check_res();
+    if (early_valid)
+      check_early();
+
+    // Captures at this edge
+    if (!iss_ready)
+      foreach (pending[i])
+        if (pending[i].captured == cycle - 1)
+          pending[i].held = 1;
+    iss_captured = s_iss_valid && p_iss_ready;
+    win_captured = s_win_valid && p_win_ready;
+    if (iss_captured)
+      capture_op();
+    if (trace_on)
+      trace_edge();
+
+    if (pending.size() != 0 && cycle - last_progress > 4000) begin
+      fail($sformatf("no result for 4000 cycles, oldest pending tag %h", pending[0].tag));
+      last_progress = cycle;
+    end
+    if (iss_captured || !s_iss_valid)
+      iss_wait_start = cycle;
+    else if (cycle - iss_wait_start == 4000)
+      fail($sformatf("op tag %h presented on iss_ for 4000 cycles and not taken", s_iss_tag));
+    if (error_count > 60)
+      finish_run();
+  endfunction
+
+  bit trace_on;
+
+  function automatic void trace_edge();
+    if (win_captured)
+      $display("%0d WIN tag %h pc %h base x%0d %h off %h size %0d", cycle, win_tag, win_pc, win_base_reg,
+               win_base, win_offset, win_size);
+    if (s_win_flush)
+      $display("%0d FLUSH", cycle);
+    if (iss_captured)
+      $display("%0d ISS tag %h %s addr %h size %0d dst %0d", cycle, s_iss_tag, s_iss_store ? "store" : "load",
+               op_address(s_iss_base, s_iss_offset), s_iss_size, s_iss_dst);
+    if (res_valid)
+      $display("%0d RES tag %h dst %0d data %h fault %b", cycle, res_tag, res_dst, res_data, res_fault);
+    if (early_valid)
+      $display("%0d EARLY tag %h dst %0d data %h", cycle, early_tag, early_dst, early_data);
+    if (miss_valid)
+      $display("%0d MISS line %h", cycle, miss_addr);
+    if (!iss_ready)
+      $display("%0d iss_ready low", cycle);
+  endfunction
+
+  // SCOREBOARD
+  function automatic void capture_op();
+    pending_t entry;
+    logic [35:0] addr;
+    logic [63:0] dword;
+    bit fault;
+
+    addr = op_address(s_iss_base, s_iss_offset);
+    fault = misaligned(addr, s_iss_size);
+    foreach (pending[i])
+      if (pending[i].tag == s_iss_tag)
+        fail($sformatf("bench reused tag %h while it is in flight", s_iss_tag));
+
+    entry.seq = seq_count++;
+    entry.tag = s_iss_tag;
+    entry.store = s_iss_store;
+    entry.dst = s_iss_store ? 5'd0 : s_iss_dst;
+    entry.fault = fault;
+    entry.captured = cycle;
+    entry.expect_port = next_expect_port;
+    entry.expect_latency = next_expect_latency;
+    entry.segment = segment_active && !s_iss_store;
+    entry.data = '0;
+    entry.held = !iss_ready;
+    next_expect_port = EXPECT_ANY;
+    next_expect_latency = 0;
+
+    if (s_iss_store) begin
+      stores_captured++;
+      if (!fault) begin
+        dword = arch_read(addr[35:3]);
+        arch_write(addr[35:3], merge(dword, addr[2:0], s_iss_size, s_iss_data));
+      end
+    end else begin
+      loads_captured++;
+      if (!fault) begin
+        entry.data = extract(arch_read(addr[35:3]), addr[2:0], s_iss_size, s_iss_signed);
+        rf_expect[s_iss_dst] = entry.data;
+      end
+    end
+    if (entry.segment)
+      segment_loads++;
+
+    if (engine_on && iss_busy && prog[iss_index].has_exp) begin
+      if (prog[iss_index].exp_addr != addr || prog[iss_index].exp_fault != fault
+          || (!s_iss_store && prog[iss_index].exp_data != entry.data))
+        fail($sformatf("bench and model disagree on op %0d: address %h/%h data %h/%h fault %b/%b",
+                       iss_index, addr, prog[iss_index].exp_addr, entry.data, prog[iss_index].exp_data,
+                       fault, prog[iss_index].exp_fault));
+    end
+
+    if (!s_iss_store || fault)
+      pending.push_back(entry);
+  endfunction
+
+  function automatic void result_done(pending_t entry, logic [63:0] data, bit fault);
+    last_result_tag = entry.tag;
+    last_result_cycle = cycle;
+    last_progress = cycle;
+    if (!entry.store && !fault)
+      schedule_wb(2, entry.dst, data, cycle + 1 + load_wb_delay);
+    if ($test$plusargs("trace"))
+      $display("RESULT %0d %h %h %h %0d", entry.seq, entry.tag, entry.dst, data, fault);
+  endfunction
+
+  function automatic void check_res();
+    pending_t entry;
+    int index;
+    int latency;
+
+    res_seen = 1;
+    res_results++;
+    index = -1;
+    foreach (pending[i])
+      if (index < 0 && pending[i].tag == res_tag)
+        index = i;
+    if (index < 0) begin
+      fail($sformatf("res_ result with tag %h, and no op with that tag is pending", res_tag));
+      return;
+    end
+    if (index != 0)
+      fail($sformatf("res_ result for tag %h ahead of older pending tag %h", res_tag, pending[0].tag));
+    entry = pending[index];
+    pending.delete(index);
+    latency = int'(cycle - entry.captured);
+
+    if (res_dst != entry.dst)
+      fail($sformatf("res_ tag %h: dst %0d, expected %0d", res_tag, res_dst, entry.dst));
+    if (res_fault != entry.fault)
+      fail($sformatf("res_ tag %h: fault %b, expected %b", res_tag, res_fault, entry.fault));
+    if (res_data != entry.data)
+      fail($sformatf("res_ tag %h: data %h, expected %h", res_tag, res_data, entry.data));
+    if (entry.expect_port == EXPECT_EARLY)
+      fail($sformatf("tag %h returned on res_, expected on early_", res_tag));
+    if (entry.expect_latency != 0 && latency != entry.expect_latency)
+      fail($sformatf("res_ tag %h after %0d cycles, expected %0d", res_tag, latency, entry.expect_latency));
+    if (!entry.fault && latency < 5)
+      fail($sformatf("res_ tag %h after %0d cycles, the pipe takes five", res_tag, latency));
+
+    if (entry.segment) begin
+      if (segment_first_result < 0)
+        segment_first_result = cycle;
+      if (latency > segment_max_latency)
+        segment_max_latency = latency;
+      if (latency < segment_min_latency)
+        segment_min_latency = latency;
+    end
+    if (segment_first_result >= 0 && cycle < segment_first_result + 1000)
+      segment_results++;
+    result_done(entry, res_data, res_fault);
+  endfunction
+
+  function automatic void check_early();
+    pending_t entry;
+    int index;
+
+    early_seen = 1;
+    early_results++;
+    index = -1;
+    foreach (pending[i])
+      if (index < 0 && pending[i].tag == early_tag)
+        index = i;
+    if (index < 0) begin
+      fail($sformatf("early_ result with tag %h, and no load with that tag is pending", early_tag));
+      return;
+    end
+    entry = pending[index];
+    for (int i = 0; i < index; i++)
+      if (!pending[i].store && pending[i].dst == entry.dst)
+        fail($sformatf("early_ tag %h overtakes older load tag %h to the same register %0d",
+                       early_tag, pending[i].tag, entry.dst));
+    pending.delete(index);
+
+    if (entry.store || entry.fault)
+      fail($sformatf("early_ result for tag %h, a store or a misaligned op", early_tag));
+    if (cycle - entry.captured != 2)
+      fail($sformatf("early_ tag %h %0d cycles after its capture, expected 2%s", early_tag, cycle - entry.captured,
+                     entry.held ? " (iss_ready fell after the capture)" : ""));
+    if (early_dst != entry.dst)
+      fail($sformatf("early_ tag %h: dst %0d, expected %0d", early_tag, early_dst, entry.dst));
+    if (early_data != entry.data)
+      fail($sformatf("early_ tag %h: data %h, expected %h", early_tag, early_data, entry.data));
+    if (entry.expect_port == EXPECT_RES)
+      fail($sformatf("tag %h returned on early_, expected through the pipe on res_", early_tag));
+    if (entry.segment)
+      fail($sformatf("segment load tag %h returned on early_", early_tag));
+    result_done(entry, early_data, 1'b0);
+  endfunction
+
+  // PROGRAM ENGINE
+  op_t    prog [$];
+  bit     engine_on;
+  bit     engine_done;
+  int     ip;                    // next op to issue
+  int     wp;                    // next op to look at for a window copy
+  int     gap_left;
+  bit     iss_busy;
+  int     iss_index;
+  bit     win_busy;
+  int     win_index;
+  int     win_ahead_min;
+  int     win_ahead_max;
+  int     win_ahead;
+  int     alu_lane;
+  logic [63:0] final_value [logic [4:0]];
+
+  function automatic void engine_abort();
+    prog.delete();
+    engine_on = 0;
+    engine_done = 1;
+    iss_busy = 0;
+    win_busy = 0;
+    iss_valid = 0;
+    win_valid = 0;
+    trn_valid = 0;
+    win_flush = 0;
+    ip = 0;
+    wp = 0;
+    gap_left = -1;
+    segment_active = 0;
+  endfunction
+
+  function automatic void engine_start();
+    ip = 0;
+    wp = 0;
+    gap_left = -1;
+    iss_busy = 0;
+    win_busy = 0;
+    engine_done = 0;
+    engine_on = 1;
+    win_ahead = win_ahead_min;
+  endfunction
+
+  function automatic void present_iss(op_t op, logic [63:0] base);
+    iss_valid = 1;
+    iss_tag = op.tag;
+    iss_store = op.kind == OP_STORE;
+    iss_base = base;
+    iss_offset = op.offset;
+    iss_size = op.size;
+    iss_signed = op.sgn;
+    iss_dst = op.dst;
+    iss_data = op.data;
+  endfunction
+
+  function automatic void present_win(op_t op, logic [63:0] base);
+    win_valid = 1;
+    win_tag = op.tag;
+    win_pc = op.pc;
+    win_base_reg = op.base_reg;
+    win_base = base;
+    win_offset = op.offset;
+    win_size = op.size;
+    win_signed = op.sgn;
+  endfunction
+
+  function automatic void engine_step();
+    int alu_budget;
+    bit train_used;
+    int low;
+
+    if (iss_busy && iss_captured) begin
+      iss_busy = 0;
+      iss_valid = 0;
+      ip = iss_index + 1;
+    end
+    if (win_busy && win_captured) begin
+      win_busy = 0;
+      win_valid = 0;
+      wp = win_index + 1;
+      win_ahead = bench_random.range(win_ahead_min, win_ahead_max);
+    end
+    trn_valid = 0;
+    win_flush = 0;
+
+    // Issue side, in program order
+    alu_budget = 2;
+    train_used = 0;
+    while (!iss_busy && ip < prog.size()) begin
+      op_t op;
+      op = prog[ip];
+      if (op.kind == OP_GAP) begin
+        if (gap_left < 0)
+          gap_left = op.aux;
+        if (gap_left > 0) begin
+          gap_left--;
+          break;
+        end
+        gap_left = -1;
+        ip++;
+      end else if (op.kind == OP_ALU) begin
+        if (alu_budget == 0)
+          break;
+        alu_budget--;
+        reg_arch[op.dst] = op.data;
+        rf_expect[op.dst] = op.data;
+        schedule_wb(alu_lane, op.dst, op.data, cycle + 1 + op.aux);
+        alu_lane = 1 - alu_lane;
+        ip++;
+      end else if (op.kind == OP_TRAIN) begin
+        if (train_used)
+          break;
+        train_used = 1;
+        trn_valid = 1;
+        trn_pc = op.pc;
+        ip++;
+      end else if (op.kind == OP_MARK) begin
+        segment_active = op.aux == 1;
+        ip++;
+      end else if (op.kind == OP_WRONG || op.kind == OP_FINAL) begin
+        if (op.kind == OP_FINAL)
+          final_value[op.dst] = op.data;
+        ip++;
+      end else if (op.kind == OP_FLUSH) begin
+        win_flush = 1;
+        ip++;
+        break;
+      end else if (op.kind == OP_LOAD || op.kind == OP_STORE) begin
+        if (win_busy && win_index == ip)
+          break;
+        present_iss(op, reg_arch[op.base_reg]);
+        iss_busy = 1;
+        iss_index = ip;
+        break;
+      end else begin
+        ip = prog.size();
+      end
+    end
+    if (ip >= prog.size() && !iss_busy)
+      engine_done = 1;
+
+    // Window side, ahead of the issue point
+    low = iss_busy ? iss_index + 1 : ip;
+    if (wp < low)
+      wp = low;
+    if (!win_busy && win_ready) begin
+      while (wp < prog.size()) begin
+        op_t op;
+        op = prog[wp];
+        if (op.kind == OP_FLUSH || op.kind == OP_END)
+          break;
+        if ((op.kind == OP_LOAD || op.kind == OP_WRONG) && op.win) begin
+          if (wp - low > win_ahead)
+            break;
+          present_win(op, rf[op.base_reg]);
+          win_busy = 1;
+          win_index = wp;
+          break;
+        end
+        wp++;
+      end
+    end
+  endfunction
+
+  // Case file from model/lsu_model.py
+  task automatic load_case(string name);
+    logic [255:0] words [0:65535];
+    string path;
+    int count;
+    path = $sformatf("tests/cases/%s.hex", name);
+    for (int i = 0; i < 65536; i++)
+      words[i] = {252'd0, 4'hF};
+    $readmemh(path, words);
+    prog.delete();
+    final_value.delete();
+    count = 0;
+    for (int i = 0; i < 65536; i++) begin
+      op_t op;
+      op = unpack_op(words[i]);
+      if (op.kind == OP_END)
+        break;
+      prog.push_back(op);
+      count++;
+    end
+    if (count == 0)
+      fail($sformatf("case file %s is missing or empty", path));
+    $display("case %s: %0d ops", path, count);
+  endtask
+
+  // TEST THREAD HELPERS
+  task automatic tick();
+    @(ev_tick);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count)
+      @(ev_tick);
+  endtask
+
+  task automatic issue(bit store, logic [5:0] tag, logic [63:0] base, logic [11:0] offset, logic [1:0] size,
+                       bit sgn, logic [4:0] dst, logic [63:0] data, int expect_port, int expect_latency);
+    iss_valid = 1;
+    iss_tag = tag;
+    iss_store = store;
+    iss_base = base;
+    iss_offset = offset;
+    iss_size = size;
+    iss_signed = sgn;
+    iss_dst = dst;
+    iss_data = data;
+    next_expect_port = expect_port;
+    next_expect_latency = expect_latency;
+    do
+      tick();
+    while (!iss_captured);
+    iss_valid = 0;
+  endtask
+
+  task automatic load(logic [5:0] tag, logic [63:0] addr, logic [1:0] size, bit sgn, logic [4:0] dst);
+    issue(0, tag, addr, 12'd0, size, sgn, dst, '0, EXPECT_ANY, 0);
+  endtask
+
+  task automatic store(logic [5:0] tag, logic [63:0] addr, logic [1:0] size, logic [63:0] data);
+    issue(1, tag, addr, 12'd0, size, 1'b0, 5'd0, data, EXPECT_ANY, 0);
+  endtask
+
+  // One window copy, captured at the next edge
+  task automatic window(logic [5:0] tag, logic [35:1] pc, logic [4:0] base_reg, logic [63:0] base,
+                        logic [11:0] offset, logic [1:0] size, bit sgn);
+    win_valid = 1;
+    win_tag = tag;
+    win_pc = pc;
+    win_base_reg = base_reg;
+    win_base = base;
+    win_offset = offset;
+    win_size = size;
+    win_signed = sgn;
+    do
+      tick();
+    while (!win_captured);
+    win_valid = 0;
+  endtask
+
+  // Reports eight edges apart, so that none waits behind another in the
+  // four-entry update queue
+  task automatic train(logic [35:1] pc);
+    trn_valid = 1;
+    trn_pc = pc;
+    tick();
+    trn_valid = 0;
+    ticks(7);
+  endtask
+
+  task automatic flush_pulse();
+    win_flush = 1;
+    tick();
+    win_flush = 0;
+  endtask
+
+  // A register write reported at the next edge
+  function automatic void write_reg(int lane, logic [4:0] register, logic [63:0] value);
+    reg_arch[register] = value;
+    rf_expect[register] = value;
+    schedule_wb(lane, register, value, cycle + 1);
+  endfunction
+
+  // Quiet means sixteen cycles in a row with nothing pending, no miss
+  // outstanding and iss_ready high, since a store miss leaves no result to wait for.
+  task automatic drain(int limit);
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 16 && waited < limit) begin
+      tick();
+      waited++;
+      if (pending.size() == 0 && u_l2.outstanding == 0 && wb_queue.size() == 0 && !iss_valid
+          && iss_ready && !miss_valid)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (quiet < 16)
+      fail($sformatf("traffic did not drain in %0d cycles (%0d results pending, %0d misses outstanding)",
+                     limit, pending.size(), u_l2.outstanding));
+  endtask
+
+  task automatic wait_core_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!core_ready && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!core_ready)
+      fail("core side never became ready");
+  endtask
+
+  task automatic core_reset(int edges);
+    iss_valid = 0;
+    win_valid = 0;
+    trn_valid = 0;
+    win_flush = 0;
+    engine_abort();
+    rst_n = 0;
+    ticks(edges);
+    rst_n = 1;
+  endtask
+
+  task automatic run_program(int limit);
+    int waited;
+    engine_start();
+    waited = 0;
+    while (!engine_done && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!engine_done)
+      fail($sformatf("program stopped at op %0d of %0d", ip, prog.size()));
+    engine_on = 0;
+    drain(6000);
+  endtask
+
+  function automatic void check_final_registers();
+    for (int r = 0; r < 32; r++)
+      if (rf[r] != rf_expect[r])
+        fail($sformatf("register x%0d holds %h, program order gives %h", r, rf[r], rf_expect[r]));
+    foreach (final_value[r])
+      if (rf[r] != final_value[r])
+        fail($sformatf("register x%0d holds %h, the model gives %h", r, rf[r], final_value[r]));
+  endfunction
+
+  // AHB ACCESS
+  // AHB tasks return on an hclk edge. The test thread then waits for the
+  // next core tick, so that what it drives next is seen at a known edge.
+  task automatic ahb_read(logic [11:0] addr, output logic [31:0] data);
+    int resp;
+    u_ahb.read(addr, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("AHB read of %h ended with response %0d", addr, resp));
+    tick();
+  endtask
+
+  task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
+    int resp;
+    u_ahb.write(addr, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("AHB write of %h ended with response %0d", addr, resp));
+    tick();
+  endtask
+
+  task automatic ahb_expect(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    if (data != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // Exact counters, with the traffic drained
+  task automatic check_counters(string what);
+    logic [11:0] names [5];
+    names = '{REG_LOADS, REG_STORES, REG_MISSES, REG_VICTIMS, REG_EARLY_VALID};
+    foreach (names[i]) begin
+      longint expected;
+      expected = bench_count(names[i]);
+      if (counter_offset.exists(names[i]))
+        expected += counter_offset[names[i]];
+      ahb_expect(names[i], 32'(expected), what);
+    end
+  endtask
+
+  task automatic read_counter(logic [11:0] addr, output int value);
+    logic [31:0] data;
+    ahb_read(addr, data);
+    value = int'(data);
+  endtask
+
+  // Background reads while the core works; each value lies between the
+  // counts at the start and at the end of its access.
+  bit background_on;
+
+  task automatic ahb_background();
+    int round;
+    round = 0;
+    while (background_on) begin
+      logic [31:0] data;
+      int resp;
+      int count_before;
+      logic [11:0] addr;
+      int resets;
+      addr = (round % 2 == 0) ? REG_LOADS : REG_STORES;
+      count_before = int'(bench_count(addr));
+      resets = core_resets;
+      u_ahb.read(addr, data, resp);
+      if (resets != core_resets) begin
+        break;
+      end else if (resp != RESP_OKAY) begin
+        fail($sformatf("background AHB read of %h ended with response %0d", addr, resp));
+      end else if (!counter_offset.exists(addr)) begin
+        if (int'(data) + 4 < count_before || int'(data) > int'(bench_count(addr)))
+          fail($sformatf("counter %h read %0d during traffic, outside %0d to %0d",
+                         addr, data, count_before, bench_count(addr)));
+      end
+      u_ahb.idle(1 + round % 7);
+      round++;
+    end
+  endtask
+
+  // TRAFFIC GENERATOR
+  // Region r sits at 0x4000_0000 + r * 4 KB and its base register is x(r+1),
+  // so one index lands in the same set for every region.
+  localparam logic [35:0] REGION_BASE = 36'h0_4000_0000;
+
+  function automatic logic [63:0] region_base(int region);
+    return {28'd0, REGION_BASE + 36'(region) * 36'h1000 + 36'h800};
+  endfunction
+
+  function automatic logic [63:0] line_address(int region, int set_index, int dword);
+    return {28'd0, REGION_BASE + 36'(region) * 36'h1000 + 36'(set_index) * 36'h40 + 36'(dword) * 36'h8};
+  endfunction
+
+  int     tag_counter;
+  int     traffic_sets [$];
+  int     traffic_regions;
+  int     store_percent;
+  int     train_percent;
+  int     window_percent;
+  logic [63:0] generator_regs [8];
+
+  function automatic logic [5:0] next_tag();
+    tag_counter = (tag_counter + 1) % 64;
+    return 6'(tag_counter);
+  endfunction
+
+  function automatic op_t make_alu(logic [4:0] dst, logic [63:0] value, int delay);
+    op_t op;
+    op = blank_op(OP_ALU);
+    op.dst = dst;
+    op.data = value;
+    op.aux = 8'(delay);
+    return op;
+  endfunction
+
+  function automatic void traffic_prologue();
+    for (int r = 0; r < 7; r++) begin
+      generator_regs[r + 1] = region_base(r);
+      prog.push_back(make_alu(5'(r + 1), region_base(r), 0));
+    end
+    prog.push_back(make_alu(5'd0, 64'd0, 0));
+  endfunction
+
+  function automatic void make_traffic(int count);
+    for (int n = 0; n < count; n++) begin
+      int choice;
+      choice = bench_random.below(100);
+      if (choice < 4) begin
+        op_t op;
+        op = blank_op(OP_GAP);
+        op.aux = 8'(bench_random.range(1, 12));
+        prog.push_back(op);
+      end else if (choice < 8) begin
+        // Same region, other upper bits: the address stays, the register changes
+        int r;
+        logic [63:0] value;
+        r = bench_random.range(1, traffic_regions);
+        value = {bench_random.next64()} & 64'hFFFF_FFF0_0000_0000;
+        value = value | generator_regs[r][35:0];
+        generator_regs[r] = value;
+        prog.push_back(make_alu(5'(r), value, bench_random.range(0, 3)));
+      end else if (choice < 8 + train_percent) begin
+        op_t op;
+        op = blank_op(OP_TRAIN);
+        op.pc = 35'(24'h800 + bench_random.below(16) * 2);
+        prog.push_back(op);
+      end else begin
+        op_t op;
+        int region;
+        int set_index;
+        logic [35:0] target;
+        logic [35:0] base;
+        op = blank_op(bench_random.chance(store_percent) ? OP_STORE : OP_LOAD);
+        region = bench_random.below(traffic_regions);
+        set_index = traffic_sets[bench_random.below(traffic_sets.size())];
+        op.size = 2'(bench_random.below(4));
+        target = line_address(region, set_index, bench_random.below(8))[35:0];
+        target = target + 36'(bench_random.below(8) & ~((1 << op.size) - 1));
+        if (bench_random.chance(3))
+          target = target | 36'd1;
+        base = generator_regs[region + 1][35:0];
+        op.base_reg = 5'(region + 1);
+        op.offset = 12'(target - base);
+        op.sgn = bench_random.chance(50);
+        op.dst = 5'(bench_random.range(8, 31));
+        op.tag = next_tag();
+        op.pc = 35'(24'h800 + bench_random.below(16) * 2);
+        op.data = bench_random.next64();
+        op.win = op.kind == OP_LOAD && bench_random.chance(window_percent);
+        prog.push_back(op);
+      end
+    end
+  endfunction
+
+  function automatic void traffic_settings(int regions, int store_pct, int train_pct, int window_pct);
+    traffic_regions = regions;
+    store_percent = store_pct;
+    train_percent = train_pct;
+    window_percent = window_pct;
+  endfunction
+
+  task automatic traffic(int count, int limit);
+    prog.delete();
+    final_value.delete();
+    traffic_prologue();
+    make_traffic(count);
+    run_program(limit);
+  endtask
+
+  // DIRECTED ADDRESSES
+  function automatic logic [63:0] addr_of(int region, int set_index, int dword);
+    return line_address(region, set_index, dword);
+  endfunction
+
+  // A trained PC for each directed case, each in its own predictor set
+  function automatic logic [35:1] case_pc(int number);
+    return 35'(24'h2000 + number * 2);
+  endfunction
+
+  task automatic train_and_wait(logic [35:1] pc);
+    train(pc);
+    ticks(4);
+  endtask
+
+  // Early-eligible load: window at edge w, in-order copy after a gap
+  task automatic early_pair(logic [5:0] tag, logic [35:1] pc, logic [63:0] addr, logic [1:0] size, bit sgn,
+                            logic [4:0] dst, int gap, int port);
+    window(tag, pc, 5'd1, addr, 12'd0, size, sgn);
+    ticks(gap - 1);
+    issue(0, tag, addr, 12'd0, size, sgn, dst, '0, port, port == EXPECT_EARLY ? 2 : 0);
+  endtask
+
+  task automatic delta_expect(logic [11:0] addr, int count_before, int delta, string what);
+    int value;
+    read_counter(addr, value);
+    if (value != count_before + delta)
+      fail($sformatf("%s: counter %h moved by %0d, expected %0d", what, addr, value - count_before, delta));
+  endtask
+
+  // INITIAL RESET
+  // hresetn is low for the first eight hclk edges by the master's own start
+  task automatic power_on();
+    rst_n = 0;
+    tick();
+    u_l2.reseed(64'(seed) * 64'h2000_0003 + 64'd5);
+    ticks(8);
+    rst_n = 1;
+    wait_core_ready(200);
+    u_ahb.checks_on = 1;
+    u_ahb.idle(4);
+    tick();
+  endtask
+
+  // ================================================================
+  // PLAIN TRAFFIC AND STORE BURSTS
+  // ================================================================
+  task automatic test_plain();
+    logic [63:0] a;
+    int loads_before;
+
+    // Fills, then hits of every size and sign
+    for (int r = 0; r < 4; r++)
+      load(next_tag(), addr_of(r, 3, 0), 2'd3, 0, 5'd8);
+    drain(2000);
+    for (int size = 0; size < 4; size++)
+      for (int sgn = 0; sgn < 2; sgn++)
+        for (int byte_index = 0; byte_index < 8; byte_index += (1 << size)) begin
+          a = addr_of(size, 3, 5) + 64'(byte_index);
+          issue(0, next_tag(), a - 64'd24, 12'd24, 2'(size), sgn[0], 5'(9 + byte_index), '0, EXPECT_RES, 5);
+        end
+    drain(1000);
+
+    // Negative offsets, address wrap at bit 36 and ignored upper base bits
+    issue(0, next_tag(), addr_of(0, 3, 6) + 64'h800, 12'h800, 2'd3, 0, 5'd10, '0, EXPECT_RES, 0);
+    issue(0, next_tag(), 64'hABCD_0000_0000_0000 | addr_of(1, 3, 1), 12'd0, 2'd2, 1, 5'd11, '0, EXPECT_RES, 0);
+    issue(0, next_tag(), 64'h0000_000F_FFFF_FFF8, 12'h010, 2'd3, 0, 5'd12, '0, EXPECT_RES, 0);
+    drain(2000);
+
+    // Misaligned loads and stores fault without touching memory
+    for (int size = 1; size < 4; size++) begin
+      issue(0, next_tag(), addr_of(2, 3, 2) + 64'd1, 12'd0, 2'(size), 0, 5'd13, '0, EXPECT_RES, 0);
+      issue(1, next_tag(), addr_of(2, 3, 2) + 64'(1 << (size - 1)) + 64'd1, 12'd0, 2'(size), 0, 5'd0,
+            64'hFFFF_FFFF_FFFF_FFFF, EXPECT_RES, 0);
+    end
+    load(next_tag(), addr_of(2, 3, 2), 2'd3, 0, 5'd14);
+    drain(1000);
+
+    // Stores of every size, read back at once and after the buffer drains
+    for (int size = 0; size < 4; size++) begin
+      a = addr_of(3, 3, size);
+      store(next_tag(), a + 64'(1 << size), 2'(size), bench_random.next64());
+      load(next_tag(), a, 2'd3, 0, 5'd15);
+      load(next_tag(), a + 64'(1 << size), 2'(size), 1, 5'd16);
+    end
+    ticks(20);
+    for (int size = 0; size < 4; size++)
+      load(next_tag(), addr_of(3, 3, size), 2'd3, 0, 5'd17);
+    drain(1000);
+
+    // DR-4: bursts of three and four stores to one clean line and to one doubleword
+    for (int burst = 3; burst <= 4; burst++) begin
+      load(next_tag(), addr_of(4, 10 + burst, 0), 2'd3, 0, 5'd18);
+      load(next_tag(), addr_of(4, 20 + burst, 0), 2'd3, 0, 5'd18);
+      drain(2000);
+      for (int n = 0; n < burst; n++)
+        store(next_tag(), addr_of(4, 10 + burst, n), 2'd3, bench_random.next64());
+      for (int n = 0; n < burst; n++)
+        load(next_tag(), addr_of(4, 10 + burst, n), 2'd3, 0, 5'(19 + n));
+      for (int n = 0; n < burst; n++)
+        store(next_tag(), addr_of(4, 20 + burst, 0) + 64'(2 * n), 2'd1, bench_random.next64());
+      load(next_tag(), addr_of(4, 20 + burst, 0), 2'd3, 0, 5'd23);
+      drain(1000);
+    end
+
+    // Store misses allocate the line
+    for (int r = 0; r < 3; r++)
+      store(next_tag(), addr_of(r, 30, 1), 2'd2, bench_random.next64());
+    for (int r = 0; r < 3; r++)
+      load(next_tag(), addr_of(r, 30, 1), 2'd3, 0, 5'd24);
+    drain(2000);
+
+    // Back-to-back hits keep iss_ready high
+    loads_before = loads_captured;
+    begin
+      longint first;
+      first = cycle;
+      for (int n = 0; n < 64; n++)
+        issue(0, next_tag(), addr_of(n % 4, 3, n % 8), 12'd0, 2'd3, 0, 5'(8 + n % 20), '0, EXPECT_RES, 5);
+      if (cycle - first != 64)
+        fail($sformatf("64 back-to-back hits took %0d cycles", cycle - first));
+    end
+    drain(1000);
+
+    // Random traffic over a few sets
+    traffic_sets = '{3, 13, 30};
+    traffic_settings(6, 30, 0, 0);
+    traffic(600, 40000);
+    check_counters("plain");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // EARLY VALIDATION, REPLAY AND THE PREDICTOR, DR-10 FLUSH
+  // ================================================================
+  task automatic test_early();
+    int alloc0;
+    int valid0;
+    int fail0;
+    int miss0;
+    logic [63:0] a;
+    logic [5:0] t;
+    logic [31:0] ctrl;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 0; s < 8; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(4000);
+
+    // Cold PC: no entry, pipe result
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), case_pc(0), addr_of(0, 0, 1), 2'd3, 0, 5'd9, 16, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "untrained PC");
+
+    // Trained PC: a window load eight edges after the report is validated
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    read_counter(REG_EARLY_VALID, valid0);
+    trn_valid = 1;
+    trn_pc = case_pc(1);
+    tick();
+    trn_valid = 0;
+    ticks(7);
+    early_pair(next_tag(), case_pc(1), addr_of(0, 1, 2), 2'd3, 0, 5'd10, 16, EXPECT_EARLY);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 1, "trained PC");
+    delta_expect(REG_EARLY_VALID, valid0, 1, "trained PC");
+
+    // Every size and sign through early_
+    for (int size = 0; size < 4; size++)
+      for (int sgn = 0; sgn < 2; sgn++) begin
+        a = addr_of(1, 2, 3) + 64'((size * 3 + sgn) % 8 & ~((1 << size) - 1));
+        early_pair(next_tag(), case_pc(1), a, 2'(size), sgn[0], 5'(11 + size), 16, EXPECT_EARLY);
+      end
+    drain(200);
+
+    // In-order copy at w+1 cancels the allocation, at w+2 finds it not done
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    t = next_tag();
+    early_pair(t, case_pc(1), addr_of(0, 2, 0), 2'd3, 0, 5'd12, 1, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "in-order copy one edge after the window copy");
+    early_pair(t, case_pc(1), addr_of(0, 3, 3), 2'd3, 0, 5'd12, 20, EXPECT_EARLY);
+    early_pair(next_tag(), case_pc(1), addr_of(0, 2, 1), 2'd3, 0, 5'd13, 2, EXPECT_RES);
+    drain(200);
+    for (int gap = 3; gap < 14; gap++)
+      early_pair(next_tag(), case_pc(1), addr_of(1, 3, gap % 8), 2'd3, 0, 5'd14, gap, EXPECT_ANY);
+    drain(200);
+
+    // Misaligned window load takes no entry
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), case_pc(1), addr_of(0, 4, 0) + 64'd2, 2'd2, 0, 5'd15, 16, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "misaligned window load");
+
+    // Early op on an uncached line fails and never sends a miss request
+    read_counter(REG_MISSES, miss0);
+    window(next_tag(), case_pc(1), 5'd1, addr_of(5, 40, 0), 12'd0, 2'd3, 0);
+    t = 6'(tag_counter);
+    ticks(30);
+    if (u_l2.requests != miss0)
+      fail("miss request sent for an early op");
+    issue(0, t, addr_of(5, 40, 0), 12'd0, 2'd3, 0, 5'd16, '0, EXPECT_RES, 0);
+    drain(500);
+    delta_expect(REG_MISSES, miss0, 1, "early op on an uncached line");
+
+    // EARLY_EN clear: no entry
+    ahb_write(REG_CTRL, CTRL_TRAIN_EN);
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), case_pc(1), addr_of(0, 5, 0), 2'd3, 0, 5'd17, 16, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "EARLY_EN clear");
+
+    // TRAIN_EN clear: reports ignored
+    ahb_write(REG_CTRL, CTRL_EARLY_EN);
+    train_and_wait(case_pc(2));
+    ahb_write(REG_CTRL, CTRL_EARLY_EN | CTRL_TRAIN_EN);
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), case_pc(2), addr_of(0, 5, 1), 2'd3, 0, 5'd18, 16, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "report with TRAIN_EN clear");
+
+    // Three failures stop the prediction, a report brings it back
+    train_and_wait(case_pc(3));
+    read_counter(REG_EARLY_FAIL, fail0);
+    for (int n = 0; n < 3; n++) begin
+      t = next_tag();
+      window(t, case_pc(3), 5'd2, addr_of(0, 6, n), 12'd0, 2'd3, 0);
+      ticks(14);
+      write_reg(0, 5'd2, addr_of(0, 6, n));
+      tick();
+      issue(0, t, addr_of(0, 6, n), 12'd0, 2'd3, 0, 5'd19, '0, EXPECT_RES, 0);
+      drain(200);
+    end
+    delta_expect(REG_EARLY_FAIL, fail0, 3, "register flags on done entries");
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), case_pc(3), addr_of(0, 6, 4), 2'd3, 0, 5'd20, 16, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "counter at three");
+    train_and_wait(case_pc(3));
+    early_pair(next_tag(), case_pc(3), addr_of(0, 6, 5), 2'd3, 0, 5'd20, 16, EXPECT_EARLY);
+    drain(200);
+
+    // Predictor flush
+    ahb_write(REG_CTRL, CTRL_EARLY_EN | CTRL_TRAIN_EN | CTRL_PRED_FLUSH);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        ahb_read(REG_CTRL, ctrl);
+        polls++;
+      end while (ctrl[2] && polls < 40);
+      if (ctrl[2])
+        fail("CTRL.PRED_FLUSH still reads 1 after 40 reads");
+      if (ctrl[1:0] != 2'b11)
+        fail($sformatf("CTRL reads %h after a predictor flush", ctrl));
+    end
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), case_pc(1), addr_of(0, 7, 0), 2'd3, 0, 5'd21, 16, EXPECT_RES);
+    drain(200);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, "after the predictor flush");
+
+    // DR-10: win_flush at w, w+1 and w+2, then the tag at another address
+    train_and_wait(case_pc(4));
+    for (int d = 0; d < 3; d++) begin
+      read_counter(REG_EARLY_ALLOC, alloc0);
+      t = next_tag();
+      win_valid = 1;
+      win_tag = t;
+      win_pc = case_pc(4);
+      win_base_reg = 5'd1;
+      win_base = addr_of(2, 1, d);
+      win_offset = 0;
+      win_size = 3;
+      win_signed = 0;
+      if (d == 0)
+        win_flush = 1;
+      tick();
+      win_valid = 0;
+      win_flush = 0;
+      if (d > 0) begin
+        ticks(d - 1);
+        flush_pulse();
+      end
+      ticks(16);
+      issue(0, t, addr_of(3, 1, d + 4), 12'd0, 2'd3, 0, 5'd22, '0, EXPECT_RES, 0);
+      drain(200);
+      delta_expect(REG_EARLY_ALLOC, alloc0, 0, $sformatf("win_flush %0d edges after the window load", d));
+      early_pair(t, case_pc(4), addr_of(3, 2, d), 2'd3, 0, 5'd22, 16, EXPECT_EARLY);
+      drain(200);
+    end
+    // Flush of a done entry
+    t = next_tag();
+    window(t, case_pc(4), 5'd1, addr_of(2, 2, 0), 12'd0, 2'd3, 0);
+    ticks(14);
+    flush_pulse();
+    issue(0, t, addr_of(3, 3, 1), 12'd0, 2'd3, 0, 5'd23, '0, EXPECT_RES, 0);
+    drain(200);
+
+    // More window loads than entries
+    begin
+      logic [5:0] tags [24];
+      for (int n = 0; n < 24; n++) begin
+        tags[n] = next_tag();
+        window(tags[n], case_pc(4), 5'd1, addr_of(n % 4, n % 8, n % 8), 12'd0, 2'd3, 0);
+      end
+      ticks(20);
+      for (int n = 0; n < 24; n++)
+        issue(0, tags[n], addr_of(n % 4, n % 8, n % 8), 12'd0, 2'd3, 0, 5'(8 + n), '0, EXPECT_ANY, 0);
+      drain(400);
+    end
+
+    // Random traffic with trained PCs and window copies
+    for (int n = 0; n < 16; n++)
+      train(35'(24'h800 + n * 2));
+    traffic_sets = '{0, 1, 2, 3, 4, 5, 6, 7};
+    traffic_settings(4, 15, 6, 90);
+    win_ahead_min = 4;
+    win_ahead_max = 14;
+    traffic(800, 40000);
+    check_counters("early");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // DR-2 REGISTER AND STORE VIOLATIONS
+  // ================================================================
+  task automatic test_violation();
+    int alloc0;
+    int fail0;
+    logic [5:0] t;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] value;
+    int number;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 0; s < 8; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(4000);
+    for (int n = 0; n < 40; n++)
+      train(case_pc(n));
+    ticks(20);
+    number = 0;
+
+    // Base written from the window capture to past the allocation, same value
+    for (int d = -1; d <= 5; d++) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        read_counter(REG_EARLY_ALLOC, alloc0);
+        t = next_tag();
+        a = addr_of(lane, 1 + (number % 7), number % 8);
+        if (d < 0) begin
+          write_reg(lane, 5'd5, a);
+          tick();
+        end
+        win_valid = 1;
+        win_tag = t;
+        win_pc = case_pc(number);
+        win_base_reg = 5'd5;
+        win_base = a;
+        win_offset = 0;
+        win_size = 3;
+        win_signed = 0;
+        if (d == 0)
+          write_reg(lane, 5'd5, a);
+        tick();
+        if (!win_captured)
+          fail("window load not captured");
+        win_valid = 0;
+        for (int c = 1; c <= 5; c++) begin
+          if (c == d)
+            write_reg(lane, 5'd5, a);
+          tick();
+        end
+        ticks(12);
+        issue(0, t, a, 12'd0, 2'd3, 0, 5'd9, '0, d < 0 ? EXPECT_EARLY : EXPECT_RES, 0);
+        drain(200);
+        delta_expect(REG_EARLY_ALLOC, alloc0, 1, $sformatf("window load with base write at w+(%0d)", d));
+        number++;
+      end
+    end
+
+    // Bypassed producer: the window copy read the old base, the write lands
+    // zero, one and two cycles after the in-order issue
+    for (int d = 0; d <= 2; d++) begin
+      t = next_tag();
+      a = addr_of(1, 4, d);
+      b = addr_of(2, 5, d + 3);
+      window(t, case_pc(number), 5'd6, a, 12'd0, 2'd3, 0);
+      ticks(16);
+      iss_valid = 1;
+      iss_tag = t;
+      iss_store = 0;
+      iss_base = b;
+      iss_offset = 0;
+      iss_size = 3;
+      iss_signed = 0;
+      iss_dst = 5'd10;
+      next_expect_port = EXPECT_RES;
+      next_expect_latency = 0;
+      if (d == 0)
+        write_reg(1, 5'd6, b);
+      tick();
+      if (!iss_captured)
+        fail("in-order load not captured");
+      iss_valid = 0;
+      if (d == 1)
+        write_reg(1, 5'd6, b);
+      tick();
+      if (d == 2)
+        write_reg(1, 5'd6, b);
+      tick();
+      drain(200);
+      number++;
+    end
+
+    // Late write to the base: a failure on a done entry
+    read_counter(REG_EARLY_FAIL, fail0);
+    t = next_tag();
+    a = addr_of(3, 6, 2);
+    window(t, case_pc(number), 5'd7, a, 12'd0, 2'd3, 0);
+    ticks(14);
+    write_reg(0, 5'd7, a);
+    ticks(2);
+    issue(0, t, a, 12'd0, 2'd3, 0, 5'd11, '0, EXPECT_RES, 0);
+    drain(200);
+    delta_expect(REG_EARLY_FAIL, fail0, 1, "register write after the entry was done");
+    number++;
+
+    // Store to the same doubleword after the early op is done
+    read_counter(REG_EARLY_FAIL, fail0);
+    t = next_tag();
+    a = addr_of(0, 7, 3);
+    window(t, case_pc(number), 5'd1, a, 12'd0, 2'd3, 0);
+    ticks(14);
+    store(next_tag(), a + 64'd4, 2'd1, 64'h1234);
+    ticks(2);
+    issue(0, t, a, 12'd0, 2'd3, 0, 5'd12, '0, EXPECT_RES, 0);
+    drain(200);
+    delta_expect(REG_EARLY_FAIL, fail0, 1, "store to the doubleword of a done entry");
+    number++;
+
+    // Store to another doubleword of the line: still validated
+    t = next_tag();
+    window(t, case_pc(number), 5'd1, a, 12'd0, 2'd3, 0);
+    ticks(14);
+    store(next_tag(), a + 64'd8, 2'd3, 64'h5555_6666_7777_8888);
+    ticks(2);
+    issue(0, t, a, 12'd0, 2'd3, 0, 5'd13, '0, EXPECT_EARLY, 2);
+    drain(200);
+    number++;
+
+    // Older store still in the buffer: the early op forwards it
+    store(next_tag(), a, 2'd2, 64'hCAFE_F00D);
+    t = next_tag();
+    window(t, case_pc(number), 5'd1, a, 12'd0, 2'd3, 0);
+    ticks(14);
+    issue(0, t, a, 12'd0, 2'd3, 0, 5'd14, '0, EXPECT_EARLY, 2);
+    drain(200);
+    number++;
+
+    // Store to the doubleword at every point of the early op's flight
+    for (int d = 1; d <= 12; d++) begin
+      t = next_tag();
+      a = addr_of(d % 4, 2 + d % 5, d % 8);
+      window(t, case_pc(number), 5'd1, a, 12'd0, 2'd2, 1);
+      ticks(d - 1);
+      value = bench_random.next64();
+      store(next_tag(), a + 64'(d % 2 ? 0 : 4), 2'(d % 3), value);
+      ticks(14);
+      issue(0, t, a, 12'd0, 2'd2, 1, 5'd15, '0, EXPECT_ANY, 0);
+      drain(200);
+      number++;
+    end
+
+    // Random traffic: base registers rewritten while window loads fly
+    for (int n = 0; n < 16; n++)
+      train(35'(24'h800 + n * 2));
+    traffic_sets = '{1, 2, 3, 4};
+    traffic_settings(4, 25, 6, 90);
+    win_ahead_min = 3;
+    win_ahead_max = 12;
+    load_wb_delay = 2;
+    traffic(800, 40000);
+    check_counters("violation");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // DR-3 RESULT COLLISIONS
+  // ================================================================
+  task automatic test_collide();
+    logic [5:0] tv;
+    logic [5:0] tp;
+    int port;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 0; s < 8; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(4000);
+    train_and_wait(case_pc(1));
+
+    for (int behind = 1; behind <= 5; behind++)
+      for (int same = 0; same < 2; same++) begin
+        tv = next_tag();
+        tp = next_tag();
+        window(tv, case_pc(1), 5'd1, addr_of(1, behind, same), 12'd0, 2'd3, 0);
+        ticks(16);
+        issue(0, tp, addr_of(2, behind, same + 2), 12'd0, 2'd3, 0, 5'd20, '0, EXPECT_RES, 5);
+        ticks(behind - 1);
+        if (behind == 3 || (same && behind < 4))
+          port = EXPECT_RES;
+        else
+          port = EXPECT_EARLY;
+        issue(0, tv, addr_of(1, behind, same), 12'd0, 2'd3, 0, same ? 5'd20 : 5'd21, '0, port, 0);
+        drain(200);
+      end
+
+    // The pipe load misses; the validated load may leave before it
+    for (int same = 0; same < 2; same++) begin
+      tv = next_tag();
+      tp = next_tag();
+      window(tv, case_pc(1), 5'd1, addr_of(1, 7, same), 12'd0, 2'd3, 0);
+      ticks(16);
+      issue(0, tp, addr_of(6, 50 + same, 0), 12'd0, 2'd3, 0, 5'd22, '0, EXPECT_RES, 0);
+      issue(0, tv, addr_of(1, 7, same), 12'd0, 2'd3, 0, same ? 5'd22 : 5'd23, '0,
+            same ? EXPECT_RES : EXPECT_ANY, 0);
+      drain(500);
+    end
+
+    // Streams of pipe loads with validated loads between them
+    for (int round = 0; round < 20; round++) begin
+      logic [5:0] tags [8];
+      logic [4:0] dsts [8];
+      for (int n = 0; n < 8; n++) begin
+        tags[n] = next_tag();
+        dsts[n] = 5'(24 + bench_random.below(4));
+        if (n % 2 == 0)
+          window(tags[n], case_pc(1), 5'd1, addr_of(n % 4, n, round % 8), 12'd0, 2'd3, 0);
+      end
+      ticks(16);
+      for (int n = 0; n < 8; n++) begin
+        issue(0, tags[n], addr_of(n % 4, n, round % 8), 12'd0, 2'd3, 0, dsts[n], '0, EXPECT_ANY, 0);
+        ticks(bench_random.below(3));
+      end
+      drain(300);
+    end
+
+    traffic_sets = '{0, 1, 2, 3, 4, 5, 6, 7};
+    for (int n = 0; n < 16; n++)
+      train(35'(24'h800 + n * 2));
+    traffic_settings(4, 10, 4, 95);
+    win_ahead_min = 6;
+    win_ahead_max = 16;
+    traffic(800, 40000);
+    check_counters("collide");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // MISSES AND VICTIMS: DR-5, DR-6, DR-8, FILL ORDER, STRAY BEATS
+  // ================================================================
+  task automatic dirty_set(int set_index, int first_region);
+    for (int r = 0; r < 4; r++)
+      store(next_tag(), addr_of(first_region + r, set_index, r), 2'd3, bench_random.next64());
+  endtask
+
+  task automatic test_miss();
+    // DR-8: ready inputs tied high
+    u_l2.miss_ready_mode = 0;
+    u_l2.vic_ready_mode = 0;
+    u_l2.fill_gap_max = 0;
+    u_l2.fill_shuffle = 0;
+    traffic_sets = '{9, 17};
+    traffic_settings(7, 45, 0, 0);
+    traffic(500, 60000);
+    check_counters("ready tied high");
+
+    // DR-5: vic_ready held low for a whole miss latency, two back-to-back
+    // misses with dirty victims, then both lines reloaded
+    u_l2.vic_ready_mode = 2;
+    u_l2.vic_stall_cycles = 60;
+    u_l2.fill_delay_min = 8;
+    u_l2.fill_delay_max = 20;
+    for (int round = 0; round < 3; round++) begin
+      int s;
+      s = 20 + round;
+      dirty_set(s, 0);
+      drain(3000);
+      load(next_tag(), addr_of(4, s, 0), 2'd3, 0, 5'd8);
+      load(next_tag(), addr_of(5, s, 0), 2'd3, 0, 5'd9);
+      drain(3000);
+      for (int r = 0; r < 4; r++)
+        load(next_tag(), addr_of(r, s, r), 2'd3, 0, 5'(10 + r));
+      drain(3000);
+    end
+    traffic_sets = '{21, 22};
+    traffic_settings(7, 50, 0, 0);
+    traffic(300, 60000);
+
+    // DR-6: store to clean line A waits in the buffer while loads hit the
+    // other three ways, then a miss in the same set
+    u_l2.vic_ready_mode = 1;
+    u_l2.fill_delay_min = 3;
+    u_l2.fill_delay_max = 12;
+    for (int round = 0; round < 2; round++) begin
+      int s;
+      s = 9 + round * 16;
+      for (int r = 0; r < 4; r++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+      drain(3000);
+      store(next_tag(), addr_of(0, s, 1), 2'd3, 64'hD6D6_0000_0000_0001 + 64'(round));
+      for (int r = 1; r < 4; r++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'(9 + r));
+      load(next_tag(), addr_of(4, s, 0), 2'd3, 0, 5'd13);
+      drain(3000);
+      load(next_tag(), addr_of(0, s, 1), 2'd3, 0, 5'd14);
+      drain(3000);
+    end
+
+    // Out-of-order beats with gaps, stray beats
+    u_l2.miss_ready_mode = 1;
+    u_l2.fill_shuffle = 1;
+    u_l2.fill_gap_max = 6;
+    u_l2.stray_percent = 6;
+    traffic_sets = '{9, 30, 41};
+    traffic_settings(7, 35, 0, 0);
+    traffic(600, 60000);
+    ticks(200);
+
+    // Miss followed by a dense run of ops: the replay queue
+    u_l2.stray_percent = 2;
+    for (int round = 0; round < 10; round++) begin
+      load(next_tag(), addr_of(6, 50 + round, 0), 2'd3, 0, 5'd8);
+      store(next_tag(), addr_of(0, 9, round % 8), 2'd3, bench_random.next64());
+      load(next_tag(), addr_of(0, 9, round % 8), 2'd3, 0, 5'd9);
+      load(next_tag(), addr_of(6, 50 + round, 1), 2'd3, 0, 5'd10);
+      store(next_tag(), addr_of(6, 50 + round, 2), 2'd3, bench_random.next64());
+      load(next_tag(), addr_of(6, 50 + round, 2), 2'd3, 0, 5'd11);
+      drain(3000);
+    end
+    u_l2.stray_percent = 0;
+    check_counters("miss");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // CORE RESET ALONE
+  // ================================================================
+  task automatic ahb_until_okay(logic [11:0] addr, output logic [31:0] data, input int limit);
+    int resp;
+    int tries;
+    tries = 0;
+    do begin
+      u_ahb.read(addr, data, resp);
+      tries++;
+    end while (resp != RESP_OKAY && tries < limit);
+    if (resp != RESP_OKAY)
+      fail($sformatf("AHB still answers ERROR after %0d reads once the core side is ready", limit));
+    tick();
+  endtask
+
+  // First cycle after the readies rise: a load, then a store and its read-back
+  task automatic first_access_after_reset();
+    logic [63:0] a;
+    logic [63:0] value;
+    a = addr_of(1, 12, 3);
+    value = bench_random.next64();
+    iss_valid = 1;
+    iss_tag = next_tag();
+    iss_store = 0;
+    iss_base = a;
+    iss_offset = 0;
+    iss_size = 3;
+    iss_signed = 0;
+    iss_dst = 5'd30;
+    while (!core_ready_rose)
+      tick();
+    tick();
+    if (!iss_captured)
+      fail("load presented in the first cycle after the readies rose was not captured");
+    iss_valid = 0;
+    store(next_tag(), a, 2'd3, value);
+    load(next_tag(), a, 2'd3, 0, 5'd31);
+    drain(3000);
+  endtask
+
+  task automatic reset_during(string what);
+    logic [31:0] data;
+    int resp;
+    core_reset(6);
+    u_ahb.read(REG_LOADS, data, resp);
+    if (!core_ready && resp != RESP_ERROR)
+      fail($sformatf("AHB read during the core sweep (%s) answered %0d, expected ERROR", what, resp));
+    first_access_after_reset();
+    ahb_until_okay(REG_CTRL, data, 20);
+    if (data != 32'h3)
+      fail($sformatf("CTRL reads %h after a core reset (%s)", data, what));
+    check_counters($sformatf("after a core reset (%s)", what));
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    int resp;
+
+    u_l2.vic_ready_mode = 1;
+    u_l2.stray_percent = 0;
+    traffic_sets = '{12, 20};
+    traffic_settings(7, 45, 3, 50);
+
+    // Mid-traffic with a miss outstanding and AHB reads going on
+    background_on = 1;
+    fork
+      ahb_background();
+    join_none
+    prog.delete();
+    traffic_prologue();
+    make_traffic(3000);
+    engine_start();
+    ticks(300);
+    while (u_l2.outstanding == 0)
+      tick();
+    ticks(2);
+    background_on = 0;
+    core_reset(6);
+    u_ahb.idle(4);
+    first_access_after_reset();
+    ahb_until_okay(REG_CTRL, data, 20);
+    if (data != 32'h3)
+      fail($sformatf("CTRL reads %h after a core reset", data));
+    check_counters("after a core reset with a miss outstanding");
+
+    // Partly sent victim
+    u_l2.vic_ready_mode = 1;
+    prog.delete();
+    traffic_prologue();
+    make_traffic(3000);
+    engine_start();
+    begin
+      int waited;
+      waited = 0;
+      while (!u_l2.victim_partial && waited < 20000) begin
+        tick();
+        waited++;
+      end
+      if (!u_l2.victim_partial)
+        fail("no victim transfer seen to reset into");
+    end
+    reset_during("partly sent victim");
+
+    // Inside the AHB request window
+    for (int delay = 0; delay < 6; delay++) begin
+      int id;
+      logic [31:0] unused;
+      ahb_write(REG_PARITY, 32'h11);
+      id = u_ahb.post(1'b1, REG_CTRL, 32'h0, 3'd2, 2'b10);
+      while (!u_ahb.data_valid)
+        tick();
+      ticks(delay * 2);
+      core_reset(6);
+      u_ahb.wait_done(id, resp, unused);
+      if (resp == RESP_LOST)
+        fail("AHB access lost in a core reset");
+      first_access_after_reset();
+      ahb_until_okay(REG_CTRL, data, 20);
+      if (data != 32'h3)
+        fail($sformatf("CTRL reads %h after a core reset inside the request window", data));
+      ahb_expect(REG_PARITY, 32'h0, "PARITY after a core reset");
+    end
+
+    // After odd and even numbers of accesses, the last one a counter write
+    for (int count = 1; count <= 4; count++) begin
+      for (int n = 0; n < count - 1; n++)
+        ahb_expect(REG_CTRL, 32'h3, "CTRL before a core reset");
+      ahb_write(REG_LOADS, 32'h1234_0000 + 32'(count));
+      counter_offset[REG_LOADS] = 32'h1234_0000 + 32'(count) - loads_captured;
+      u_ahb.idle(3);
+      reset_during($sformatf("after %0d accesses", count));
+    end
+
+    // Traffic after it all
+    u_l2.stray_percent = 3;
+    traffic_sets = '{12, 20, 33};
+    traffic(600, 60000);
+    check_counters("reset_core end");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // AHB RESET ALONE
+  // ================================================================
+  task automatic test_reset_ahb();
+    logic [31:0] data;
+    logic [31:0] ctrl_value;
+    int resp;
+    int id_read;
+    int id_write;
+    logic [31:0] unused;
+
+    // Core traffic runs throughout
+    traffic_sets = '{5, 6, 7};
+    traffic_settings(5, 30, 3, 50);
+    prog.delete();
+    traffic_prologue();
+    make_traffic(9000);
+    engine_start();
+
+    // Inside the request window of a write and of a read
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] next_value;
+      old_value = 32'h100 + 32'(delay);
+      new_value = 32'h200 + 32'(delay);
+      next_value = 32'h300 + 32'(delay);
+      ahb_write(REG_PARITY, old_value);
+      if (delay % 2 == 0)
+        id_write = u_ahb.post(1'b1, REG_PARITY, new_value, 3'd2, 2'b10);
+      else
+        id_write = u_ahb.post(1'b0, REG_PARITY, '0, 3'd2, 2'b10);
+      @(posedge hclk);
+      while (!u_ahb.data_valid)
+        @(posedge hclk);
+      u_ahb.idle(delay);
+      u_ahb.pulse_reset(4);
+      id_read = u_ahb.post(1'b0, REG_PARITY, '0, 3'd2, 2'b10);
+      id_write = u_ahb.post(1'b1, REG_PARITY, next_value, 3'd2, 2'b10);
+      u_ahb.wait_done(id_read, resp, data);
+      if (resp != RESP_OKAY)
+        fail($sformatf("first read after hresetn answered %0d", resp));
+      else if (data != old_value && !(delay % 2 == 0 && data == new_value))
+        fail($sformatf("read after hresetn gives %h, expected %h or the interrupted write %h",
+                       data, old_value, new_value));
+      u_ahb.wait_done(id_write, resp, unused);
+      if (resp != RESP_OKAY)
+        fail($sformatf("first write after hresetn answered %0d", resp));
+      ahb_expect(REG_PARITY, next_value, "write in the first cycle after hresetn");
+    end
+
+    // After odd and even numbers of accesses
+    for (int count = 1; count <= 4; count++) begin
+      ctrl_value = (count % 2 == 0) ? 32'h3 : 32'h1;
+      for (int n = 0; n < count - 1; n++)
+        ahb_read(REG_STATUS, data);
+      ahb_write(REG_CTRL, ctrl_value);
+      u_ahb.idle(2);
+      u_ahb.pulse_reset(4 + count);
+      id_read = u_ahb.post(1'b0, REG_CTRL, '0, 3'd2, 2'b10);
+      id_write = u_ahb.post(1'b1, REG_PARITY, 32'h400 + 32'(count), 3'd2, 2'b10);
+      u_ahb.wait_done(id_read, resp, data);
+      if (resp != RESP_OKAY || data != ctrl_value)
+        fail($sformatf("CTRL after hresetn following %0d accesses: response %0d, value %h, expected %h",
+                       count, resp, data, ctrl_value));
+      u_ahb.wait_done(id_write, resp, unused);
+      ahb_expect(REG_PARITY, 32'h400 + 32'(count), "write after hresetn");
+    end
+    ahb_write(REG_CTRL, 32'h3);
+
+    while (!engine_done)
+      tick();
+    engine_on = 0;
+    drain(6000);
+    check_counters("reset_ahb");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // AHB REGISTERS AND COUNTERS
+  // ================================================================
+  task automatic test_ahb();
+    logic [31:0] data0;
+    logic [31:0] data1;
+    int resp0;
+    int resp1;
+    logic [11:0] counters [9];
+    logic [11:0] unmapped [5];
+    int id;
+    logic [31:0] unused;
+
+    counters = '{REG_LOADS, REG_STORES, REG_MISSES, REG_VICTIMS, REG_EARLY_ALLOC,
+                 REG_EARLY_VALID, REG_EARLY_FAIL, REG_PRED_DROP, REG_PARITY};
+    unmapped = '{12'h008, 12'h00C, 12'h034, 12'h800, 12'hFFC};
+
+    // Reset values
+    ahb_expect(REG_CTRL, 32'h3, "reset value");
+    ahb_expect(REG_STATUS, 32'h0, "reset value");
+    foreach (counters[i])
+      ahb_expect(counters[i], 32'h0, "reset value");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'h0, "unmapped address");
+    end
+
+    // Sizes and alignments that get ERROR, with no effect
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2)
+        continue;
+      id = u_ahb.post(1'b1, REG_PARITY, 32'h77, 3'(size), 2'b10);
+      u_ahb.wait_done(id, resp0, unused);
+      if (resp0 != RESP_ERROR)
+        fail($sformatf("write of size %0d answered %0d, expected ERROR", size, resp0));
+      id = u_ahb.post(1'b0, REG_CTRL, '0, 3'(size), 2'b10);
+      u_ahb.wait_done(id, resp0, unused);
+      if (resp0 != RESP_ERROR)
+        fail($sformatf("read of size %0d answered %0d, expected ERROR", size, resp0));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      id = u_ahb.post(1'b1, REG_PARITY + 12'(offset), 32'h77, 3'd2, 2'b10);
+      u_ahb.wait_done(id, resp0, unused);
+      if (resp0 != RESP_ERROR)
+        fail($sformatf("write at offset %0d answered %0d, expected ERROR", offset, resp0));
+    end
+    ahb_expect(REG_PARITY, 32'h0, "after refused writes");
+
+    // BUSY and IDLE with hsel high take no access
+    id = u_ahb.post(1'b1, REG_PARITY, 32'h99, 3'd2, 2'b01);
+    id = u_ahb.post(1'b1, REG_PARITY, 32'h99, 3'd2, 2'b00);
+    u_ahb.wait_done(id, resp0, unused);
+    ahb_expect(REG_PARITY, 32'h0, "after BUSY and IDLE");
+
+    // Write and read back every counter
+    foreach (counters[i]) begin
+      ahb_write(counters[i], 32'hFFFF_FFFF);
+      ahb_expect(counters[i], 32'hFFFF_FFFF, "written counter");
+      ahb_write(counters[i], 32'h5A5A_A5A5 ^ 32'(i));
+      ahb_expect(counters[i], 32'h5A5A_A5A5 ^ 32'(i), "written counter");
+      ahb_write(counters[i], 32'h0);
+    end
+
+    // CTRL bits
+    for (int value = 0; value < 4; value++) begin
+      ahb_write(REG_CTRL, 32'(value));
+      ahb_expect(REG_CTRL, 32'(value), "CTRL");
+    end
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after writing ones with no error");
+
+    // Back-to-back reads, and reads after idle
+    for (int n = 0; n < 10; n++) begin
+      u_ahb.read_pair(REG_CTRL, REG_STATUS, data0, data1, resp0, resp1);
+      if (resp0 != RESP_OKAY || resp1 != RESP_OKAY || data0 != 32'h3 || data1 != 32'h0)
+        fail($sformatf("back-to-back reads: %h (%0d) %h (%0d)", data0, resp0, data1, resp1));
+      u_ahb.idle(n);
+    end
+
+    // Counters against the traffic
+    traffic_sets = '{2, 40};
+    for (int n = 0; n < 16; n++)
+      train(35'(24'h800 + n * 2));
+    traffic_settings(7, 40, 4, 80);
+    win_ahead_min = 4;
+    win_ahead_max = 12;
+    traffic(600, 60000);
+    check_counters("counters after traffic");
+    for (int n = 0; n < 4; n++) begin
+      u_ahb.read_pair(REG_LOADS, REG_STORES, data0, data1, resp0, resp1);
+      if (data0 != 32'(loads_captured) || data1 != 32'(stores_captured))
+        fail($sformatf("back-to-back counter reads %0d %0d, expected %0d %0d",
+                       data0, data1, loads_captured, stores_captured));
+    end
+
+    // Counter wrap
+    ahb_write(REG_LOADS, 32'hFFFF_FFFE);
+    ahb_write(REG_STORES, 32'hFFFF_FFFF);
+    for (int n = 0; n < 3; n++)
+      load(next_tag(), addr_of(0, 2, n), 2'd3, 0, 5'd8);
+    store(next_tag(), addr_of(0, 2, 7), 2'd3, 64'h1);
+    drain(1000);
+    ahb_expect(REG_LOADS, 32'h1, "LOADS after wrapping");
+    ahb_expect(REG_STORES, 32'h0, "STORES after wrapping");
+    counter_offset[REG_LOADS] = 1 - loads_captured;
+    counter_offset[REG_STORES] = 0 - stores_captured;
+
+    // Counter written while its events stream
+    begin
+      int count_before;
+      int count_after;
+      int value;
+      prog.delete();
+      traffic_prologue();
+      for (int n = 0; n < 400; n++) begin
+        op_t op;
+        op = blank_op(OP_LOAD);
+        op.base_reg = 5'd1;
+        op.offset = 12'(line_address(0, 2, n % 8)[35:0] - region_base(0)[35:0]);
+        op.size = 3;
+        op.dst = 5'd9;
+        op.tag = next_tag();
+        prog.push_back(op);
+      end
+      engine_start();
+      ticks(50);
+      count_before = loads_captured;
+      ahb_write(REG_LOADS, 32'h1000_0000);
+      count_after = loads_captured;
+      while (!engine_done)
+        tick();
+      engine_on = 0;
+      drain(1000);
+      read_counter(REG_LOADS, value);
+      if (value < 32'h1000_0000 + loads_captured - count_after || value > 32'h1000_0000 + loads_captured - count_before)
+        fail($sformatf("LOADS written during loads reads %h", value));
+      counter_offset[REG_LOADS] = value - loads_captured;
+    end
+
+    // Predictor drops: window loads hold the port, reports pile up
+    begin
+      int drop0;
+      int drops;
+      read_counter(REG_PRED_DROP, drop0);
+      for (int n = 0; n < 40; n++) begin
+        win_valid = 1;
+        win_tag = next_tag();
+        win_pc = 35'(24'h3000 + n * 2);
+        win_base_reg = 1;
+        win_base = addr_of(0, 2, 0);
+        win_offset = 0;
+        win_size = 3;
+        win_signed = 0;
+        trn_valid = 1;
+        trn_pc = 35'(24'h4000 + n * 2);
+        tick();
+      end
+      win_valid = 0;
+      trn_valid = 0;
+      flush_pulse();
+      ticks(20);
+      read_counter(REG_PRED_DROP, drops);
+      drops -= drop0;
+      if (drops < 30 || drops > 40)
+        fail($sformatf("PRED_DROP rose by %0d for 40 reports against 40 window loads", drops));
+    end
+
+    check_counters("ahb end");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // DR-9 TAG PARITY
+  // ================================================================
+  task automatic arm_parity();
+    logic [31:0] ctrl;
+    ahb_write(REG_CTRL, CTRL_EARLY_EN | CTRL_TRAIN_EN | CTRL_PAR_INJ);
+    ahb_read(REG_CTRL, ctrl);
+    if (ctrl != (CTRL_EARLY_EN | CTRL_TRAIN_EN | CTRL_PAR_INJ))
+      fail($sformatf("CTRL reads %h with PAR_INJ armed and no tag write", ctrl));
+  endtask
+
+  task automatic wait_parity_used();
+    logic [31:0] ctrl;
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(REG_CTRL, ctrl);
+      polls++;
+    end while (ctrl[3] && polls < 20);
+    if (ctrl[3])
+      fail("CTRL.PAR_INJ still armed after the tag write");
+  endtask
+
+  task automatic parity_counts(int expected_errors, string what);
+    logic [31:0] status;
+    ahb_expect(REG_PARITY, 32'(expected_errors), what);
+    ahb_read(REG_STATUS, status);
+    if (status[0] != (expected_errors != 0))
+      fail($sformatf("%s: STATUS.PARITY_ERR reads %b", what, status[0]));
+  endtask
+
+  task automatic test_parity();
+    int misses0;
+    int errors;
+    logic [63:0] a;
+    logic [63:0] b;
+    int victims0;
+
+    errors = 0;
+
+    // Clean line, hitting way. The fill takes the bad parity and the
+    // replay of the missing load finds it, so the line is fetched twice.
+    a = addr_of(0, 40, 0);
+    arm_parity();
+    read_counter(REG_MISSES, misses0);
+    load(next_tag(), a, 2'd3, 0, 5'd8);
+    drain(2000);
+    wait_parity_used();
+    errors++;
+    parity_counts(errors, "clean line, hitting way");
+    delta_expect(REG_MISSES, misses0, 2, "fill with bad parity, then the refetch");
+    read_counter(REG_MISSES, misses0);
+    load(next_tag(), a + 64'd8, 2'd3, 0, 5'd9);
+    drain(2000);
+    delta_expect(REG_MISSES, misses0, 0, "hit after the refetch");
+    ahb_write(REG_STATUS, 32'h0);
+    parity_counts(errors, "STATUS after writing zero");
+    ahb_write(REG_STATUS, 32'h1);
+    ahb_expect(REG_STATUS, 32'h0, "STATUS after write one to clear");
+
+    // Dirty line, hitting way: the store is lost
+    a = addr_of(2, 42, 0);
+    load(next_tag(), a, 2'd3, 0, 5'd8);
+    drain(2000);
+    arm_parity();
+    victims0 = u_l2.victims;
+    store(next_tag(), a + 64'd8, 2'd3, 64'hBAD0_BAD0_BAD0_BAD0);
+    drain(2000);
+    wait_parity_used();
+    arch_forget_line(a[35:6]);
+    read_counter(REG_MISSES, misses0);
+    load(next_tag(), a + 64'd8, 2'd3, 0, 5'd12);
+    drain(2000);
+    errors++;
+    parity_counts(errors, "dirty line, hitting way");
+    delta_expect(REG_MISSES, misses0, 1, "refetch of the dirty line");
+    if (u_l2.victims != victims0)
+      fail("a line with a tag parity error was written back");
+    ahb_write(REG_STATUS, 32'h1);
+
+    // Dirty line, other way: the error is found by a hit beside it
+    a = addr_of(3, 43, 0);
+    b = addr_of(4, 43, 0);
+    load(next_tag(), a, 2'd3, 0, 5'd8);
+    load(next_tag(), b, 2'd3, 0, 5'd8);
+    drain(2000);
+    arm_parity();
+    store(next_tag(), a + 64'd16, 2'd2, 64'h0000_0000_DEAD_0001);
+    drain(2000);
+    wait_parity_used();
+    arch_forget_line(a[35:6]);
+    victims0 = u_l2.victims;
+    read_counter(REG_MISSES, misses0);
+    load(next_tag(), b + 64'd8, 2'd3, 0, 5'd13);
+    drain(2000);
+    errors++;
+    parity_counts(errors, "dirty line, other way");
+    delta_expect(REG_MISSES, misses0, 0, "hit beside a bad way");
+    load(next_tag(), a + 64'd16, 2'd3, 0, 5'd14);
+    drain(2000);
+    delta_expect(REG_MISSES, misses0, 1, "reload of the invalidated line");
+    if (u_l2.victims != victims0)
+      fail("a line with a tag parity error was written back");
+
+    // The victim invalidation takes the bad parity: its way is invalid, so
+    // no error is found and the fill writes good parity
+    for (int r = 0; r < 4; r++)
+      store(next_tag(), addr_of(r, 44, r), 2'd3, bench_random.next64());
+    drain(3000);
+    arm_parity();
+    load(next_tag(), addr_of(5, 44, 0), 2'd3, 0, 5'd15);
+    drain(3000);
+    wait_parity_used();
+    parity_counts(errors, "bad parity on an invalidated victim way");
+    for (int r = 0; r < 6; r++)
+      load(next_tag(), addr_of(r, 44, r), 2'd3, 0, 5'(16 + r));
+    drain(3000);
+    parity_counts(errors, "set reloaded after the victim");
+
+    // Loads and stores to those sets afterwards
+    ahb_write(REG_CTRL, 32'h3);
+    traffic_sets = '{40, 41, 42, 43, 44};
+    traffic_settings(7, 40, 0, 0);
+    traffic(600, 60000);
+    begin
+      int count;
+      read_counter(REG_PARITY, count);
+      if (count < errors)
+        fail($sformatf("PARITY reads %0d after %0d injected errors", count, errors));
+    end
+    check_counters("parity");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // RANDOM MIXES AND THE WORKLOAD FROM THE MODEL
+  // ================================================================
+  task automatic test_case(string name, int limit);
+    u_l2.stray_percent = 2;
+    win_ahead_min = 3;
+    win_ahead_max = 14;
+    load_case(name);
+    background_on = 1;
+    fork
+      ahb_background();
+    join_none
+    run_program(limit);
+    background_on = 0;
+    u_ahb.idle(40);
+    check_counters(name);
+    check_final_registers();
+  endtask
+
+  task automatic test_workload();
+    real per_cycle;
+    u_l2.stray_percent = 0;
+    u_l2.miss_ready_mode = 1;
+    u_l2.vic_ready_mode = 1;
+    win_ahead_min = 3;
+    win_ahead_max = 10;
+    load_case("workload");
+    background_on = 1;
+    fork
+      ahb_background();
+    join_none
+    run_program(200000);
+    background_on = 0;
+    u_ahb.idle(40);
+    check_counters("workload");
+    check_final_registers();
+
+    if (segment_first_result < 0 || segment_loads < 1000) begin
+      fail($sformatf("the workload has no 1,000-cycle run of hitting loads (%0d loads)", segment_loads));
+    end else begin
+      per_cycle = real'(segment_results) / 1000.0;
+      $display("FIGURE load_to_use_cycles %0d", segment_max_latency);
+      $display("FIGURE loads_per_cycle %0.2f", per_cycle);
+      if (segment_max_latency > 5)
+        fail($sformatf("load-to-use %0d cycles, at most 5 allowed", segment_max_latency));
+      if (segment_results < 1000)
+        fail($sformatf("%0d loads in 1,000 cycles of back-to-back hits", segment_results));
+    end
+  endtask
+
+  // ================================================================
+  // RUN
+  // ================================================================
+  initial begin
+    longint watchdog_ns;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    bench_random = new(64'(seed) * 64'h1000_0001 + 64'd77);
+    tag_counter = 0;
+    background_on = 0;
+    traffic_sets = '{0};
+    traffic_regions = 4;
+    store_percent = 30;
+    train_percent = 0;
+    window_percent = 0;
+    for (int r = 0; r < 8; r++)
+      generator_regs[r] = '0;
+    trace_on = $test$plusargs("trace");
+    $display("test %s seed %0d", test, seed);
+
+    power_on();
+    case (test)
+      "plain":      test_plain();
+      "early":      test_early();
+      "violation":  test_violation();
+      "collide":    test_collide();
+      "miss":       test_miss();
+      "reset_core": test_reset_core();
+      "reset_ahb":  test_reset_ahb();
+      "ahb":        test_ahb();
+      "parity":     test_parity();
+      "mix":        test_case($sformatf("mix_%0d", seed), 200000);
+      "workload":   test_workload();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog: the longest run takes about 80 us
+  initial begin
+    #(300_000.0);
+    fail("watchdog: the run did not end in 300 us of simulated time");
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    $display("cycles %0d, loads %0d, stores %0d, early results %0d, misses %0d, victims %0d, stray beats %0d",
+             cycle, loads_captured, stores_captured, early_results, u_l2.requests, u_l2.victims, u_l2.strays);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", error_count);
+    $finish;
+  endfunction
+
+endmodule
