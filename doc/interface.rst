@@ -50,7 +50,10 @@ Clocks, resets and readiness
      - AHB reset, synchronous to ``hclk``, active low
 
 Both resets are synchronous and must be held low for at least four edges of
-their own clock. Each reset can be asserted alone, at any time.
+their own clock. Each reset can be asserted alone, at any time. Each reset is
+registered once at its pin, so it takes hold at the second edge at which it
+is low, and the rules below for "while the reset is low" apply from that
+edge on. A transfer at the first such edge may be taken and then lost.
 
 Core reset
 ~~~~~~~~~~
@@ -187,7 +190,11 @@ the following holds:
 - a load in the pipe puts its result in the ``res_`` register at edge n+2,
 - an older load still in the pipe (its result not yet in the ``res_``
   register at edge n+1) has the same destination register,
-- a flush, a squash or a miss is handled in that cycle.
+- a flush, a squash or a miss is handled in that cycle,
+- the load cannot enter the pipe in the cycle after its capture, because an
+  older op (a store waiting for the store buffer, or a miss) holds it at the
+  input register. An older store that has not passed its store check could
+  otherwise be missed.
 
 A validated load returns on ``early_`` with its result in the register at edge
 n+2, and does not use the pipe. Any other outcome sends the load through the
@@ -561,8 +568,11 @@ request until the acknowledge of the previous one has been seen low.
 
 While the core side is in reset or its sweep, every access gets ERROR. An
 access whose request was raised and not acknowledged when the core side went
-into reset ends with ERROR. After the sweep, the core side takes a request
-only once it has seen the request low.
+into reset ends with ERROR, and one whose acknowledge was already on its way
+can end with OKAY. After the sweep, the core side takes a request only once
+it has seen the request low. The AHB side sees the core side ready again up
+to four ``hclk`` cycles after ``win_ready`` rises, and answers ERROR until
+then. ``htrans[0]`` is not used, since SEQ and NONSEQ are served alike.
 
 AHB registers
 -------------
@@ -688,7 +698,9 @@ each way, and an LRU bit per set.
   queue full is dropped and counted in ``PRED_DROP``.
 
 With no window loads competing for the port, a training report captured at
-edge t takes effect for window loads captured at edge t+8 or later.
+edge t that finds the update queue empty takes effect for window loads
+captured at edge t+8 or later. A report and a failure dropped in the same
+cycle count once in ``PRED_DROP``.
 
 South: scan
 -----------

@@ -73,8 +73,8 @@ synchronizer sits behind a wrapper of its own.
    * - ``lsu_early``
      - Top: port registers, reset registers, unit instances
    * - ``lsu_pipe``
-     - Slot arbitration, address generation, stage registers A to O,
-       squash and replay control
+     - West and east port registers, slot arbitration, address generation,
+       stage registers A to O, squash, replay queue
    * - ``lsu_early_entries``
      - Speculative queue, check queue and preload result buffer
    * - ``lsu_predictor``
@@ -88,7 +88,7 @@ synchronizer sits behind a wrapper of its own.
    * - ``lsu_store_buffer``
      - Two-entry store buffer with forwarding
    * - ``lsu_miss_unit``
-     - Miss sequence, replay queue, victim buffer, fill writes, pseudo-LRU
+     - Miss sequence, victim buffer, fill writes, pseudo-LRU
    * - ``lsu_ctrl``
      - AHB-Lite slave, four-phase handshake, registers and counters
    * - ``lsu_sram_bank``, ``lsu_sram_tag``, ``lsu_sram_pred``
@@ -157,9 +157,9 @@ $clog2(EARLY_ENTRIES)``):
    * - ``check_valid``, ``check_tag``, ``check_addr[35:0]``, ``check_size``,
        ``check_signed``, ``check_dst``, ``check_block``
      - in, comb
-     - An in-order load leaves I for A in this cycle. ``check_block`` is
+     - An in-order load was captured at the last edge. ``check_block`` is
        high when the pipe refuses validation (collision, same destination
-       in flight, flush or squash)
+       in flight, flush, squash, or the load held at I)
    * - ``check_hit``
      - out, comb
      - The load is validated and must not enter the pipe
@@ -268,8 +268,10 @@ entry compares its base register with all three lanes every cycle. The
 register check thus covers every write captured from the window load's own
 edge until the entry is freed.
 
-Validation happens in the cycle in which the in-order load leaves the west
-input register. The tag is matched, the flags and the address, size and sign
+Validation happens in the cycle after the in-order load is captured, while
+it leaves the west input register. A load that is held there by an older op
+is still checked, and its entry freed, but it is refused and runs in the
+pipe. The tag is matched, the flags and the address, size and sign
 are compared, and the entry with that tag is freed at the end of the cycle in
 every case. A validated load's index is registered, and the preload data is
 read through a mux in the next cycle into the ``early_`` register.
