@@ -254,10 +254,14 @@ the address adder, and the 64-bit preload data at the east end, where the
 ``early_`` register reads it.
 
 An entry moves through free, waiting, issued and done, or ends failed. It
-carries a generation bit that flips at each allocation, and every early op
-carries the index and generation of its entry down the pipe. An outcome at L
-whose generation does not match is dropped, so an early op that is still in
-the pipe when its entry is freed and reused never writes the new occupant.
+carries a generation bit that flips each time the entry is freed, and every
+early op carries the index and generation of its entry down the pipe. An
+outcome at L whose generation does not match is dropped, so an early op that
+is still in the pipe when its entry is freed never writes the entry again.
+An entry is not allocated while its early op is in the pipe, because a free,
+a new allocation and a second free could otherwise all fall within the op's
+trip and bring the bit back to the op's value. The workload run with seed 3
+reached exactly that sequence before the rule was added.
 
 The lookup takes two stages after the west input register. In the first the
 predictor macro captures the set index, the address is added and its
