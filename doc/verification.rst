@@ -85,12 +85,16 @@ L2 model
 
 The L2 answers each request after a random delay with four beats, in order
 or shuffled, with random gaps, and can add stray beats with random data.
-``miss_ready`` is tied high or random. ``vic_ready`` is tied high, random, or
-held low for a set time from the first victim beat. It checks:
+``miss_ready`` is tied high or random, and in every run it is held low while
+any beat of the previous answer has not been accepted, as the note requires of
+the L2. ``vic_ready`` is tied high, random, or held low for a set time from
+the first victim beat. It checks:
 
 - one outstanding request at a time, in the block's current life,
 - no request while a victim that started before the previous request is
-  still partly sent, and none for the line of a partly sent victim,
+  still partly sent,
+- no ``miss_valid`` for a line while a victim of that line is partly sent or
+  its first beat is waiting for ``vic_ready``,
 - victim beats 0 to 3 in order with one line address,
 - every victim line filled since the last core reset and not written back
   since,
@@ -98,7 +102,8 @@ held low for a set time from the first victim beat. It checks:
   the latest stores (those held behind the missing op are not in it yet).
 
 A core reset turns the outstanding request into an orphan. Its beats still
-arrive and the block must accept and drop them.
+arrive and the block must accept and drop them. A new request waits behind
+them.
 
 Runs
 ----
@@ -120,7 +125,7 @@ latency and not its rate.
        negative offsets, address wrap at bit 36, misaligned loads and
        stores, stores read back from the buffer and the bank, bursts of
        three and four stores to one clean line and to one doubleword, store
-       misses, 64 back-to-back hits in 64 cycles, random traffic
+       misses, 64 back-to-back hits in 64 cycles, P1, P2, random traffic
      - DR-4
    * - ``+test=early``
      - Untrained PC, a window load eight edges after its report, every size
@@ -129,8 +134,10 @@ latency and not its rate.
        uncached line (no miss request), ``EARLY_EN`` and ``TRAIN_EN`` clear,
        three failures stop the prediction and one report restores it,
        ``PRED_FLUSH``, ``win_flush`` at w, w+1 and w+2 with the tag then
-       reused at another address, flush of a done entry, 24 window loads at
-       once, random traffic with window copies
+       reused at another address, flush of a done entry, P5, entry reuse
+       while an early op is in the pipe, 24 window loads at once, random
+       traffic with window copies, and the workload program again after a
+       core reset with the window distances and L2 timing of seed 3
      - DR-10
    * - ``+test=violation``
      - Base written on each ``wb_`` lane at w-1 (validated) and at w to w+5
@@ -143,7 +150,8 @@ latency and not its rate.
      - DR-2
    * - ``+test=collide``
      - Validated load 1 to 5 slots behind a pipe load, to the same and to a
-       different dst, with the port each case must take, a validated load
+       different dst, with the port and latency each case must take (P4
+       among them), a validated load
        behind a missing pipe load, streams of mixed loads to four dsts,
        random traffic with window copies
      - DR-3
@@ -151,8 +159,8 @@ latency and not its rate.
      - Ready inputs tied high, ``vic_ready`` low for 60 cycles from each
        victim with two back-to-back misses with dirty victims and both lines
        reloaded, the clean-victim-with-pending-store sequence in two sets,
-       shuffled beats with gaps and stray beats, misses followed by dense
-       loads and stores
+       M4, shuffled beats with gaps and stray beats, misses followed by
+       dense loads and stores
      - DR-5, DR-6, DR-8
    * - ``+test=reset_core``
      - ``rst_n`` alone with a miss outstanding and AHB reads going on, with a
@@ -160,13 +168,13 @@ latency and not its rate.
        after one to four AHB accesses ending with a counter write. Each is
        followed by a load and a store in the first cycle after the readies
        rise, an AHB access that must end in ERROR during the sweep, ``CTRL``
-       at its reset value and cleared counters
+       at its reset value and cleared counters. M2 and M3
      - DR-7
    * - ``+test=reset_ahb``
      - ``hresetn`` alone inside the request window of a write and of a read
        (eight offsets), and after one to four accesses, each followed by a
        read and a write in the first cycle after it ends, with core traffic
-       running throughout
+       running throughout. M1 after the traffic
      - DR-7
    * - ``+test=ahb``
      - Reset values, unmapped addresses, ERROR for other sizes and
@@ -192,6 +200,85 @@ latency and not its rate.
        over 32 lines, 3,500 mixed ops, AHB reads in the background. Prints
        the two figures below
      - none
+
+Protocol-model scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the Murphi models (doc/models.rst, "Bench scenarios")
+is a directed case. Edges are counted from the transfer that the scenario
+calls n. The scenarios ask for one-cycle reset pulses, but the note requires
+every reset to be low for at least four edges, so the bench holds each one
+for four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Case and expectation
+   * - M1
+     - ``reset_ahb``
+     - PARITY holds 5 and EARLY_FAIL 9. ``hresetn`` is first sampled low 1 to
+       8 ``hclk`` edges after the address phase of a read of PARITY, and a
+       read of EARLY_FAIL starts in the first cycle after the reset. It must
+       return 9 with OKAY, no earlier than 8 ``hclk`` edges after the
+       release. The cut read is lost or returns 5
+   * - M2
+     - ``reset_core``
+     - Case a: ``rst_n`` 0 to 12 cycles into the data phase of a read of
+       PARITY (5). The read ends with ERROR or returns 5 with OKAY. Reads of
+       EARLY_FAIL from the first ``hclk`` cycle after the readies rise return
+       its reset value, and ERROR only within four ``hclk`` cycles of the
+       rise. Case b: a write of 1 to ``CTRL`` posted as ``rst_n`` falls and
+       one cycle later ends with ERROR, so does every access before the
+       rise, and ``CTRL`` then reads 0x3
+   * - M3
+     - ``reset_core``
+     - ``rst_n`` low from n+2, where the miss request was accepted at n,
+       with fill delay 12 and beat gaps of 5. The load is repeated in the
+       first cycle after the readies rise. Its request must wait behind the
+       four old beats, which are accepted and dropped. Then a store to the line,
+       loads of other lines of the set until it is written back, and a
+       reload that must return the stored data
+   * - M4
+     - ``miss``
+     - Dirty line X and three clean lines in a set, ``vic_ready`` low for 60
+       cycles from each victim. Other lines of the set are loaded until X
+       is evicted, and X is loaded after the result of the line that evicts
+       it. A second set repeats that history with X loaded right behind
+       that line. The miss for X, whose victim is clean,
+       must not be presented before the fourth ``vic_`` beat of X, and the
+       reload returns the stored data
+   * - P1
+     - ``plain``
+     - A store at n to a present clean line, no op at n+1, a load of the
+       same doubleword at n+2 with its result on ``res_`` at n+7
+   * - P2
+     - ``plain``
+     - Stores A, B, C to one doubleword of an absent line at n, n+1 and
+       n+3, fill returned at once, loads after them return C
+   * - P3
+     - ``violation``
+     - The bypassed producer whose ``wb_`` write lands one and two cycles
+       after the in-order issue
+   * - P4
+     - ``collide``
+     - The validated load three slots behind a pipe load to the same dst:
+       both on ``res_``, at n+5 and n+8
+   * - P5
+     - ``early``
+     - ``win_flush`` at w, w+1 and w+2 after a window load, and a window
+       load with the same tag in the next cycle. That load takes one entry
+       and is validated on ``early_``
+
+The early run also frees and refills one entry while an early op is still
+in the pipe. A window load A is captured at w and its in-order copy at w+2 to w+5, while
+A's early op is in the pipe. Window load B is captured one edge before, at
+or one edge after the in-order copy of A, so that it takes the entry that A
+frees, and ``win_flush`` follows B's allocation by one or two edges. Window
+load C comes right after the flush, and every later load reuses these tags.
+All 24 timings must give exactly one result per load, with the right data,
+B on ``res_`` and C on ``early_``.
 
 The workload prints ``FIGURE load_to_use_cycles`` as the largest number of
 edges from the capture of a load in the back-to-back run to its ``res_``

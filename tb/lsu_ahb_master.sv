@@ -37,6 +37,8 @@ module lsu_ahb_master (
   request_t queue [$];
   int       done_resp [int];
   logic [31:0] done_data [int];
+  longint   done_hcycle [int];
+  realtime  addr_time [int];     // edge that took the address phase
   int       next_id;
 
   // Bus state
@@ -45,6 +47,11 @@ module lsu_ahb_master (
   bit       data_valid;          // a transfer is in its data phase
   request_t data_phase;
   int       reset_left = 8;
+  longint   release_hcycle;      // first edge with hresetn high after a reset
+  int       reset_id;            // access that places the next reset
+  int       reset_delay;
+  int       reset_length;
+  longint   reset_start;
 
   // Pre-edge slave outputs and inputs at the edge
   logic        p_hreadyout;
@@ -66,6 +73,11 @@ module lsu_ahb_master (
     errors_seen = 0;
     hcycle = 0;
     next_id = 0;
+    release_hcycle = 0;
+    reset_id = -1;
+    reset_delay = 0;
+    reset_length = 4;
+    reset_start = -1;
     addr_valid = 0;
     data_valid = 0;
     p_hreadyout = 1;
@@ -137,6 +149,16 @@ module lsu_ahb_master (
     wait_done(id1, resp1, data1);
   endtask
 
+  // Reset of the AHB side alone, first sampled low at the delay-th edge
+  // after the address phase of access id
+  task automatic reset_after(int id, int delay, int cycles);
+    reset_id = id;
+    reset_delay = delay;
+    reset_length = cycles;
+    while (reset_id >= 0 || reset_start >= hcycle || reset_left > 0 || !hresetn)
+      @(posedge hclk);
+  endtask
+
   task automatic idle(int cycles);
     repeat (cycles)
       @(posedge hclk);
@@ -153,6 +175,7 @@ module lsu_ahb_master (
   function automatic void finish(int id, int resp, logic [31:0] data);
     done_resp[id] = resp;
     done_data[id] = data;
+    done_hcycle[id] = hcycle;
   endfunction
 
   // EDGE AND TICK
@@ -163,6 +186,8 @@ module lsu_ahb_master (
     s_htrans = htrans;
     #(tick_ns);
     hcycle++;
+    if (s_hresetn && mon_reset_edges > 0)
+      release_hcycle = hcycle;
     monitor();
     drive();
     p_hreadyout = hreadyout;
@@ -189,6 +214,11 @@ module lsu_ahb_master (
       if (addr_valid && addr_phase.trans[1]) begin
         data_valid = 1;
         data_phase = addr_phase;
+        addr_time[addr_phase.id] = $realtime - tick_ns;
+        if (addr_phase.id == reset_id) begin
+          reset_start = hcycle + reset_delay - 1;
+          reset_id = -1;
+        end
         hwdata = addr_phase.write ? addr_phase.wdata : 32'hDEAD_BEEF;
       end
       addr_valid = 0;
@@ -216,6 +246,8 @@ module lsu_ahb_master (
       end
     end
 
+    if (hcycle == reset_start)
+      reset_left = reset_length;
     if (reset_left > 0) begin
       hresetn = 0;
       reset_left--;

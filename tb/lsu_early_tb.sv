@@ -6,6 +6,7 @@ module lsu_early_tb;
   localparam int EXPECT_ANY   = 0;
   localparam int EXPECT_RES   = 1;
   localparam int EXPECT_EARLY = 2;
+  localparam real HCLK_NS     = 2.5;
 
   // CLOCKS
   real   period_ns;
@@ -239,6 +240,7 @@ module lsu_early_tb;
   bit     core_ready;
   bit     core_ready_rose;
   longint ready_cycle;
+  realtime ready_time;           // edge after which the readies rose
 
   // Events at the last edge, for the test threads
   bit     iss_captured;
@@ -268,6 +270,8 @@ module lsu_early_tb;
   // Pre-edge outputs
   logic   p_win_ready;
   logic   p_iss_ready;
+  logic   p_miss_valid;
+  bit     miss_taken;            // a miss request was accepted at the last edge
 
   // Inputs at the edge
   logic         s_rst_n;
@@ -282,6 +286,7 @@ module lsu_early_tb;
   logic [63:0]  s_iss_data;
   logic         s_win_valid;
   logic         s_win_flush;
+  logic         s_miss_ready;
 
   prng bench_random;
 
@@ -297,6 +302,7 @@ module lsu_early_tb;
     core_ready = 0;
     core_ready_rose = 0;
     ready_cycle = 0;
+    ready_time = 0;
     iss_captured = 0;
     win_captured = 0;
     res_seen = 0;
@@ -316,6 +322,9 @@ module lsu_early_tb;
     segment_loads = 0;
     p_win_ready = 0;
     p_iss_ready = 0;
+    p_miss_valid = 0;
+    miss_taken = 0;
+    s_miss_ready = 0;
     s_rst_n = 0;
     s_iss_valid = 0;
     s_iss_tag = 0;
@@ -425,8 +434,11 @@ module lsu_early_tb;
     s_iss_data = iss_data;
     s_win_valid = win_valid;
     s_win_flush = win_flush;
+    s_miss_ready = miss_ready;
     #(tick_ns);
     cycle++;
+    miss_taken = p_miss_valid && s_miss_ready && s_rst_n;
+    p_miss_valid = miss_valid;
     core_step();
     if (engine_on)
       engine_step();
@@ -519,6 +531,7 @@ module lsu_early_tb;
         core_ready = 1;
         core_ready_rose = 1;
         ready_cycle = cycle;
+        ready_time = $realtime - tick_ns;
         last_progress = cycle;
       end else if (sweep_cycles == 146) begin
         fail("readies still low 145 cycles after rst_n rose");
@@ -993,6 +1006,39 @@ module lsu_early_tb;
     win_flush = 0;
   endtask
 
+  // Window copy and in-order load presented for the next edge, without waiting
+  function automatic void set_window(logic [5:0] tag, logic [35:1] pc, logic [63:0] addr);
+    win_valid = 1;
+    win_tag = tag;
+    win_pc = pc;
+    win_base_reg = 5'd1;
+    win_base = addr;
+    win_offset = 0;
+    win_size = 3;
+    win_signed = 0;
+  endfunction
+
+  function automatic void set_load(logic [5:0] tag, logic [63:0] addr, logic [4:0] dst, int port, int latency);
+    iss_valid = 1;
+    iss_tag = tag;
+    iss_store = 0;
+    iss_base = addr;
+    iss_offset = 0;
+    iss_size = 3;
+    iss_signed = 0;
+    iss_dst = dst;
+    iss_data = '0;
+    next_expect_port = port;
+    next_expect_latency = latency;
+  endfunction
+
+  function automatic bit tag_pending(logic [5:0] tag);
+    foreach (pending[i])
+      if (pending[i].tag == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // A register write reported at the next edge
   function automatic void write_reg(int lane, logic [4:0] register, logic [63:0] value);
     reg_arch[register] = value;
@@ -1375,6 +1421,54 @@ module lsu_early_tb;
     end
     drain(1000);
 
+    // P1: store at n, idle slot, load of the same doubleword at n+2. The
+    // drain writes the bank in the cycle the load reads it.
+    for (int round = 0; round < 2; round++) begin
+      longint stored;
+      a = addr_of(round, 50, 4);
+      load(next_tag(), a, 2'd3, 0, 5'd25);
+      drain(2000);
+      store(next_tag(), a + 64'(round * 4), round == 0 ? 2'd3 : 2'd2, bench_random.next64());
+      stored = cycle;
+      tick();
+      issue(0, next_tag(), a, 12'd0, 2'd3, 0, 5'd26, '0, EXPECT_RES, 5);
+      if (cycle != stored + 2)
+        fail($sformatf("P1: load captured %0d edges after the store, the case needs 2", cycle - stored));
+      drain(1000);
+    end
+
+    // P2: stores A, B, C to one doubleword of an absent line at n, n+1 and
+    // n+3, with the fill returned at once
+    begin
+      logic [63:0] values [3];
+      longint captured [3];
+      a = addr_of(2, 51, 5);
+      u_l2.fill_delay_min = 0;
+      u_l2.fill_delay_max = 0;
+      u_l2.fill_gap_max = 0;
+      u_l2.fill_shuffle = 0;
+      for (int n = 0; n < 3; n++)
+        values[n] = bench_random.next64();
+      store(next_tag(), a, 2'd3, values[0]);
+      captured[0] = cycle;
+      store(next_tag(), a, 2'd3, values[1]);
+      captured[1] = cycle;
+      tick();
+      store(next_tag(), a, 2'd3, values[2]);
+      captured[2] = cycle;
+      load(next_tag(), a, 2'd3, 0, 5'd27);
+      drain(2000);
+      load(next_tag(), a, 2'd3, 0, 5'd28);
+      drain(1000);
+      if (captured[1] != captured[0] + 1 || captured[2] != captured[0] + 3)
+        fail($sformatf("P2: stores captured at n, n+%0d and n+%0d, the case needs n+1 and n+3",
+                       captured[1] - captured[0], captured[2] - captured[0]));
+      u_l2.fill_delay_min = 3;
+      u_l2.fill_delay_max = 12;
+      u_l2.fill_gap_max = 2;
+      u_l2.fill_shuffle = 1;
+    end
+
     // Random traffic over a few sets
     traffic_sets = '{3, 13, 30};
     traffic_settings(6, 30, 0, 0);
@@ -1550,6 +1644,86 @@ module lsu_early_tb;
     issue(0, t, addr_of(3, 3, 1), 12'd0, 2'd3, 0, 5'd23, '0, EXPECT_RES, 0);
     drain(200);
 
+    // P5: win_flush at w to w+2 after a window load, and in the next cycle a
+    // new window load with the same tag, which takes its own entry
+    for (int d = 0; d < 3; d++) begin
+      read_counter(REG_EARLY_ALLOC, alloc0);
+      t = next_tag();
+      set_window(t, case_pc(4), addr_of(2, 3, d));
+      if (d == 0)
+        win_flush = 1;
+      tick();
+      if (!win_captured)
+        fail("P5: window load not captured");
+      win_valid = 0;
+      win_flush = 0;
+      if (d > 0) begin
+        ticks(d - 1);
+        flush_pulse();
+      end
+      window(t, case_pc(4), 5'd1, addr_of(3, 3, d + 3), 12'd0, 2'd3, 0);
+      ticks(15);
+      issue(0, t, addr_of(3, 3, d + 3), 12'd0, 2'd3, 0, 5'd24, '0, EXPECT_EARLY, 2);
+      drain(200);
+      delta_expect(REG_EARLY_ALLOC, alloc0, 1, $sformatf("P5: flush at w+%0d, same tag right after", d));
+    end
+
+    // An entry freed by its in-order copy while its early op is in the pipe,
+    // taken by the next window load and flushed again within a few cycles.
+    // A third window load follows the flush. Edges count from window load A.
+    train_and_wait(case_pc(5));
+    for (int inorder = 2; inorder <= 5; inorder++)
+      for (int behind = -1; behind <= 1; behind++)
+        for (int flush_after = 3; flush_after <= 4; flush_after++) begin
+          logic [5:0] tag_a;
+          logic [5:0] tag_b;
+          logic [5:0] tag_c;
+          logic [63:0] addr_a;
+          logic [63:0] addr_b;
+          logic [63:0] addr_c;
+          int edge_b;
+          int edge_flush;
+          int edge_c;
+          tag_a = next_tag();
+          tag_b = next_tag();
+          tag_c = next_tag();
+          addr_a = addr_of(2, 4, inorder);
+          addr_b = addr_of(3, 4, behind + 2);
+          addr_c = addr_of(1, 5, flush_after);
+          edge_b = inorder + behind;
+          edge_flush = edge_b + flush_after;
+          edge_c = edge_flush + 1;
+          for (int c = 0; c <= edge_c + 3; c++) begin
+            if (c == 0)
+              set_window(tag_a, case_pc(5), addr_a);
+            if (c == inorder)
+              set_load(tag_a, addr_a, 5'd25, inorder == 2 ? EXPECT_RES : EXPECT_ANY, 0);
+            if (c == edge_b)
+              set_window(tag_b, case_pc(5), addr_b);
+            if (c == edge_flush)
+              win_flush = 1;
+            if (c == edge_c)
+              set_window(tag_c, case_pc(5), addr_c);
+            if (c == edge_c + 3)
+              set_load(tag_b, addr_b, 5'd26, EXPECT_RES, 5);
+            tick();
+            if ((win_valid && !win_captured) || (iss_valid && !iss_captured))
+              fail($sformatf("entry reuse case %0d/%0d/%0d: transfer at edge w+%0d not taken",
+                             inorder, behind, flush_after, c));
+            win_valid = 0;
+            iss_valid = 0;
+            win_flush = 0;
+          end
+          ticks(14);
+          issue(0, tag_c, addr_c, 12'd0, 2'd3, 0, 5'd27, '0, EXPECT_EARLY, 2);
+          drain(200);
+        end
+
+    // The same tags again, each through its own entry
+    for (int n = 0; n < 6; n++)
+      early_pair(6'(tag_counter - n), case_pc(5), addr_of(n % 4, 6, n), 2'd3, 0, 5'(8 + n), 16, EXPECT_EARLY);
+    drain(200);
+
     // More window loads than entries
     begin
       logic [5:0] tags [24];
@@ -1572,6 +1746,23 @@ module lsu_early_tb;
     win_ahead_max = 14;
     traffic(800, 40000);
     check_counters("early");
+    check_final_registers();
+
+    // The workload program again from a core reset, with the window
+    // distances and L2 timing of seed 3. The L2 image goes back to its
+    // initial content, which the model assumes.
+    core_reset(6);
+    wait_core_ready(200);
+    l2_mem.delete();
+    bench_random = new(64'd3 * 64'h1000_0001 + 64'd77);
+    u_l2.reseed(64'd3 * 64'h2000_0003 + 64'd5);
+    u_l2.miss_ready_mode = 1;
+    u_l2.vic_ready_mode = 1;
+    win_ahead_min = 3;
+    win_ahead_max = 10;
+    load_case("workload");
+    run_program(200000);
+    check_counters("workload program with seed 3");
     check_final_registers();
   endtask
 
@@ -1765,7 +1956,8 @@ module lsu_early_tb;
           port = EXPECT_RES;
         else
           port = EXPECT_EARLY;
-        issue(0, tv, addr_of(1, behind, same), 12'd0, 2'd3, 0, same ? 5'd20 : 5'd21, '0, port, 0);
+        issue(0, tv, addr_of(1, behind, same), 12'd0, 2'd3, 0, same ? 5'd20 : 5'd21, '0, port,
+              port == EXPECT_RES ? 5 : 2);
         drain(200);
       end
 
@@ -1871,6 +2063,51 @@ module lsu_early_tb;
       drain(3000);
     end
 
+    // M4: X is dirty and its write-back waits on vic_ready. The miss for X,
+    // with a clean victim, must follow the fourth vic_ beat of X. The first
+    // set loads X after the result of the line that evicts it. The second set
+    // repeats that history and loads X right behind that line.
+    u_l2.vic_ready_mode = 2;
+    u_l2.vic_stall_cycles = 60;
+    u_l2.fill_delay_min = 3;
+    u_l2.fill_delay_max = 6;
+    begin
+      int evicting;
+      evicting = -1;
+      for (int round = 0; round < 2; round++) begin
+        logic [63:0] x;
+        logic [5:0] tag_y;
+        int s;
+        bit overlap;
+        s = 47 + round;
+        x = addr_of(0, s, 1);
+        for (int r = 1; r < 4; r++)
+          load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+        drain(3000);
+        store(next_tag(), x, 2'd3, 64'hA4A4_0000_0000_0000 + 64'(round));
+        drain(3000);
+        overlap = 0;
+        for (int r = 4; r < 12 && !overlap; r++) begin
+          tag_y = next_tag();
+          load(tag_y, addr_of(r, s, 0), 2'd3, 0, 5'd9);
+          if (round == 1 && r == evicting)
+            load(next_tag(), x, 2'd3, 0, 5'd10);
+          while (tag_pending(tag_y))
+            tick();
+          overlap = (u_l2.victim_partial && u_l2.vic_line == x[35:6]) || (vic_valid && vic_addr == x[35:6]);
+          if (round == 0 && overlap) begin
+            evicting = r;
+            load(next_tag(), x, 2'd3, 0, 5'd10);
+          end
+          drain(3000);
+        end
+        if (!overlap)
+          fail($sformatf("M4: no write-back of line %h was still going when its reload missed", x[35:6]));
+        load(next_tag(), x, 2'd3, 0, 5'd11);
+        drain(3000);
+      end
+    end
+
     // Out-of-order beats with gaps, stray beats
     u_l2.miss_ready_mode = 1;
     u_l2.fill_shuffle = 1;
@@ -1910,6 +2147,29 @@ module lsu_early_tb;
     end while (resp != RESP_OKAY && tries < limit);
     if (resp != RESP_OKAY)
       fail($sformatf("AHB still answers ERROR after %0d reads once the core side is ready", limit));
+    tick();
+  endtask
+
+  // Reads from the first hclk cycle after the readies rise. ERROR is allowed
+  // only for an address phase within four hclk cycles of the rise.
+  task automatic read_after_core_ready(logic [11:0] addr, logic [31:0] expected, string what);
+    int id;
+    int resp;
+    int tries;
+    logic [31:0] data;
+    while (!core_ready)
+      tick();
+    tries = 0;
+    do begin
+      id = u_ahb.post(1'b0, addr, '0, 3'd2, 2'b10);
+      u_ahb.wait_done(id, resp, data);
+      tries++;
+      if (resp == RESP_OKAY && data != expected)
+        fail($sformatf("%s: register %h reads %h after the core reset, expected %h", what, addr, data, expected));
+      if (resp != RESP_OKAY && u_ahb.addr_time[id] > ready_time + 5 * HCLK_NS)
+        fail($sformatf("%s: response %0d for an address phase %0.1f ns after win_ready rose", what, resp,
+                       u_ahb.addr_time[id] - ready_time));
+    end while (resp != RESP_OKAY && tries < 10);
     tick();
   endtask
 
@@ -2031,6 +2291,107 @@ module lsu_early_tb;
       reset_during($sformatf("after %0d accesses", count));
     end
 
+    // M2 case a: rst_n alone from the address phase of a read of PARITY on,
+    // through the time its acknowledge is on its way
+    for (int delay = 0; delay <= 12; delay++) begin
+      int id;
+      ahb_write(REG_PARITY, 32'd5);
+      ahb_write(REG_EARLY_FAIL, 32'd9);
+      id = u_ahb.post(1'b0, REG_PARITY, '0, 3'd2, 2'b10);
+      while (!u_ahb.data_valid)
+        tick();
+      ticks(delay);
+      core_reset(4);
+      u_ahb.wait_done(id, resp, data);
+      if (resp == RESP_LOST || (resp == RESP_OKAY && data != 32'd5))
+        fail($sformatf("M2: read of PARITY cut by rst_n %0d cycles into its data phase: response %0d, data %h",
+                       delay, resp, data));
+      read_after_core_ready(REG_EARLY_FAIL, 32'd0, $sformatf("M2 case a, delay %0d", delay));
+    end
+
+    // M2 case b: rst_n alone with a write of CTRL posted in the same cycle
+    // or one cycle later. The write and every access up to the rise of the
+    // readies get ERROR, and CTRL keeps its reset value.
+    for (int late = 0; late < 2; late++) begin
+      int id;
+      logic [31:0] unused;
+      engine_abort();
+      rst_n = 0;
+      if (late)
+        tick();
+      id = u_ahb.post(1'b1, REG_CTRL, 32'h1, 3'd2, 2'b10);
+      ticks(4 - late);
+      rst_n = 1;
+      u_ahb.wait_done(id, resp, unused);
+      if (resp != RESP_ERROR)
+        fail($sformatf("M2: write of CTRL posted as rst_n fell answered %0d, expected ERROR", resp));
+      while (!core_ready) begin
+        id = u_ahb.post(1'b0, REG_CTRL, '0, 3'd2, 2'b10);
+        u_ahb.wait_done(id, resp, data);
+        if (resp == RESP_LOST || (resp == RESP_OKAY && (!core_ready || u_ahb.addr_time[id] + HCLK_NS < ready_time)))
+          fail($sformatf("M2: access during the core reset or sweep answered %0d", resp));
+      end
+      read_after_core_ready(REG_CTRL, 32'h3, "M2 case b");
+      ticks(100);
+      ahb_expect(REG_CTRL, 32'h3, "M2 case b, later");
+    end
+
+    // M3: rst_n alone with a miss outstanding and no fill beat yet. The old
+    // answer's beats come after the sweep, ahead of the new request for the
+    // same line.
+    begin
+      logic [63:0] x;
+      int held0;
+      int strays0;
+      int victims0;
+      bit written_back;
+      x = addr_of(2, 46, 0);
+      u_l2.miss_ready_mode = 0;
+      u_l2.fill_delay_min = 12;
+      u_l2.fill_delay_max = 12;
+      u_l2.fill_gap_min = 5;
+      u_l2.fill_gap_max = 5;
+      u_l2.stray_percent = 0;
+      drain(2000);
+      held0 = u_l2.held_requests;
+      load(next_tag(), x, 2'd3, 0, 5'd28);
+      while (!miss_taken)
+        tick();
+      tick();
+      strays0 = u_l2.strays;
+      core_reset(4);
+      while (!core_ready)
+        tick();
+      load(next_tag(), x, 2'd3, 0, 5'd28);
+      drain(3000);
+      if (u_l2.strays - strays0 != 4)
+        fail($sformatf("M3: %0d beats of the old answer accepted after the reset, expected 4", u_l2.strays - strays0));
+      if (u_l2.held_requests == held0)
+        fail("M3: the new request for the line never waited behind the old answer");
+      u_l2.fill_delay_min = 3;
+      u_l2.fill_delay_max = 12;
+      u_l2.fill_gap_min = 0;
+      u_l2.fill_gap_max = 2;
+      u_l2.miss_ready_mode = 1;
+
+      victims0 = u_l2.victim_lines.size();
+      store(next_tag(), x, 2'd3, 64'hC3C3_0000_0000_0003);
+      written_back = 0;
+      for (int r = 3; r < 12 && !written_back; r++) begin
+        load(next_tag(), addr_of(r, 46, 0), 2'd3, 0, 5'd29);
+        drain(3000);
+        while (u_l2.victim_partial || vic_valid)
+          tick();
+        for (int i = victims0; i < u_l2.victim_lines.size(); i++)
+          if (u_l2.victim_lines[i] == x[35:6])
+            written_back = 1;
+      end
+      if (!written_back)
+        fail("M3: the stored line was not written back after nine other lines of its set");
+      load(next_tag(), x, 2'd3, 0, 5'd30);
+      drain(3000);
+    end
+
     // Traffic after it all
     u_l2.stray_percent = 3;
     traffic_sets = '{12, 20, 33};
@@ -2113,6 +2474,29 @@ module lsu_early_tb;
       tick();
     engine_on = 0;
     drain(6000);
+
+    // M1: hresetn alone 1 to 8 hclk cycles after the address phase of a read
+    // of PARITY, then a read of EARLY_FAIL in the first cycle after it
+    for (int delay = 1; delay <= 8; delay++) begin
+      int id_cut;
+      ahb_write(REG_PARITY, 32'd5);
+      ahb_write(REG_EARLY_FAIL, 32'd9);
+      id_cut = u_ahb.post(1'b0, REG_PARITY, '0, 3'd2, 2'b10);
+      u_ahb.reset_after(id_cut, delay, 4);
+      id_read = u_ahb.post(1'b0, REG_EARLY_FAIL, '0, 3'd2, 2'b10);
+      u_ahb.wait_done(id_cut, resp, data);
+      if (resp == RESP_ERROR || (resp == RESP_OKAY && data != 32'd5))
+        fail($sformatf("M1: read of PARITY cut %0d hclk after its address phase: response %0d, data %h",
+                       delay, resp, data));
+      u_ahb.wait_done(id_read, resp, data);
+      if (resp != RESP_OKAY || data != 32'd9)
+        fail($sformatf("M1: read of EARLY_FAIL after hresetn %0d hclk into a read of PARITY: response %0d, data %h",
+                       delay, resp, data));
+      if (u_ahb.done_hcycle[id_read] - u_ahb.release_hcycle < 8)
+        fail($sformatf("M1: read after hresetn ended %0d hclk cycles after the release, within the quiet period",
+                       u_ahb.done_hcycle[id_read] - u_ahb.release_hcycle));
+    end
+    tick();
     check_counters("reset_ahb");
     check_final_registers();
   endtask

@@ -27,6 +27,7 @@ module lsu_l2_model (
   int  vic_stall_cycles;
   int  fill_delay_min;
   int  fill_delay_max;
+  int  fill_gap_min;
   int  fill_gap_max;
   bit  fill_shuffle;
   int  stray_percent;
@@ -38,6 +39,8 @@ module lsu_l2_model (
   int  fills;
   int  strays;
   int  outstanding;              // requests of the block's current life not yet filled
+  int  held_requests;            // cycles of miss_valid held back behind an unfinished answer
+  bit  miss_gated;
   bit  victim_partial;
   logic [29:0] victim_lines [$];
 
@@ -90,6 +93,7 @@ module lsu_l2_model (
     vic_stall_cycles = 40;
     fill_delay_min = 3;
     fill_delay_max = 12;
+    fill_gap_min = 0;
     fill_gap_max = 2;
     fill_shuffle = 1;
     stray_percent = 0;
@@ -99,6 +103,8 @@ module lsu_l2_model (
     fills = 0;
     strays = 0;
     outstanding = 0;
+    held_requests = 0;
+    miss_gated = 0;
     victim_partial = 0;
     random = new(64'h1234);
     presenting = 0;
@@ -189,6 +195,12 @@ module lsu_l2_model (
       if (p_vic_valid && !s_vic_ready
           && !(vic_valid && vic_addr == p_vic_addr && vic_beat == p_vic_beat && vic_data == p_vic_data))
         fail($sformatf("victim beat changed before vic_ready (line %h beat %0d)", p_vic_addr, p_vic_beat));
+
+      // A request for a line waits for the last beat of that line's victim
+      if (p_miss_valid && ((victim_partial && vic_line == p_miss_addr) || (p_vic_valid && p_vic_addr == p_miss_addr)))
+        fail($sformatf("miss_valid for line %h before the fourth vic_ beat of that line was accepted", p_miss_addr));
+      if (p_miss_valid && miss_gated)
+        held_requests++;
     end
 
     // Fill beat accepted
@@ -210,7 +222,7 @@ module lsu_l2_model (
       end
       presenting = 0;
       fill_valid = 0;
-      gap = random.range(0, fill_gap_max);
+      gap = random.range(fill_gap_min, fill_gap_max);
     end
 
     // Victim beat accepted
@@ -318,7 +330,12 @@ module lsu_l2_model (
     end
 
     // Ready outputs for the next edge
+    // A new request is taken only once every beat of the previous answer,
+    // orphans included, has been accepted.
     miss_ready = (miss_ready_mode == 0) ? 1'b1 : random.chance(60);
+    miss_gated = jobs.size() != 0;
+    if (miss_gated)
+      miss_ready = 1'b0;
     case (vic_ready_mode)
       0: vic_ready = 1'b1;
       1: vic_ready = random.chance(50);
