@@ -1,6 +1,6 @@
 // Load early-issue backend: port registers and unit instances.
 module lsu_early #(
-    parameter int EARLY_ENTRIES = 16
+    parameter int EARLY_ENTRIES = 20
 ) (
     input  logic         clk,
     input  logic         rst_n,
