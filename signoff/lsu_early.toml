@@ -34,3 +34,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at floorplan and the chains are stitched after global placement"
+
+# SHIFT-MODE PORT BUDGETS
+# The specification budgets the functional ports in func only. In shift they
+# keep the same budgets, so that every port stays constrained in both modes.
+[[timing.port]]
+name = ["win_*", "iss_*", "trn_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["res_*", "early_*", "wb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["miss_*", "fill_*", "vic_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hresp", "hrdata*", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]

@@ -1,0 +1,281 @@
+Implementation flow
+===================
+
+The block is built by our own Yosys and OpenROAD scripts in ``flow/scripts``,
+one script per stage. Each stage reads the database of the stage before it and
+writes its own under ``build/lsu_early``. ``flow/flow.mk`` drives the stages
+and holds their settings, grouped by stage. Timing figures from these stages
+are estimates, because the three SRAM shapes have a typical-corner Liberty
+only.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Output
+     - Work
+   * - ``kit``
+     - ``scripts/kit_memories.py``
+     - ``build/kit``
+     - Run-time copy of the kit's fakeram LEF, Liberty and Verilog, without
+       the withdrawn ``fakeram_256x128``
+   * - ``synth``
+     - ``synth.tcl``
+     - ``1_synth.v``
+     - Elaboration with read_slang, flattening, flop and logic mapping at the
+       slow corner
+   * - ``floorplan``
+     - ``floorplan.tcl``, ``scan_swap.tcl``
+     - ``2_floorplan.odb``
+     - Scan flop swap, outline, macros, pins, rows, taps and channel
+       blockages
+   * - ``pdn``
+     - ``pdn.tcl``
+     - ``2_pdn.odb``
+     - Power grid and its connectivity check
+   * - ``place``
+     - ``place.tcl``, ``images.py``
+     - ``3_place.odb``
+     - Timing-driven global placement, tie cells, port buffers, electrical
+       and setup repair, detailed placement, reports and pictures
+
+The flow reads macros only from ``build/kit``. The stages run at the slow
+corner (SS, 0.63 V, 100 C) with all three flavours loaded, and read
+``flow/constraints/lsu_early_func.sdc`` with ``::scan_en_free`` set, so that
+scan_en is not held and shift paths are timed and repaired with the rest.
+Sign-off reads the two mode files, which hold scan_en at 0 (``func``) and at 1
+(``shift``).
+
+A stage is run again only when the content of one of its inputs changes. Each
+stage has a stamp in ``build/lsu_early/stamps`` that holds the SHA-256 of its
+input files and the values of its settings. The stamp file is rewritten only
+when that text differs, so a rebuilt but identical netlist or database does
+not start the stages after it. ``THREADS`` (default 6) sets the OpenROAD
+thread count.
+
+Constraints
+-----------
+
+The two mode files share their layout: clocks, mode, port electricals,
+derates, then the port delays by edge and the clock domain crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - File
+     - clk / hclk (ps)
+     - scan_en
+     - Scan port delays
+   * - func
+     - ``lsu_early_func.sdc``
+     - 1,176 / 2,500
+     - 0 by case analysis, free in the flow's reading
+     - 470 ps
+   * - shift
+     - ``lsu_early_shift.sdc``
+     - 10,000 / 10,000
+     - 1 by case analysis
+     - 4,000 ps
+
+The functional ports carry the same budgets in both modes, taken from the
+mean clock arrival through ``at_mean_arrival``. Every port is driven by
+``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. Cells and nets carry 5% early and
+late derates, and the three SRAM shapes 10%. The ``clk`` and ``hclk``
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` of 1,176 ps
+with their hold checks removed. After the clock tree is built, the files are
+read again with ``::clock_tree_built`` set, which makes the clocks propagated
+and references the port delays to the register nearest the mean arrival.
+
+Synthesis
+---------
+
+- Flops keep their RTL names: ``splitnets`` and ``rename -wire`` run before
+  flop mapping, so each flop is named after the register bit it drives.
+- Every flop maps to ``DFFHQNx1``, the only flop with a scan twin
+  (``SDFHx1``). The other flops, latches, clock gates and the platform's small
+  ``xp`` cells are excluded.
+- The clock gates are instances of ``ICGx1_ASAP7_75t_R`` inside
+  ``lsu_clock_gate`` and pass through untouched.
+- ABC maps for delay against the 1,176 ps period with the SS Liberty of RVT,
+  LVT and SLVT. RVT is listed first and carries the flops, ties and fixed
+  buffers.
+- The build fails if ``scripts/check_withdrawn.py`` finds an instance of
+  ``fakeram_256x128`` in the netlist.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized area, with each ``DFFHQNx1``
+already swapped for the larger ``SDFHx1`` that placement carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Macro area
+     - 6,330.2 um2
+     - 8 x 16.72 x 42.0 + 4 x 14.63 x 6.0 + 16.72 x 21.6
+   * - Core area
+     - (cells + macros) / 0.53
+     - starting utilization of 53%
+   * - Core height
+     - about sqrt(area / 2)
+     - whole row pairs (0.54 um), chosen so that the north bank row lies on
+       the M4 track grid (0.048 um)
+   * - Core width
+     - area / height
+     - multiple of 0.432 um (8 sites, 9 M5 tracks)
+   * - Die margin
+     - 1.08 um on every side
+     - two rows, room for pins outside the core
+   * - Macro halo
+     - 1.0 um
+     - rows are cut this far from every macro
+   * - Bank column pitch
+     - max(120 / 224 x W / 4, 16.72 + 13)
+     - the plan's x = 55 to 175 um of a 224 um core, scaled, with a west
+       channel of at least 13 um for the 139 bank pins
+
+The macros are found by master and by a pattern on their instance names, and
+placed with ``place_macro``, which puts their M4 pins on tracks.
+
+- The data banks of way w sit in column w, starting at 55/224 of the core
+  width. The even bank is flush with the north core edge in orientation N and
+  the odd bank flush with the south edge in FS, so both have ``rd_out`` at the
+  centre band and address and clock pins at the die edge.
+- The tag macro of way w sits in the centre band, at the x of its way's banks,
+  with its pins facing the same channel.
+- The predictor sits at x = 20/224 of the width and y = 70/112 of the height,
+  behind the window registers, in orientation N so that its pins face west.
+- A soft placement blockage covers the west channel of every bank, less the
+  halo, so that global placement keeps it for the pin routes. Legalization and
+  repair can still put buffers there.
+- Taps and end caps are ``TAPCELL_ASAP7_75t_R`` every 25 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span
+   * - West
+     - ``win_``, ``iss_``, ``trn_``, ``rst_n``; ``clk`` within 1 um of the
+       centre
+     - M4, M6
+     - whole edge
+   * - East
+     - ``res_``, ``early_``, ``wb_``
+     - M4, M6
+     - whole edge
+   * - North
+     - ``miss_``, ``fill_``, ``vic_``
+     - M5, M7
+     - from the first bank column to the east corner, above the array and
+       the east block
+   * - South
+     - ``hclk``, ``hresetn``, AHB-Lite and ``scan_``
+     - M5, M7
+     - west of the first bank column
+
+North pins use M5 and M7 so that their nets reach the logic over the banks,
+which block M1 to M4 only. The pins are placed twice: at floorplan, against
+unplaced logic, and again in the placement stage after a first global
+placement without pins, so that each pin lands next to its logic within its
+span.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - 0.12
+     - 5.4
+     - straps over the whole core, also across every SRAM, where they drop
+       onto its M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - straps
+   * - M8
+     - 1.6
+     - 10.8
+     - straps, block supply pins
+   * - M9
+     - 1.6
+     - 21.6
+     - straps, block supply pins
+
+M6 and M8 both run west to east, so the M8 straps connect down to the M5
+straps through a via stack. That stack is built with a cut pitch of 0.078 um,
+and M8 to M9 with 0.114 um, because the default via arrays break the cut
+spacing rules. M7 carries no supply. The flow gives M8 and M9 the resistance
+of the extraction rules, which the kit leaves out. ``check_power_grid`` runs on
+VDD and VSS at the end of the stage.
+
+Scan
+----
+
+At floorplan every ``DFFHQNx1`` is rebuilt as the ``SDFHx1`` of its flavour
+under its own name, with SE on ``scan_en`` and SI on a tie-low cell shared by
+8 flops. The chains are not stitched in these stages, so the tie cells are
+kept out of tie repair.
+
+Placement
+---------
+
+A first global placement without pins places the logic for the pin placer.
+The final global placement is timing- and routability-driven at a target
+density of 0.62. Tie cells are then split per load, every port gets a buffer, and
+``repair_design`` fixes slew, capacitance and a fanout of 32, which keeps the
+scan_en and reset trees shallow. ``repair_timing`` then works on setup at the
+slow corner before the final detailed placement. Reports go to
+``build/lsu_early/reports``: worst slack, TNS and the 20 worst paths with the
+scan flops, clock gates, derates and uncertainty of the SDC, cell counts by
+flavour, a placement picture and RUDY and density maps in 2 um tiles.
+``images.py`` draws them from the database. RUDY spreads the half-perimeter of
+every signal net evenly over its bounding box and is given as a share of all
+M2 to M7 tracks (about 128 um of wire per um2), without the macro blockages,
+so it is a relative measure.
+
+Checks
+------
+
+- ``make check_withdrawn`` runs the withdrawn-shape check on the netlist, and
+  ``make check_withdrawn_fixture`` shows that it fails on
+  ``tests/fixtures/withdrawn_netlist.v``.
+- ``make check_floorplan`` runs ``scripts/check_floorplan.py`` on the placed
+  database. It reads the SDC in the flow's reading and in each mode, and fails
+  on a name that matches nothing or an unconstrained endpoint. It also holds
+  the floorplan to 53% utilization and a 2:1 outline, the macros to their
+  rows, columns and orientations, the halos and channel blockages, each pin to
+  its edge and layers, every supply pin to its net, the signal layers to M7
+  and the scan flops to ``scan_en``. Until the chains are stitched the make
+  target passes ``--unstitched-ok``, and the chain item reads SKIP.
+- ``make check_floorplan_fault`` turns one bank by 180 degrees in a copy of
+  the database and expects the check to fail.
+
+In the shift reading, scan_en at 1 turns off the D checks of every scan flop,
+and OpenSTA passes no clock edge through a gate whose SE is 1. The check
+therefore holds only scan inputs and outputs to being constrained there, and
+leaves the rest to the other two readings.
