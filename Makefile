@@ -7,11 +7,12 @@ CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_J   ?= 8
 
-.PHONY: help ci bench function early vectors vectors_check model signoff
+.PHONY: help ci bench bench_assert function early vectors vectors_check model
 
 help:
 	@echo "make ci          what CI runs: bench, flow through placement, early sign-off, checks"
 	@echo "make bench       signoff lock, design and bench checks on the RTL"
+	@echo "make bench_assert testbench with RTL assertions on"
 	@echo "make function    bench plus mutants"
 	@echo "make place       flow through global placement and placement repair"
 	@echo "make early       signoff --early on the placed database"
@@ -21,6 +22,9 @@ help:
 # FUNCTION
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+bench_assert:
+	python3 scripts/run_bench.py --out build/bench_assert
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
@@ -42,4 +46,4 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture function place check_withdrawn early check_floorplan
+ci: vectors_check check_withdrawn_fixture bench_assert function place check_withdrawn early check_floorplan

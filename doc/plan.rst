@@ -388,3 +388,75 @@ and are part of this specification:
 - At a miss, a drain already past A completes and retires its entry, and a
   drain at A is dropped with its entry kept. An in-order load squashed at A
   has already freed its early entry and later runs through the pipe.
+
+Floorplan
+---------
+
+The die is a rectangle of about 2:1 with its long side west to east. Its
+size follows from the synthesized netlist at a starting utilization of 53%,
+and doc/flow.rst gives the derivation. At ``EARLY_ENTRIES`` = 20 the core is
+203.904 x 100.440 um and the die 206.064 x 102.600 um (run
+``2026-12-20-place-e20`` in runs/).
+
+- The eight banks form two rows of four, way w in column w. The even row is
+  flush with the north core edge in orientation N and the odd row flush with
+  the south edge in orientation FS. Both rows then have ``rd_out`` at the
+  centre band and their address and clock pins at the die edge. Each bank has
+  a channel of at least 13 um on its west side for its 139 pins.
+- The tags, the A-stage address registers and the way select sit in the
+  centre band between the rows, and read data flows east along it to the
+  aligner, the preload buffer and the ``res_`` and ``early_`` registers.
+- The predictor macro sits behind the window registers at the west, with its
+  pins facing west. The AHB slave and the synchronizers take the south-west
+  corner, and the scan pins share the south edge.
+- North pins sit above the array and the east block and reach their logic on
+  M5 to M7 over the macros, which block M1 to M4 only.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the west edge, and its tree runs as a trunk
+along the centre band. The bank and tag macros need 50 ps of hold at their
+inputs. They are clocked about 60 ps before the flops that drive them, which
+the M stage can give up, instead of adding hold buffers at some 800 macro
+pins, and the H stage gains the same 60 ps. Port registers on all four edges
+are balanced to the mean arrival, which the port budgets count from.
+``hclk`` enters on the south edge next to the AHB pins and clocks only the
+AHB side.
+
+RVT carries the flops and the clock tree. LVT and SLVT are used for speed,
+with SLVT held to at most 28% of the cells.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Macro area
+     - 6,330 um2
+     - 8 x 16.72 x 42.0 + 4 x 14.63 x 6.0 + 16.72 x 21.6
+   * - Usable setup time
+     - about 1.05 ns
+     - 1.176 ns less 35 ps uncertainty and 5% late derate
+   * - Port budget, west input
+     - 0.67 ns to the register
+     - 1.176 ns less 470 ps outside, less uncertainty
+   * - Early entries
+     - 20
+     - the accepted size nearest the 50,000 planned instances (below)
+   * - Macro clock offset
+     - about 60 ps early
+     - 50 ps macro hold plus 8 ps hold uncertainty
+   * - SRAM power for IR drop
+     - 19.6 mW
+     - 8 x 2.0 + 4 x 0.6 + 1.2 mW
+
+The planned size was about 50,000 placed instances. The first synthesis at
+16 entries gave 24,101 cells (13 macros included) and 27,162 placed
+instances, and at 20 entries 26,010 cells and 29,066 placed instances, so
+the block is about 40% smaller than planned even at the largest accepted
+entry count. The design carries no logic to make up the difference.

@@ -9,7 +9,7 @@ import odb
 flow_dir = os.environ["FLOW_DIR"]
 report_dir = os.environ["REPORT_DIR"]
 stage = sys.argv[1] if len(sys.argv) > 1 else "3_place"
-width_px = 1600
+width_px = int(os.environ.get("IMAGE_WIDTH", "1600"))
 
 COLOURS = {
     "background": (255, 255, 255),

@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run of the flow that decided something. Figures are at the slow
+corner (SS, 0.63 V, 100 C) with estimated placement parasitics and ideal
+clocks, unless the row says otherwise. SRAM timing rests on a typical-only
+Liberty with a 10% derate, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Instances
+   * - `2026-12-19-place-e16 <2026-12-19-place-e16.rst>`_
+     - 46dff36 (RTL), flow uncommitted
+     - placement repair
+     - +2.7
+     - 0
+     - +19.7, ideal clocks
+     - not routed
+     - not run
+     - 4,344
+     - 27,162
+   * - `2026-12-20-place-e20 <2026-12-20-place-e20.rst>`_
+     - 21f5916
+     - placement repair
+     - +3.6
+     - 0
+     - +19.8, ideal clocks
+     - not routed
+     - not run
+     - 4,728
+     - 29,066
