@@ -135,7 +135,9 @@ latency and not its rate.
        three failures stop the prediction and one report restores it,
        ``PRED_FLUSH``, ``win_flush`` at w, w+1 and w+2 with the tag then
        reused at another address, flush of a done entry, P5, entry reuse
-       while an early op is in the pipe, 24 window loads at once, random
+       while an early op is in the pipe, 24 window loads at once (twice,
+       exact counts), an entry freed with its early op in flight in every
+       entry, oldest-first issue over every pair of entries, random
        traffic with window copies, and the workload program again after a
        core reset with the window distances and L2 timing of seed 3
      - DR-10
@@ -145,15 +147,16 @@ latency and not its rate.
        in-order issue (replayed, data from the new base), late write and a
        store to the same doubleword counted in ``EARLY_FAIL``, store to
        another doubleword (validated), older store forwarded to the early
-       op, a store at every point of an early op's flight, random traffic
-       with base registers rewritten
+       op, a store at every point of an early op's flight, flags and
+       failures in every entry over two PC patterns, random traffic with
+       base registers rewritten
      - DR-2
    * - ``+test=collide``
      - Validated load 1 to 5 slots behind a pipe load, to the same and to a
        different dst, with the port and latency each case must take (P4
        among them), a validated load
-       behind a missing pipe load, streams of mixed loads to four dsts,
-       random traffic with window copies
+       behind a missing pipe load, early ops squashed by a miss, streams of
+       mixed loads to four dsts, random traffic with window copies
      - DR-3
    * - ``+test=miss``
      - Ready inputs tied high, ``vic_ready`` low for 60 cycles from each
@@ -279,6 +282,70 @@ frees, and ``win_flush`` follows B's allocation by one or two edges. Window
 load C comes right after the flush, and every later load reuses these tags.
 All 24 timings must give exactly one result per load, with the right data,
 B on ``res_`` and C on ``early_``.
+
+Early entries
+~~~~~~~~~~~~~
+
+The bench takes ``EARLY_ENTRIES`` as 20, the default of the top's parameter.
+Window loads captured back to back while every entry is free take entries 0
+to 19 in that order, since the lowest free entry is taken, so the cases
+below reach every entry without looking inside the block. Each one checks
+the port and latency of every in-order copy and the exact change of
+``EARLY_ALLOC``, ``EARLY_VALID`` and ``EARLY_FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Expectation
+   * - Flags in every entry
+     - ``violation``
+     - Twenty PCs in their own predictor sets, once with the tag bits set
+       and once clear, with the set index complemented between the two.
+       Rounds of twenty window loads with base register x5: untouched, with
+       stores to other doublewords (all validated), with x5 written at each
+       window capture (all replayed, no failure), with x5 rewritten once
+       every entry is done (all replayed, twenty failures), and with a store
+       to each entry's doubleword once done (twenty failures). After three
+       failures per PC no window load takes an entry
+   * - Base write from w-1 to w+5
+     - ``violation``
+     - Writes captured at w to w+2 flag the entry before its early op can
+       issue, so ``EARLY_FAIL`` does not change
+   * - 24 window loads at once
+     - ``early``
+     - Twice in a row: twenty take an entry and are validated, four run
+       in the pipe
+   * - Entry freed in flight
+     - ``early``
+     - For each entry k, entries 0 to k-1 hold done window loads, the
+       in-order copy of load A in entry k is captured at w+4 and a store to
+       A's doubleword at w+5. A later in-order load with A's tag and
+       address and no window copy must run in the pipe, because the early
+       op that ended after the free must not leave a done entry behind
+   * - Oldest-first issue
+     - ``early``
+     - Twenty window loads wait behind a stream of pipe loads, allocated in
+       index order or, each into the entry that a flagged load's in-order
+       copy frees in the same cycle, from entry 19 down. The stream then
+       leaves k1 idle slots, a store to the doubleword of the ten oldest,
+       k2 - k1 idle slots and a store to the doubleword of the ten youngest,
+       for k1 = 1 to 10 and k2 = k1 + 10. Ranks below k1, and ranks 10 to
+       k2 - 1, replay, and the rest are validated with the stored data
+   * - Squash
+     - ``collide``
+     - A window load captured three edges before to one edge after a load
+       that misses. Its early op enters the pipe right behind the missing
+       load for the window load at n-2, n-1 and n, so the entry fails and
+       the in-order copy runs in the pipe. At n-3 the op is ahead of the
+       miss, and at n+1 it waits for the miss to end, so the copy is
+       validated. ``EARLY_FAIL`` does not change
+
+The idle-slot cases rest on one reading of the note: an entry that is
+waiting takes the first pipe slot that no in-order op, miss handling or
+forced drain uses, and an in-order op captured at edge m uses the slot after
+it.
 
 The workload prints ``FIGURE load_to_use_cycles`` as the largest number of
 edges from the capture of a load in the back-to-back run to its ``res_``

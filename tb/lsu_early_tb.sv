@@ -6,6 +6,7 @@ module lsu_early_tb;
   localparam int EXPECT_ANY   = 0;
   localparam int EXPECT_RES   = 1;
   localparam int EXPECT_EARLY = 2;
+  localparam int EARLY_ENTRIES = 20;     // default of the lsu_early parameter
   localparam real HCLK_NS     = 2.5;
 
   // CLOCKS
@@ -1478,6 +1479,101 @@ module lsu_early_tb;
   endtask
 
   // ================================================================
+  // OLDEST-FIRST ISSUE
+  // ================================================================
+  // Window loads of rank 0 (oldest) to EARLY_ENTRIES-1 wait behind a stream
+  // of pipe loads. In reverse order each one takes the entry that the
+  // in-order copy of a flagged load frees in the same cycle, from the top
+  // index down. The stream then leaves k1 idle slots, a store to the
+  // doubleword of the older half, k2 - k1 idle slots and a store to that of
+  // the younger half. A store flags exactly the loads whose early ops took
+  // the idle slots before it, so ranks below k1 and ranks from the half to
+  // k2 must replay and the rest must be validated with the stored data.
+  function automatic logic [63:0] age_addr(int rank);
+    return rank < EARLY_ENTRIES / 2 ? addr_of(0, 6, 5) : addr_of(1, 6, 5);
+  endfunction
+
+  function automatic bit age_flagged(int rank, int k1, int k2);
+    return rank < EARLY_ENTRIES / 2 ? rank < k1 : rank < k2;
+  endfunction
+
+  // Tags: flagged loads from 0, ranked loads from EARLY_ENTRIES, the
+  // stream and the stores from twice that up
+  function automatic logic [5:0] age_stream_tag(int number);
+    return 6'(2 * EARLY_ENTRIES + number % (64 - 2 * EARLY_ENTRIES));
+  endfunction
+
+  task automatic age_round(bit reverse, int k1, int k2);
+    int alloc0;
+    int valid0;
+    int fail0;
+    int filler;
+    int flagged;
+    longint last;
+    string what;
+
+    what = $sformatf("oldest-first issue, %s order, k1 %0d, k2 %0d", reverse ? "reverse" : "index", k1, k2);
+    for (int n = 0; n < 3; n++)
+      train(case_pc(7));
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    read_counter(REG_EARLY_VALID, valid0);
+    read_counter(REG_EARLY_FAIL, fail0);
+
+    // Flagged at capture, so that they never issue
+    if (reverse) begin
+      for (int j = 0; j < EARLY_ENTRIES; j++) begin
+        write_reg(0, 5'd2, addr_of(3, j % 8, 6));
+        window(6'(j), case_pc(7), 5'd2, addr_of(3, j % 8, 6), 12'd0, 2'd3, 0);
+      end
+      ticks(4);
+    end
+
+    filler = 0;
+    for (int c = 0; c < EARLY_ENTRIES + 4; c++) begin
+      if (c < EARLY_ENTRIES)
+        set_window(6'(EARLY_ENTRIES + c), case_pc(7), age_addr(c));
+      if (reverse && c < EARLY_ENTRIES) begin
+        set_load(6'(EARLY_ENTRIES - 1 - c), addr_of(3, (EARLY_ENTRIES - 1 - c) % 8, 6), 5'(28 + c % 4),
+                 EXPECT_RES, 0);
+      end else begin
+        set_load(age_stream_tag(filler), addr_of(2 + c % 2, c % 8, 4), 5'(28 + c % 4), EXPECT_RES, 5);
+        filler++;
+      end
+      tick();
+      if ((win_valid && !win_captured) || (iss_valid && !iss_captured))
+        fail($sformatf("%s: transfer %0d of the stream not taken", what, c));
+      win_valid = 0;
+      iss_valid = 0;
+    end
+
+    last = cycle;
+    ticks(k1);
+    store(age_stream_tag(filler), age_addr(0), 2'd3, bench_random.next64());
+    filler++;
+    if (cycle != last + k1 + 1)
+      fail($sformatf("%s: first store taken %0d edges after the stream", what, cycle - last));
+    ticks(k2 - k1);
+    store(age_stream_tag(filler), age_addr(EARLY_ENTRIES - 1), 2'd3, bench_random.next64());
+    if (cycle != last + k2 + 2)
+      fail($sformatf("%s: second store taken %0d edges after the stream", what, cycle - last));
+    ticks(30);
+
+    flagged = 0;
+    for (int rank = 0; rank < EARLY_ENTRIES; rank++)
+      if (!age_flagged(rank, k1, k2))
+        issue(0, 6'(EARLY_ENTRIES + rank), age_addr(rank), 12'd0, 2'd3, 0, 5'(8 + rank), '0, EXPECT_EARLY, 2);
+    for (int rank = 0; rank < EARLY_ENTRIES; rank++)
+      if (age_flagged(rank, k1, k2)) begin
+        issue(0, 6'(EARLY_ENTRIES + rank), age_addr(rank), 12'd0, 2'd3, 0, 5'(8 + rank), '0, EXPECT_RES, 0);
+        flagged++;
+      end
+    drain(400);
+    delta_expect(REG_EARLY_ALLOC, alloc0, reverse ? 2 * EARLY_ENTRIES : EARLY_ENTRIES, what);
+    delta_expect(REG_EARLY_VALID, valid0, EARLY_ENTRIES - flagged, what);
+    delta_expect(REG_EARLY_FAIL, fail0, flagged, what);
+  endtask
+
+  // ================================================================
   // EARLY VALIDATION, REPLAY AND THE PREDICTOR, DR-10 FLUSH
   // ================================================================
   task automatic test_early();
@@ -1724,18 +1820,61 @@ module lsu_early_tb;
       early_pair(6'(tag_counter - n), case_pc(5), addr_of(n % 4, 6, n), 2'd3, 0, 5'(8 + n), 16, EXPECT_EARLY);
     drain(200);
 
-    // More window loads than entries
-    begin
+    // More window loads than entries, twice: the first EARLY_ENTRIES take
+    // one each and are validated, the rest run in the pipe
+    for (int round = 0; round < 2; round++) begin
       logic [5:0] tags [24];
+      int port;
+      read_counter(REG_EARLY_ALLOC, alloc0);
+      read_counter(REG_EARLY_VALID, valid0);
       for (int n = 0; n < 24; n++) begin
         tags[n] = next_tag();
         window(tags[n], case_pc(4), 5'd1, addr_of(n % 4, n % 8, n % 8), 12'd0, 2'd3, 0);
       end
       ticks(20);
-      for (int n = 0; n < 24; n++)
-        issue(0, tags[n], addr_of(n % 4, n % 8, n % 8), 12'd0, 2'd3, 0, 5'(8 + n), '0, EXPECT_ANY, 0);
+      for (int n = 0; n < 24; n++) begin
+        port = n < EARLY_ENTRIES ? EXPECT_EARLY : EXPECT_RES;
+        issue(0, tags[n], addr_of(n % 4, n % 8, n % 8), 12'd0, 2'd3, 0, 5'(8 + n), '0, port,
+              port == EXPECT_EARLY ? 2 : 0);
+      end
       drain(400);
+      delta_expect(REG_EARLY_ALLOC, alloc0, EARLY_ENTRIES, "24 window loads at once");
+      delta_expect(REG_EARLY_VALID, valid0, EARLY_ENTRIES, "24 window loads at once");
     end
+
+    // An early op still in the pipe when its in-order copy frees the entry,
+    // in every entry, with the entries below it held by done window loads.
+    // A store changes the doubleword before the op ends. The tag then comes
+    // back on an in-order load with no window copy, which must run in the
+    // pipe.
+    train_and_wait(case_pc(6));
+    for (int k = 0; k < EARLY_ENTRIES; k++) begin
+      logic [5:0] held [EARLY_ENTRIES];
+      logic [5:0] tag_a;
+      logic [63:0] addr_a;
+      addr_a = addr_of(k % 4, 7, k % 8);
+      for (int e = 0; e < k; e++) begin
+        held[e] = next_tag();
+        window(held[e], case_pc(6), 5'd1, addr_of(e % 4, e / 4, 7), 12'd0, 2'd3, 0);
+      end
+      ticks(12);
+      tag_a = next_tag();
+      window(tag_a, case_pc(6), 5'd1, addr_a, 12'd0, 2'd3, 0);
+      ticks(3);
+      issue(0, tag_a, addr_a, 12'd0, 2'd3, 0, 5'd28, '0, EXPECT_ANY, 0);
+      store(next_tag(), addr_a, 2'd3, bench_random.next64());
+      drain(200);
+      for (int e = 0; e < k; e++)
+        issue(0, held[e], addr_of(e % 4, e / 4, 7), 12'd0, 2'd3, 0, 5'(8 + e), '0, EXPECT_EARLY, 2);
+      drain(200);
+      issue(0, tag_a, addr_a, 12'd0, 2'd3, 0, 5'd29, '0, EXPECT_RES, 5);
+      drain(200);
+    end
+
+    // Oldest-first issue over every pair of entries, in both allocation orders
+    for (int reverse = 0; reverse < 2; reverse++)
+      for (int k1 = 1; k1 <= EARLY_ENTRIES / 2; k1++)
+        age_round(reverse[0], k1, EARLY_ENTRIES / 2 + k1);
 
     // Random traffic with trained PCs and window copies
     for (int n = 0; n < 16; n++)
@@ -1767,6 +1906,97 @@ module lsu_early_tb;
   endtask
 
   // ================================================================
+  // EVERY ENTRY: FLAGS, FAILURES AND THE FAILURE REPORT
+  // ================================================================
+  localparam int SWEEP_CLEAN      = 0;   // validated, stores to other doublewords
+  localparam int SWEEP_EARLY_FLAG = 1;   // base written at each window capture
+  localparam int SWEEP_LATE_WRITE = 2;   // base rewritten once every entry is done
+  localparam int SWEEP_STORE      = 3;   // store to each entry's doubleword once done
+  localparam int SWEEP_STOPPED    = 4;   // failure counters at three
+
+  // Each PC of a phase has its own predictor set. Phase 0 sets the tag bits
+  // and phase 1 clears them, and the set index is complemented between the
+  // phases, so that every PC bit of every entry is seen at 0 and at 1.
+  function automatic logic [35:1] sweep_pc(int phase, int entry);
+    logic [6:0] index;
+    index = phase == 0 ? 7'(127 - entry) : 7'(entry);
+    return phase == 0 ? {28'hFFF_FFFF, index} : {28'd0, index};
+  endfunction
+
+  function automatic logic [63:0] sweep_addr(int entry);
+    return addr_of(entry % 4, entry / 4, (entry * 3) % 8);
+  endfunction
+
+  // One window load per entry, back to back, so that load e takes entry e,
+  // then the in-order copies with the port each one must take
+  task automatic sweep_round(int phase, int kind);
+    logic [5:0] tags [EARLY_ENTRIES];
+    int alloc0;
+    int valid0;
+    int fail0;
+    int port;
+    int failures;
+    string what;
+
+    what = $sformatf("entry sweep %0d, round %0d", phase, kind);
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    read_counter(REG_EARLY_VALID, valid0);
+    read_counter(REG_EARLY_FAIL, fail0);
+
+    for (int e = 0; e < EARLY_ENTRIES; e++) begin
+      tags[e] = next_tag();
+      if (kind == SWEEP_EARLY_FLAG)
+        write_reg(0, 5'd5, sweep_addr(e));
+      window(tags[e], sweep_pc(phase, e), 5'd5, sweep_addr(e), 12'd0, 2'd3, 1'b0);
+    end
+    ticks(20);
+
+    // Neither the write nor a copy's address changes, so only the port
+    // shows the flag
+    if (kind == SWEEP_LATE_WRITE)
+      write_reg(1, 5'd5, sweep_addr(0));
+    if (kind == SWEEP_STORE)
+      for (int e = 0; e < EARLY_ENTRIES; e++)
+        store(next_tag(), sweep_addr(e) + 64'd4, 2'd2, bench_random.next64());
+    if (kind == SWEEP_CLEAN) begin
+      store(next_tag(), sweep_addr(0) ^ 64'd8, 2'd3, bench_random.next64());
+      store(next_tag(), sweep_addr(EARLY_ENTRIES - 1) ^ 64'd8, 2'd3, bench_random.next64());
+    end
+    ticks(4);
+
+    // Failures eight cycles apart, so that none is dropped
+    failures = (kind == SWEEP_LATE_WRITE || kind == SWEEP_STORE) ? EARLY_ENTRIES : 0;
+    port = kind == SWEEP_CLEAN ? EXPECT_EARLY : EXPECT_RES;
+    for (int e = 0; e < EARLY_ENTRIES; e++) begin
+      issue(0, tags[e], sweep_addr(e), 12'd0, 2'd3, 1'b0, 5'(8 + e % 24), '0, port,
+            port == EXPECT_EARLY ? 2 : 0);
+      if (failures != 0)
+        ticks(7);
+    end
+    drain(400);
+
+    delta_expect(REG_EARLY_ALLOC, alloc0, kind == SWEEP_STOPPED ? 0 : EARLY_ENTRIES, what);
+    delta_expect(REG_EARLY_VALID, valid0, kind == SWEEP_CLEAN ? EARLY_ENTRIES : 0, what);
+    delta_expect(REG_EARLY_FAIL, fail0, failures, what);
+  endtask
+
+  // Three failures in every entry stop the prediction of its PC
+  task automatic entry_sweep(int phase);
+    for (int e = 0; e < EARLY_ENTRIES; e++)
+      load(next_tag(), sweep_addr(e), 2'd3, 1'b0, 5'd8);
+    drain(2000);
+    for (int e = 0; e < EARLY_ENTRIES; e++)
+      train(sweep_pc(phase, e));
+    ticks(4);
+    sweep_round(phase, SWEEP_CLEAN);
+    sweep_round(phase, SWEEP_EARLY_FLAG);
+    sweep_round(phase, SWEEP_LATE_WRITE);
+    sweep_round(phase, SWEEP_STORE);
+    sweep_round(phase, SWEEP_LATE_WRITE);
+    sweep_round(phase, SWEEP_STOPPED);
+  endtask
+
+  // ================================================================
   // DR-2 REGISTER AND STORE VIOLATIONS
   // ================================================================
   task automatic test_violation();
@@ -1791,6 +2021,7 @@ module lsu_early_tb;
     for (int d = -1; d <= 5; d++) begin
       for (int lane = 0; lane < 3; lane++) begin
         read_counter(REG_EARLY_ALLOC, alloc0);
+        read_counter(REG_EARLY_FAIL, fail0);
         t = next_tag();
         a = addr_of(lane, 1 + (number % 7), number % 8);
         if (d < 0) begin
@@ -1820,6 +2051,8 @@ module lsu_early_tb;
         issue(0, t, a, 12'd0, 2'd3, 0, 5'd9, '0, d < 0 ? EXPECT_EARLY : EXPECT_RES, 0);
         drain(200);
         delta_expect(REG_EARLY_ALLOC, alloc0, 1, $sformatf("window load with base write at w+(%0d)", d));
+        if (d <= 2)
+          delta_expect(REG_EARLY_FAIL, fail0, 0, $sformatf("entry flagged at w+(%0d), before its early op", d));
         number++;
       end
     end
@@ -1917,6 +2150,10 @@ module lsu_early_tb;
       number++;
     end
 
+    // Every entry, with both PC patterns
+    entry_sweep(0);
+    entry_sweep(1);
+
     // Random traffic: base registers rewritten while window loads fly
     for (int n = 0; n < 16; n++)
       train(35'(24'h800 + n * 2));
@@ -1937,6 +2174,7 @@ module lsu_early_tb;
     logic [5:0] tv;
     logic [5:0] tp;
     int port;
+    int fail0;
 
     for (int r = 0; r < 4; r++)
       for (int s = 0; s < 8; s++)
@@ -1972,6 +2210,35 @@ module lsu_early_tb;
             same ? EXPECT_RES : EXPECT_ANY, 0);
       drain(500);
     end
+
+    // Squash: a window load captured from three edges before a load that
+    // misses to one edge after it. An early op that enters the pipe behind
+    // the missing load is squashed with it, so its entry fails and the
+    // in-order copy runs in the pipe. One that entered ahead of it, or that
+    // waits for the miss to end, is done and validated.
+    read_counter(REG_EARLY_FAIL, fail0);
+    for (int d = -3; d <= 1; d++) begin
+      logic [63:0] addr_v;
+      tv = next_tag();
+      tp = next_tag();
+      addr_v = addr_of(1, 6, d + 3);
+      for (int c = 0; c <= 4; c++) begin
+        if (c == 3 + d)
+          set_window(tv, case_pc(1), addr_v);
+        if (c == 3)
+          set_load(tp, addr_of(7, 52 + d + 3, 0), 5'd22, EXPECT_RES, 0);
+        tick();
+        if ((win_valid && !win_captured) || (iss_valid && !iss_captured))
+          fail($sformatf("squash case %0d: transfer at edge n+%0d not taken", d, c - 3));
+        win_valid = 0;
+        iss_valid = 0;
+      end
+      drain(500);
+      port = (d >= -2 && d <= 0) ? EXPECT_RES : EXPECT_EARLY;
+      issue(0, tv, addr_v, 12'd0, 2'd3, 0, 5'd23, '0, port, port == EXPECT_EARLY ? 2 : 0);
+      drain(200);
+    end
+    delta_expect(REG_EARLY_FAIL, fail0, 0, "early ops squashed by a miss");
 
     // Streams of pipe loads with validated loads between them
     for (int round = 0; round < 20; round++) begin
