@@ -218,9 +218,11 @@ module lsu_early_entries #(
     end
 
     // EARLY ISSUE
+    // A base write arriving in this cycle flags the entry only at the next
+    // edge, so it holds the issue back already now.
     always_comb begin
         for (int entry = 0; entry < EARLY_ENTRIES; entry++) begin
-            entry_ready[entry] = entry_state[entry] == WAITING && !entry_reg_flag[entry];
+            entry_ready[entry] = entry_state[entry] == WAITING && !entry_reg_flag[entry] && !entry_written[entry];
         end
     end
 
