@@ -13,7 +13,7 @@ help:
 	@echo "make ci          what CI runs: bench, flow through placement, early sign-off, checks"
 	@echo "make bench       signoff lock, design and bench checks on the RTL"
 	@echo "make bench_assert testbench with RTL assertions on"
-	@echo "make function    bench plus mutants"
+	@echo "make function    bench, coverage and mutants"
 	@echo "make place       flow through global placement and placement repair"
 	@echo "make early       signoff --early on the placed database"
 	@echo "make vectors     regenerate tests/cases from the Python model"
@@ -27,7 +27,7 @@ bench_assert:
 	python3 scripts/run_bench.py --out build/bench_assert
 
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 vectors:
 	python3 model/lsu_model.py --out tests/cases
