@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include mk/checks.mk
 
 CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
@@ -46,4 +47,4 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture bench_assert function place check_withdrawn early check_floorplan
+ci: vectors_check check_withdrawn_fixture bench_assert xprop_rtl function place check_withdrawn early check_floorplan
