@@ -39,3 +39,13 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not run
      - 4,728
      - 29,066
+   * - ci-38fc322
+     - 38fc322
+     - placement repair (``.ci/run``, clean checkout, 8 threads)
+     - +0.5
+     - 0
+     - +19.6, ideal clocks
+     - not routed
+     - not run
+     - 4,756
+     - 29,309

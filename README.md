@@ -15,32 +15,39 @@ counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 ## Status
 
 The RTL, the testbench, the protocol models and the flow through global
-placement and placement repair are in place. The block is **not signed
-off**: the clock tree, routing, GDS and the full `signoff run` have not been
-done yet. Figures below come from commit 21f5916 (runs/README.rst).
+placement and placement repair are in place, and `make ci` passes from a
+clean checkout in 23 minutes. The block is **not signed off**: scan
+stitching and the clock tree are being brought up, and routing, GDS and the
+full `signoff run` have not been done yet. Figures below come from commit
+38fc322 (the CI run `ci-38fc322` in runs/README.rst) unless the row names
+another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +3.6 ps after placement, ideal clocks | 2026-12-20-place-e20 |
-| Load-to-use | at most 5 cycles | 5 | `make bench` (workload) |
-| Loads per cycle | 1.0 | 1.00 | `make bench` (workload) |
-| Planned size | about 50,000 instances | 29,066 placed at `EARLY_ENTRIES` = 20 | 2026-12-20-place-e20 |
-| Outline | about 2:1, 53% starting utilization | 206.064 x 102.600 um die, 53.06% | 2026-12-20-place-e20 |
-| SLVT share | at most 28% | 5.1% after placement | 2026-12-20-place-e20 |
-| Layers | signals M1 to M7 | M2 to M7 set for routing, not routed | 2026-12-20-place-e20 |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +0.5 ps after placement, ideal clocks | ci-38fc322 |
+| Load-to-use | at most 5 cycles | 5 | `make function` (workload) |
+| Loads per cycle | 1.0 | 1.00 | `make function` (workload) |
+| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | `make function` |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function` |
+| Planned size | about 50,000 instances | 29,309 placed at `EARLY_ENTRIES` = 20 | ci-38fc322 |
+| Outline | about 2:1, 53% starting utilization | 206.064 x 102.600 um die, 53.06% at floorplan | 2026-12-20-place-e20 |
+| SLVT share | at most 28% | 5.1% after placement | ci-38fc322 |
+| Layers | signals M1 to M7 | M2 to M7 set for routing, not routed | ci-38fc322 |
 | Setup and hold at both corners, IR drop, DRC, LVS | sign-off | not run | open |
 | Withdrawn `fakeram_256x128` | never instantiated | check passes, fails on the fixture | `make check_withdrawn` |
 
 ## Open
 
-- Scan chains are swapped in but not stitched, and the scan shift
-  simulation does not exist yet.
+- Scan chains are swapped in at floorplan but not stitched in the committed
+  flow yet, so `make scan_sim` has nothing to run on from a clean checkout.
 - Clock tree (DR-1 macro clock offset), timing repair at both corners,
-  routing, GDS, power and IR drop, DRC and LVS have not been run.
-- Coverage is not measured in CI yet.
-- The mutant bars are not met yet (25 of 30 and 13 of 20 at 16 entries; the
-  bars are 26 and 14), and `make ci` fails on them until the survivors have
-  better tests.
+  routing, GDS, power and IR drop, DRC and LVS have not been completed.
+- RTL freeze has not been declared, because the full sign-off run that may
+  still call for RTL changes has not been made.
+- Two mutants survive: an enable of the replay queue's first clock gate that
+  no reachable state changes, and a reset of `a_victim_read_q` that only a
+  reset shorter than the specified four edges shows. Both are within the
+  bars.
 - The block is about 40% below the planned 50,000 instances even at the
   largest accepted entry count (doc/plan.rst, Sizes and margins).
 
@@ -61,10 +68,10 @@ done yet. Figures below come from commit 21f5916 (runs/README.rst).
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It checks the
-committed vectors against the model, runs signoff's lock, design, bench and
-mutants checks, runs the testbench with RTL assertions on, builds the flow
-through placement, runs `signoff run --early` on the placed database and the
-floorplan check.
+committed vectors against the model, runs signoff's lock, design, bench,
+coverage and mutants checks, runs the testbench with RTL assertions on and
+the four-state reset run on the RTL, builds the flow through placement, and
+runs `signoff run --early` on the placed database and the floorplan check.
 
 ```
 make bench          # signoff lock, design and bench on the RTL
@@ -72,11 +79,13 @@ make bench_assert   # the testbench with RTL assertions on
 make place          # synthesis, floorplan, power grid, placement
 make early          # signoff --early on the placed database
 make check_floorplan
+make scan_sim       # scan shift through every chain of the stitched netlist
+make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
 ```
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, Verilator, Python 3, and rumur for `make model`. The
-ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`, and the flow makes
+read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for
+`make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`, and the flow makes
 a run-time copy of its memory set without the withdrawn shape in
 `build/kit`.
