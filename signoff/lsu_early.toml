@@ -61,3 +61,31 @@ name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "h
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.request_q", "u_ctrl.ack_q", "u_ctrl.ready_q"]
+reason = "four-phase handshake request, acknowledge and core-ready status, each through a two-flop lsu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.held_word_q", "u_ctrl.held_write_q", "u_ctrl.held_wdata_q", "u_ctrl.read_data_q"]
+reason = "held address and data, stable while the request or the acknowledge is high and read only after its synchronized edge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+    "htrans[0]", "iss_base[36]", "iss_base[37]", "iss_base[38]", "iss_base[39]", "iss_base[40]",
+    "iss_base[41]", "iss_base[42]", "iss_base[43]", "iss_base[44]", "iss_base[45]", "iss_base[46]",
+    "iss_base[47]", "iss_base[48]", "iss_base[49]", "iss_base[50]", "iss_base[51]", "iss_base[52]",
+    "iss_base[53]", "iss_base[54]", "iss_base[55]", "iss_base[56]", "iss_base[57]", "iss_base[58]",
+    "iss_base[59]", "iss_base[60]", "iss_base[61]", "iss_base[62]", "iss_base[63]", "win_base[36]",
+    "win_base[37]", "win_base[38]", "win_base[39]", "win_base[40]", "win_base[41]", "win_base[42]",
+    "win_base[43]", "win_base[44]", "win_base[45]", "win_base[46]", "win_base[47]", "win_base[48]",
+    "win_base[49]", "win_base[50]", "win_base[51]", "win_base[52]", "win_base[53]", "win_base[54]",
+    "win_base[55]", "win_base[56]", "win_base[57]", "win_base[58]", "win_base[59]", "win_base[60]",
+    "win_base[61]", "win_base[62]", "win_base[63]",
+]
+reason = "addresses keep bits 35:0 of base plus offset, so base bits 63:36 reach no result; htrans[0] tells SEQ from NONSEQ, which an AHB-Lite slave with single transfers serves alike"
