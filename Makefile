@@ -8,7 +8,7 @@ CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_J   ?= 8
 
-.PHONY: help ci bench bench_assert function early vectors vectors_check model
+.PHONY: help ci bench bench_assert function early vectors vectors_check model signoff
 
 help:
 	@echo "make ci          what CI runs: bench, flow through placement, early sign-off, checks"
@@ -19,6 +19,7 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make vectors     regenerate tests/cases from the Python model"
 	@echo "make model       Murphi models (not in CI)"
+	@echo "make signoff     everything from a clean checkout to GDS, signoff run and the own checks"
 
 # FUNCTION
 bench:
@@ -48,3 +49,15 @@ early: $(FLOW_DIR)/3_place.odb
 
 # CI
 ci: vectors_check check_withdrawn_fixture bench_assert xprop_rtl function place check_withdrawn early check_floorplan
+
+# FULL SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS = check_withdrawn scan_sim xprop_rtl xprop_netlist physical_checks
+signoff:
+	@failed=""; \
+	for target in signoff_run $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target XPROP_NETLIST=$(FLOW_DIR)/6_final.v PHYSICAL_DB=$(FLOW_DIR)/6_final.odb \
+	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

@@ -42,9 +42,29 @@ Stages
      - ``3_place.odb``
      - Timing-driven global placement, tie cells, port buffers, electrical
        and setup repair, detailed placement, reports and pictures
+   * - ``scan``
+     - ``scan.tcl``, ``scripts/scan_stitch.tcl``
+     - ``3_scan.odb``, ``3_scan.v``
+     - Scan chains stitched by placement, legalization and electrical repair
+   * - ``cts``
+     - ``cts.tcl``
+     - ``4_cts.odb``
+     - Clock trees, SRAM clock taps, setup repair at the slow corner and
+       hold repair at the fast corner
+   * - ``route``
+     - ``route.tcl``
+     - ``5_route.odb``
+     - Global and detailed routing, fill
+   * - ``final``
+     - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``
+     - Final views, extraction, timing at both corners, clock slew at the
+       typical corner, GDS and a picture of the layout
 
-The flow reads macros only from ``build/kit``. The stages run at the slow
-corner (SS, 0.63 V, 100 C) with all three flavours loaded, and read
+The flow reads macros only from ``build/kit``. The stages up to ``scan`` run
+at the slow corner (SS, 0.63 V, 100 C) with all three flavours loaded. From
+``cts`` on they load the slow and the fast (FF) corner, with the SRAMs'
+typical view in both. All stages read
 ``flow/constraints/lsu_early_func.sdc`` with ``::scan_en_free`` set, so that
 scan_en is not held and shift paths are timed and repaired with the rest.
 Sign-off reads the two mode files, which hold scan_en at 0 (``func``) and at 1
@@ -54,8 +74,10 @@ A stage is run again only when the content of one of its inputs changes. Each
 stage has a stamp in ``build/lsu_early/stamps`` that holds the SHA-256 of its
 input files and the values of its settings. The stamp file is rewritten only
 when that text differs, so a rebuilt but identical netlist or database does
-not start the stages after it. ``THREADS`` (default 6) sets the OpenROAD
-thread count.
+not start the stages after it. ``THREADS`` (default 8) sets the OpenROAD
+thread count. Pictures are drawn in rules of their own and are not stage
+inputs. ``make signoff`` builds every stage and then runs the whole sign-off
+into ``build/signoff/full``.
 
 Constraints
 -----------
@@ -238,8 +260,91 @@ Scan
 
 At floorplan every ``DFFHQNx1`` is rebuilt as the ``SDFHx1`` of its flavour
 under its own name, with SE on ``scan_en`` and SI on a tie-low cell shared by
-8 flops. The chains are not stitched in these stages, so the tie cells are
-kept out of tie repair.
+8 flops. Placement keeps these tie cells out of tie repair.
+
+The ``scan`` stage stitches eight chains on the placed database with
+``scripts/scan_stitch.tcl``. Each flop is assigned to ``clk`` or ``hclk`` by
+tracing its clock pin back through the clock gates to a port. The 6,860
+``clk`` flops, clock-gated ones included, are cut into seven stripes of equal
+count from west to east, and the 105 ``hclk`` flops form chain 7. Inside a
+stripe the chain runs north through the west half and south through the east
+half, in 2.16 um bands of alternating direction, so that it starts and ends
+near the scan pins on the south edge.
+
+- ``scan_in[i]`` drives a new port buffer at its pin, which drives the first
+  SI. Each QN then drives the next SI, so every chain inverts. The last QN
+  takes over the input of the ``scan_out[i]`` port buffer, whose tie-low cell
+  from the RTL is removed.
+- No chain ends on a synchronizer's first stage (``stage1_q``). The stage is
+  moved one place up the chain if it falls last.
+- The SI tie cells are removed. Detailed placement and ``repair_design`` then
+  handle the port buffers and the longer scan nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 6
+     - ``clk``
+     - 980
+   * - 7
+     - ``hclk``
+     - 105
+
+Clock tree
+----------
+
+``clock_tree_synthesis`` builds a tree for ``clk`` from the west-centre pin and
+a small one for ``hclk`` from the south edge, with ``BUFx12_ASAP7_75t_R`` at the
+root and ``BUFx4``, ``BUFx8`` and ``BUFx12`` (RVT) in the tree. Clock wires are
+estimated on M5 (``set_wire_rc -clock``), whose resistance is less than half
+of the kit's clock default, and are routed on M4 to M7.
+
+The 13 SRAM clock pins are taken off ``clk`` before the tree is built and
+hung on it afterwards, so that the SRAMs are clocked ``MACRO_CLOCK_EARLY``
+(60 ps) before the mean arrival at the flops, at the slow corner. Each SRAM
+gets a ``BUFx12_ASAP7_75t_R`` of its own, set beside a buffer of the ungated
+``clk`` tree and fed from that buffer's input net, so that the tree sees one
+small pin and the new buffer drives the 25 fF clock pin. For each SRAM the
+eight candidate taps whose estimated latency lies closest to the target are
+tried in turn, and the one whose measured latency came closest is kept.
+
+The SDC is then read again with ``::clock_tree_built`` set, and
+``4_cts_macro_clock.rpt`` records the fast-corner hold slack at every SRAM
+input before hold repair, with each SRAM's clock latency less that of the
+flops that launch into it. ``repair_timing`` works on setup at the slow corner
+and on hold at the fast corner with a margin of ``HOLD_MARGIN`` (15 ps), for
+the change from estimated to extracted parasitics. Hold repair may use the
+kit's delay buffers (``HB1xp67`` to ``HB4xp67``), which the don't-use list
+otherwise bars with the other xp cells, and may add buffers up to half the
+instance count, because nearly every scan link between neighbouring flops
+needs a hold cell at the fast corner. The report
+``4_cts_clock.rpt`` gives the latency spread of the flops of each clock and
+that of the registers on port paths against the mean.
+
+Routing and final views
+-----------------------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
+capacity adjustment of ``ROUTING_ADJUSTMENT`` (0.25) on every layer. M8 and
+M9 carry the supplies only. The global router may end with overflow, so that
+``5_route_congestion.rpt`` shows where, but the stage then stops before
+detailed routing. ``repair_antennas`` runs although the kit's
+technology LEF has no antenna rules. Detailed routing must end without a DRC
+marker, or the stage fails. The rows are then filled with the platform's
+filler and decap cells (RVT) around the taps.
+
+The ``final`` stage writes the database, DEF, netlist (without fill and
+taps) and SDC before extraction, which drops the router's patches. OpenRCX
+extracts with the kit's rules, and the SPEF is read into each corner on its
+own. ``typical.tcl`` reports the clock pin slew at the typical corner, in a
+session with the TT Liberty only. ``stream.py`` streams the GDS with the
+KLayout module and the platform's layer map. It lists the LEF files with
+full paths, because the platform's ``.lyt`` names them relative to the DEF,
+and takes the standard cells from the kit's GDS as instances. The SRAMs have
+a LEF only and stay empty cells (black boxes).
 
 Placement
 ---------
@@ -270,12 +375,17 @@ Checks
   the floorplan to 53% utilization and a 2:1 outline, the macros to their
   rows, columns and orientations, the halos and channel blockages, each pin to
   its edge and layers, every supply pin to its net, the signal layers to M7
-  and the scan flops to ``scan_en``. Until the chains are stitched the make
-  target passes ``--unstitched-ok``, and the chain item reads SKIP.
+  and the scan flops to ``scan_en``. It walks each chain from ``scan_out``
+  back to ``scan_in``. The make target checks ``3_scan.odb``, the last
+  database before the tree and the routes. With ``SCAN_STITCHED=0`` it checks
+  ``3_place.odb`` with ``--unstitched-ok``, and the chain item reads SKIP.
 - ``make check_floorplan_fault`` turns one bank by 180 degrees in a copy of
-  the database and expects the check to fail.
+  the placed database and expects the check to fail.
+- ``make check_floorplan_chain_fault`` leaves one SI undriven in a copy of the
+  stitched database and expects the chain item to fail.
 
 In the shift reading, scan_en at 1 turns off the D checks of every scan flop,
-and OpenSTA passes no clock edge through a gate whose SE is 1. The check
-therefore holds only scan inputs and outputs to being constrained there, and
-leaves the rest to the other two readings.
+so the check holds only scan inputs and outputs to being constrained there,
+and leaves the rest to the other two readings. OpenSTA passes no clock edge
+through a clock gate whose SE is held at 1, so the worker releases SE on the
+60 gates for this reading, and the flops behind them are clocked.

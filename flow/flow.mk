@@ -6,7 +6,7 @@ LOG_DIR      ?= $(FLOW_DIR)/logs
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 KIT_DIR      ?= build/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS      ?= 6
+THREADS      ?= 8
 RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC     ?= flow/constraints/lsu_early_func.sdc
 SDC_SHIFT    ?= flow/constraints/lsu_early_shift.sdc
@@ -39,8 +39,19 @@ MIN_ROUTING_LAYER ?= M2
 MAX_ROUTING_LAYER ?= M7
 SETUP_MARGIN      ?= 0
 
+# CLOCK TREE AND TIMING REPAIR
+CTS_BUFFERS       ?= BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+CTS_ROOT_BUFFER   ?= BUFx12_ASAP7_75t_R
+CLOCK_WIRE_LAYER  ?= M5
+MACRO_CLOCK_EARLY ?= 60
+HOLD_MARGIN       ?= 15
+
+# ROUTING
+ROUTING_ADJUSTMENT ?= 0.25
+FILL_CELLS         ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+
 # CHECKS
-SCAN_STITCHED ?= 0
+SCAN_STITCHED ?= 1
 
 FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' \
   KIT_DIR='$(KIT_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' \
@@ -52,7 +63,10 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   CORE_UTILIZATION='$(CORE_UTILIZATION)' CORE_ASPECT='$(CORE_ASPECT)' CORE_MARGIN='$(CORE_MARGIN)' \
   MACRO_HALO='$(MACRO_HALO)' BANK_CHANNEL='$(BANK_CHANNEL)' TAP_CELL='$(TAP_CELL)' TAP_DISTANCE='$(TAP_DISTANCE)' \
   PLACE_DENSITY='$(PLACE_DENSITY)' MIN_ROUTING_LAYER='$(MIN_ROUTING_LAYER)' \
-  MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' TMPDIR=/tmp
+  MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
+  CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
+  MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' HOLD_MARGIN='$(HOLD_MARGIN)' \
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -69,10 +83,10 @@ $(FLOW_ENV) $(STAGE_TIME) -o $(LOG_DIR)/$(1).time \
   openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/$(1).log flow/scripts/$(2)
 endef
 
-.PHONY: flow kit synth floorplan pdn place check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault flow_clean FORCE
+.PHONY: flow kit synth floorplan pdn place scan cts route final views signoff_run check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
 FORCE:
 
-flow: place
+flow: final
 
 # KIT MEMORIES
 kit: $(KIT_DIR)/memories.txt
@@ -119,13 +133,87 @@ $(FLOW_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.in
 # PLACEMENT
 place: $(FLOW_DIR)/3_place.odb
 
-PLACE_INPUTS = $(FLOW_DIR)/2_pdn.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/images.py
+PLACE_INPUTS = $(FLOW_DIR)/2_pdn.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/place.tcl
 $(STAMP_DIR)/3_place.in: $(PLACE_INPUTS) FORCE
 	@$(call stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(SYNTH_VT) $(DONT_USE_CELLS) $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
 
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/3_place.in
 	$(call run_openroad,3_place,place.tcl)
-	$(FLOW_ENV) openroad -no_splash -python flow/scripts/images.py 3_place
+
+# Pictures are drawn from a database and change nothing in it.
+$(REPORT_DIR)/%_placement.png: $(FLOW_DIR)/%.odb flow/scripts/images.py
+	$(FLOW_ENV) openroad -no_splash -python flow/scripts/images.py $*
+
+place: $(REPORT_DIR)/3_place_placement.png
+
+# SCAN CHAINS
+scan: $(FLOW_DIR)/3_scan.odb
+
+SCAN_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/scan.tcl scripts/scan_stitch.tcl
+$(STAMP_DIR)/3_scan.in: $(SCAN_INPUTS) FORCE
+	@$(call stamp,$@,$(SCAN_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
+
+$(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/3_scan.in
+	$(call run_openroad,3_scan,scan.tcl)
+
+# CLOCK TREE AND TIMING REPAIR
+cts: $(FLOW_DIR)/4_cts.odb
+
+CTS_INPUTS = $(FLOW_DIR)/3_scan.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl
+$(STAMP_DIR)/4_cts.in: $(CTS_INPUTS) FORCE
+	@$(call stamp,$@,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(MACRO_CLOCK_EARLY) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.in
+	$(call run_openroad,4_cts,cts.tcl)
+
+# ROUTING
+route: $(FLOW_DIR)/5_route.odb
+
+ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl
+$(STAMP_DIR)/5_route.in: $(ROUTE_INPUTS) FORCE
+	@$(call stamp,$@,$(ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(FILL_CELLS) $(SYNTH_VT))
+
+$(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/5_route.in
+	$(call run_openroad,5_route,route.tcl)
+
+# FINAL DATABASE, NETLIST AND LAYOUT
+# The layout is streamed by the KLayout Python module.
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+final: $(FLOW_DIR)/6_final.gds $(REPORT_DIR)/6_final_layout.png
+
+FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
+$(STAMP_DIR)/6_final.in: $(FINAL_INPUTS) FORCE
+	@$(call stamp,$@,$(FINAL_INPUTS),$(SYNTH_VT) $(SRAMS))
+
+$(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/6_final.in
+	$(call run_openroad,6_final,final.tcl)
+	$(call run_openroad,6_typical,typical.tcl)
+
+# final.tcl writes the netlist beside the database.
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/scripts/stream.py
+	$(FLOW_ENV) $(STAGE_TIME) -o $(LOG_DIR)/6_stream.time \
+	  $(STREAM_PYTHON) flow/scripts/stream.py > $(LOG_DIR)/6_stream.log 2>&1 || { tail $(LOG_DIR)/6_stream.log; exit 1; }
+
+$(REPORT_DIR)/6_final_layout.png: $(FLOW_DIR)/6_final.gds flow/scripts/render.py
+	$(FLOW_ENV) IMAGE_WIDTH=800 $(STREAM_PYTHON) flow/scripts/render.py
+
+# HAND-OFF VIEWS
+# Abstract LEF, Liberty for each corner, netlist, SPEF and SDC of the final block
+VIEW_CORNERS ?= slow fast typical
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib)
+
+$(FLOW_DIR)/views/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl
+	$(FLOW_ENV) VIEW_CORNER=$* $(STAGE_TIME) -o $(LOG_DIR)/6_views_$*.time \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/6_views_$*.log flow/scripts/views.tcl
+	cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/views/
+
+# SIGN-OFF
+# From a clean checkout through the final layout, then every sign-off check.
+FULL_SIGNOFF_OUT ?= build/signoff/full
+signoff_run: final
+	signoff run signoff/lsu_early.toml -j 8 --out $(FULL_SIGNOFF_OUT)
 
 # CHECKS
 check_withdrawn: $(FLOW_DIR)/1_synth.v
@@ -139,9 +227,11 @@ check_withdrawn_fixture:
 	  echo "check_withdrawn failed on $(WITHDRAWN_FIXTURE) as expected"; \
 	fi
 
-check_floorplan: $(FLOW_DIR)/3_place.odb
+# The stitched database is the last one before the tree and the routes.
+CHECKED_DB = $(FLOW_DIR)/$(if $(filter 0,$(SCAN_STITCHED)),3_place,3_scan).odb
+check_floorplan: $(CHECKED_DB)
 	$(FLOW_ENV) python3 scripts/check_floorplan.py $(if $(filter 0,$(SCAN_STITCHED)),--unstitched-ok) \
-	  --log $(REPORT_DIR)/check_floorplan.log $(FLOW_DIR)/3_place.odb
+	  --log $(REPORT_DIR)/check_floorplan.log $(CHECKED_DB)
 
 # A copy with one bank turned by 180 degrees must fail the check.
 FAULT_DIR ?= $(FLOW_DIR)/fault_rotated_bank
@@ -154,6 +244,21 @@ check_floorplan_fault: $(FLOW_DIR)/3_place.odb
 	  cat $(FAULT_DIR)/check.log; echo "check_floorplan passed a database with a rotated bank"; exit 1; \
 	else \
 	  grep -E '^FAIL' $(FAULT_DIR)/check.log; echo "check_floorplan failed on the rotated bank as expected"; \
+	fi
+
+# A copy with one scan link cut must fail the chain item.
+CHAIN_FAULT_DIR ?= $(FLOW_DIR)/fault_broken_chain
+check_floorplan_chain_fault: $(FLOW_DIR)/3_scan.odb
+	mkdir -p $(CHAIN_FAULT_DIR)
+	cp $(FLOW_DIR)/2_floorplan.odb $(CHAIN_FAULT_DIR)/2_floorplan.odb
+	SOURCE_DB=$(FLOW_DIR)/3_scan.odb TARGET_DB=$(CHAIN_FAULT_DIR)/3_scan.odb \
+	  openroad -no_init -no_splash -exit flow/scripts/break_chain.tcl > $(CHAIN_FAULT_DIR)/break.log
+	@if $(FLOW_ENV) python3 scripts/check_floorplan.py $(CHAIN_FAULT_DIR)/3_scan.odb > $(CHAIN_FAULT_DIR)/check.log; then \
+	  cat $(CHAIN_FAULT_DIR)/check.log; echo "check_floorplan passed a database with a broken scan chain"; exit 1; \
+	elif grep -q '^FAIL scan_chains' $(CHAIN_FAULT_DIR)/check.log; then \
+	  grep -E '^FAIL' $(CHAIN_FAULT_DIR)/check.log; echo "check_floorplan failed on the broken chain as expected"; \
+	else \
+	  cat $(CHAIN_FAULT_DIR)/check.log; echo "check_floorplan failed, but not on the scan chains"; exit 1; \
 	fi
 
 flow_clean:

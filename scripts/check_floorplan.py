@@ -108,13 +108,13 @@ def main():
             else:
                 current = None
         if mode == "shift":
-            # scan_en at 1 turns off the D checks of every scan flop, and OpenSTA passes
-            # no edge through a clock gate whose SE is 1. Only the shift paths count here.
+            # scan_en at 1 turns off the D checks of every scan flop, so only the shift
+            # paths count here. The worker releases SE on the clock gates for this reading.
             shift = [name for name in endpoints if name.endswith("/SI") or name.startswith("scan_")]
             others = [text for text in warnings if not text.endswith("unconstrained endpoints")]
             failed = shift + others
-            note = (f"{len(endpoints) - len(shift)} D pins and outputs behind open clock gates are left to"
-                    " the flow and func readings" if endpoints else "")
+            note = (f"{len(endpoints) - len(shift)} other endpoints are left to the flow and func readings"
+                    if endpoints else "")
             record("constrained_shift", "FAIL" if failed else "PASS",
                    "; ".join(failed[:10]) if failed else "every scan input and output is constrained. " + note)
         else:

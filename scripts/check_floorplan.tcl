@@ -45,6 +45,16 @@ if {$mode eq "flow"} {
   read_sdc $::env(SDC_SHIFT)
 }
 puts "SDC_READ $mode"
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
+# the flops behind the gates and the scan paths out of them would read as
+# unconstrained in shift. The gates' SE is released for this check, which
+# leaves ENA free and lets the clock through as it does in the silicon.
+if {$mode eq "shift"} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+  }
+}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 puts "SDC_CHECKED $mode"
 if {$mode ne "flow"} {

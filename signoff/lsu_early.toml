@@ -89,3 +89,12 @@ names = [
     "win_base[61]", "win_base[62]", "win_base[63]",
 ]
 reason = "addresses keep bits 35:0 of base plus offset, so base bits 63:36 reach no result; htrans[0] tells SEQ from NONSEQ, which an AHB-Lite slave with single transfers serves alike"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The chains are stitched, so the scan ports carry paths in func too. They
+# keep the west budget there, which is tighter than their shift budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
