@@ -49,3 +49,13 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not run
      - 4,756
      - 29,309
+   * - `2026-12-20-cts <2026-12-20-cts.rst>`_
+     - 4c1a3cb
+     - clock tree and repair at both corners; global routing stopped
+     - +2.1
+     - 0
+     - +9.4 after repair
+     - 565 (M6 456), not converged
+     - not run
+     - 5,309
+     - 33,101

@@ -1,0 +1,84 @@
+2026-12-20-cts: scan stitching, clock tree and the first global route
+=====================================================================
+
+Commit 4c1a3cb, 8 threads, from the placement of ``ci-38fc322`` (29,309
+instances, WNS +0.5 ps).
+
+Scan
+----
+
+Eight chains are stitched by placement: seven of 980 flops on ``clk`` and one
+of 105 on ``hclk``. The first attempt stopped on ODB-0372, because placement
+had marked the scan-input tie nets dont_touch, and the flag is now cleared
+before stitching. scripts/scan_shift_sim.py shifted a pattern through all
+eight chains of ``3_scan.v`` and saw each chain's length and inversion.
+
+.. code-block:: text
+
+   chain 0  clk     980 flops    5337.5 um of SI net half-perimeter
+   chain 6  clk     980 flops    2909.0 um of SI net half-perimeter
+   chain 7  hclk    105 flops     724.5 um of SI net half-perimeter
+
+Clock tree and DR-1
+-------------------
+
+The 13 SRAM clock pins are taken off the tree before clock_tree_synthesis.
+Each is then driven by its own BUFx12, fed from the input net of an
+ungated tree buffer, and of eight candidate taps the one nearest 60 ps
+ahead of the flops is kept. Hanging the pins straight on upper tree nets
+gave 450 to 660 ps against a target of 432 ps, because the 25 fF clock pin
+is slow to drive. Fast-corner hold on every SRAM input, before hold repair
+(estimated parasitics):
+
+.. code-block:: text
+
+   flop clock latency (clk, 6860 flops): mean 495.4 ps slow, 223.7 ps fast
+   macro                        inputs     worst       < 0  off slow  off fast
+   u_data.u_bank_w0_even.u_ram      74      31.3         0     -62.5     -10.0
+   u_data.u_bank_w1_odd.u_ram       74      14.5         0      -8.6      18.2
+   u_data.u_bank_w3_even.u_ram      74     -17.5        66     -64.0      -9.5
+   u_tags.u_tag_w3.u_ram            35     -37.2        30     -38.1       7.0
+   all SRAM inputs: 805, worst hold slack -37.2 ps, 133 below zero
+
+The SRAMs lead their drivers by about 60 ps at the slow corner, but only by
+5 to 27 ps at the fast corner, where the tree is faster, and three SRAMs
+(bank w1 odd, tags w1 and w3) end up behind. So the offset alone does not
+hold the fast corner, and hold repair covers the rest.
+
+The first hold repair (15 ps margin) found 4,491 failing endpoints, 2,991 of
+them scan inputs between neighbouring flops, and stopped on RSZ-0060 at
+6,759 buffers. With the kit's HB delay cells freed for hold repair it
+converged:
+
+.. code-block:: text
+
+   hold cells inserted: 3625
+   worst slack max 2.11
+   worst slack min 9.35
+   clk  slow flops  6860  latency min  432.9 mean  492.9 max  536.1 ps  port registers  945 from  -40.1 to   42.2 ps of the mean
+   clk  fast flops  6860  latency min  191.7 mean  222.7 max  250.1 ps  port registers  945 from  -21.1 to   27.4 ps of the mean
+
+After the tree the block has 33,101 instances, 5,309 um2 of cells and 56.8%
+utilization. Port registers lie within 42 ps of the mean at the slow
+corner.
+
+Global routing
+--------------
+
+Global routing of this database with a 0.25 layer adjustment on M2 to M7
+did not converge and was stopped after 25 minutes. A diagnostic run with
+five repair iterations ended with 565 overflows, 456 of them on M6:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              368562        127641           34.63%             4 /  0 / 51
+   M4              390708        109231           27.96%             3 /  0 / 52
+   M6              331338        100861           30.44%             4 /  0 / 456
+   M7              388271          9149            2.36%             0 /  2 /  4
+   Total          2427755        598159           24.64%            12 /  2 / 565
+
+The overflow lies in the columns at x = 120 to 140 um and in the centre
+band around them, where the way read data, the tag data and the repair
+buffers cross, while M7 stays nearly empty. Not checked: whether the M8
+strap vias down to M5 take the M6 tracks there.
