@@ -328,7 +328,9 @@ Routing and final views
 -----------------------
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
-capacity adjustment of ``ROUTING_ADJUSTMENT`` (0.25) on every layer. M8 and
+capacity adjustment of ``ROUTING_ADJUSTMENT`` (0.10) on every layer. At 0.25
+the router left 565 overflows with 25% of the tracks in use, and at 0.10 it
+left 16 (run ``2026-12-20-cts``). M8 and
 M9 carry the supplies only. The global router may end with overflow, so that
 ``5_route_congestion.rpt`` shows where, but the stage then stops before
 detailed routing. ``repair_antennas`` runs although the kit's

@@ -82,3 +82,23 @@ The overflow lies in the columns at x = 120 to 140 um and in the centre
 band around them, where the way read data, the tag data and the repair
 buffers cross, while M7 stays nearly empty. Not checked: whether the M8
 strap vias down to M5 take the M6 tracks there.
+
+The overflow sits where the tracks run out, while three quarters of the
+routing resource is free, so the next run lowered the capacity adjustment on
+M2 to M7 from 0.25 to 0.10. Global routing then took 18 minutes and left 16
+overflows:
+
+.. code-block:: text
+
+   M2              433725        140320           32.35%             1 /  0 /  1
+   M4              439191         99442           22.64%             1 /  0 /  1
+   M6              428372         97906           22.86%             1 /  0 / 14
+   Total          2913317        598253           20.54%             3 /  0 / 16
+
+Most of the 16 are single nets in global-routing cells with no horizontal
+capacity at all (``capacity:0 usage:1``) at y = 34.8 um over the odd bank
+row and at y = 48.5 um on the centre band's south edge, at x = 104 to
+163 um. A lower adjustment cannot give tracks there. Which blockage zeroes
+them (the bank obstructions, the M6 straps over the banks or the M8 strap
+vias) was not found in this session, and detailed routing was not started,
+since it needs no overflow first.

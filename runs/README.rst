@@ -55,7 +55,7 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - +2.1
      - 0
      - +9.4 after repair
-     - 565 (M6 456), not converged
+     - 565 (M6 456) at 0.25 adjustment, 16 at 0.10
      - not run
      - 5,309
      - 33,101

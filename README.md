@@ -16,32 +16,41 @@ counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 
 The RTL, the testbench, the protocol models and the flow through global
 placement and placement repair are in place, and `make ci` passes from a
-clean checkout in 23 minutes. The block is **not signed off**: scan
-stitching and the clock tree are being brought up, and routing, GDS and the
-full `signoff run` have not been done yet. Figures below come from commit
-38fc322 (the CI run `ci-38fc322` in runs/README.rst) unless the row names
-another run.
+clean checkout in 23 minutes. Scan stitching and the clock tree with timing
+repair at both corners run too. The block is **not signed off**: global
+routing does not converge yet, so detailed routing, GDS and the full
+`signoff run` have not been done. Figures below come from commit 38fc322
+(the CI run `ci-38fc322` in runs/README.rst) unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +0.5 ps after placement, ideal clocks | ci-38fc322 |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +0.5 ps after placement (ideal clocks), +2.1 ps after the clock tree (estimated parasitics) | ci-38fc322, 2026-12-20-cts |
+| Hold, FF | 8 ps uncertainty | +9.4 ps after the clock tree and repair (estimated parasitics) | 2026-12-20-cts |
 | Load-to-use | at most 5 cycles | 5 | `make function` (workload) |
 | Loads per cycle | 1.0 | 1.00 | `make function` (workload) |
 | Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function` |
-| Planned size | about 50,000 instances | 29,309 placed at `EARLY_ENTRIES` = 20 | ci-38fc322 |
+| Planned size | about 50,000 instances | 29,309 placed at `EARLY_ENTRIES` = 20, 33,101 after the clock tree | ci-38fc322, 2026-12-20-cts |
 | Outline | about 2:1, 53% starting utilization | 206.064 x 102.600 um die, 53.06% at floorplan | 2026-12-20-place-e20 |
-| SLVT share | at most 28% | 5.1% after placement | ci-38fc322 |
-| Layers | signals M1 to M7 | M2 to M7 set for routing, not routed | ci-38fc322 |
-| Setup and hold at both corners, IR drop, DRC, LVS | sign-off | not run | open |
+| SLVT share | at most 28% | 5.1% after placement, 4.9% after the clock tree | ci-38fc322, 2026-12-20-cts |
+| Port registers | within 5% of the period of the mean clock arrival | -40 to +42 ps at the slow corner (estimated) | 2026-12-20-cts |
+| Layers | signals M1 to M7 | M2 to M7, global routing leaves 16 overflows | 2026-12-20-cts |
+| IR drop, DRC, LVS, equivalence, gate simulation on the final netlist | sign-off | not run | open |
 | Withdrawn `fakeram_256x128` | never instantiated | check passes, fails on the fixture | `make check_withdrawn` |
 
 ## Open
 
-- Scan chains are swapped in at floorplan but not stitched in the committed
-  flow yet, so `make scan_sim` has nothing to run on from a clean checkout.
-- Clock tree (DR-1 macro clock offset), timing repair at both corners,
-  routing, GDS, power and IR drop, DRC and LVS have not been completed.
+- Global routing of the clock-tree database left 565 overflows at a 0.25
+  layer adjustment, 456 of them on M6 in the bank columns at x = 120 to
+  140 um and the centre band. At 0.10 it leaves 16, most in routing cells
+  with no horizontal capacity over the odd bank row and on the centre
+  band's south edge. Finding the blockage there is the next work, then
+  detailed routing, GDS and `make signoff`, which has not been run.
+- DR-1: the SRAMs lead their drivers by about 60 ps at the slow corner but
+  only 5 to 27 ps at the fast corner, so hold repair still adds cells at
+  SRAM inputs. Hold repair added 3,625 cells in all, most on short scan
+  links.
 - RTL freeze has not been declared, because the full sign-off run that may
   still call for RTL changes has not been made.
 - Two mutants survive: an enable of the replay queue's first clock gate that
@@ -79,6 +88,8 @@ make bench_assert   # the testbench with RTL assertions on
 make place          # synthesis, floorplan, power grid, placement
 make early          # signoff --early on the placed database
 make check_floorplan
+make cts            # scan stitching, clock tree, repair at both corners
+make signoff        # everything to GDS, signoff run and the own checks
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
