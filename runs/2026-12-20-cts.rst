@@ -102,3 +102,28 @@ row and at y = 48.5 um on the centre band's south edge, at x = 104 to
 them (the bank obstructions, the M6 straps over the banks or the M8 strap
 vias) was not found in this session, and detailed routing was not started,
 since it needs no overflow first.
+
+Grid fix
+--------
+
+The zero-capacity cells lie under the M8 straps. M8 ran parallel to M6 and
+reached the grid through via stacks down to the M5 straps, so every M5
+crossing under an M8 strap blocked M6, and over the banks, which block M2
+and M4, no horizontal track was left in those rows. The grid now has M7
+straps (0.544 um, 10.8 um pitch), with M6 to M7 and M7 to M8 connections,
+and no M5 to M8 stack. M7 carried almost no signal wire, so the straps cost
+little. Rebuilt from the grid at 8 threads:
+
+.. code-block:: text
+
+   3_place   worst slack max -0.99   tns max -0.99   (ideal clocks)
+   4_cts     worst slack max 2.74    worst slack min 4.14   hold cells inserted: 3957
+   5_route   M6   444788   124041   27.89%   0 / 0 / 0
+             Total 2874702 564243   19.63%   0 / 0 / 0
+             Global routing runtime = 00:00:46
+
+Global routing now ends with no overflow in 46 s. With global-route
+parasitics the slow-corner setup slack is -65.0 ps (TNS -2,050 ps) and the fast-corner hold
+slack -14.8 ps, against +2.7 and +4.1 ps on placement estimates, so timing
+repair after global routing is needed before the detailed route is judged.
+check_floorplan and ``signoff run --early`` pass on the rebuilt placement.

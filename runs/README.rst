@@ -59,3 +59,13 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not run
      - 5,309
      - 33,101
+   * - `2026-12-20-cts <2026-12-20-cts.rst>`_ (grid fix)
+     - this commit
+     - global route, detailed route started
+     - -65.0 (global-route parasitics)
+     - -2,050
+     - -14.8 (global-route parasitics)
+     - 0
+     - not run
+     - not recorded
+     - not recorded

@@ -35,18 +35,19 @@ run.
 | Outline | about 2:1, 53% starting utilization | 206.064 x 102.600 um die, 53.06% at floorplan | 2026-12-20-place-e20 |
 | SLVT share | at most 28% | 5.1% after placement, 4.9% after the clock tree | ci-38fc322, 2026-12-20-cts |
 | Port registers | within 5% of the period of the mean clock arrival | -40 to +42 ps at the slow corner (estimated) | 2026-12-20-cts |
-| Layers | signals M1 to M7 | M2 to M7, global routing leaves 16 overflows | 2026-12-20-cts |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-cts |
 | IR drop, DRC, LVS, equivalence, gate simulation on the final netlist | sign-off | not run | open |
 | Withdrawn `fakeram_256x128` | never instantiated | check passes, fails on the fixture | `make check_withdrawn` |
 
 ## Open
 
-- Global routing of the clock-tree database left 565 overflows at a 0.25
-  layer adjustment, 456 of them on M6 in the bank columns at x = 120 to
-  140 um and the centre band. At 0.10 it leaves 16, most in routing cells
-  with no horizontal capacity over the odd bank row and on the centre
-  band's south edge. Finding the blockage there is the next work, then
-  detailed routing, GDS and `make signoff`, which has not been run.
+- Global routing first left 565 overflows, then 16 in rows with no
+  horizontal capacity under the M8 straps, whose via stacks down to M5
+  blocked M6 over the banks. With M8 connected through M7 straps it ends
+  with no overflow in 46 s, but with global-route parasitics setup misses
+  by 65 ps and hold by 14.8 ps, so timing repair after global routing is the
+  next work, then detailed routing, GDS and `make signoff`, which has not
+  been run.
 - DR-1: the SRAMs lead their drivers by about 60 ps at the slow corner but
   only 5 to 27 ps at the fast corner, so hold repair still adds cells at
   SRAM inputs. Hold repair added 3,625 cells in all, most on short scan
