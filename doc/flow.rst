@@ -239,6 +239,10 @@ Power grid
      - 0.288
      - 5.4
      - straps
+   * - M7
+     - 0.544
+     - 10.8
+     - straps that join M6 to M8
    * - M8
      - 1.6
      - 10.8
@@ -248,10 +252,13 @@ Power grid
      - 21.6
      - straps, block supply pins
 
-M6 and M8 both run west to east, so the M8 straps connect down to the M5
-straps through a via stack. That stack is built with a cut pitch of 0.078 um,
-and M8 to M9 with 0.114 um, because the default via arrays break the cut
-spacing rules. M7 carries no supply. The flow gives M8 and M9 the resistance
+M6 and M8 both run west to east, so the M7 straps join them. M6 to M7 vias
+are built with a cut pitch of 0.078 um, and M7 to M8 and M8 to M9 with
+0.114 um, because the default via arrays break the cut spacing rules. An
+earlier grid dropped M8 onto the M5 straps through via stacks, which blocked
+M6 at every crossing. Over the banks, which block M2 and M4, that left rows
+with no horizontal track, where global routing kept overflow (run
+``2026-12-20-cts``). The flow gives M8 and M9 the resistance
 of the extraction rules, which the kit leaves out. ``check_power_grid`` runs on
 VDD and VSS at the end of the stage.
 
@@ -330,7 +337,7 @@ Routing and final views
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
 capacity adjustment of ``ROUTING_ADJUSTMENT`` (0.10) on every layer. At 0.25
 the router left 565 overflows with 25% of the tracks in use, and at 0.10 it
-left 16 (run ``2026-12-20-cts``). M8 and
+left 16, which the M7 straps then removed (run ``2026-12-20-cts``). M8 and
 M9 carry the supplies only. The global router may end with overflow, so that
 ``5_route_congestion.rpt`` shows where, but the stage then stops before
 detailed routing. ``repair_antennas`` runs although the kit's

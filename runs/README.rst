@@ -60,7 +60,7 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 5,309
      - 33,101
    * - `2026-12-20-cts <2026-12-20-cts.rst>`_ (grid fix)
-     - this commit
+     - 8dcc1da
      - global route, detailed route started
      - -65.0 (global-route parasitics)
      - -2,050
