@@ -27,6 +27,22 @@ report_worst_slack -max > $timing
 report_worst_slack -min >> $timing
 report_tns >> $timing
 
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Routed wires are longer than the placement estimate, so setup and hold are
+# repaired again before detailed routing, and the touched nets rerouted.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_dont_use_cells
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_incremental.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max >> $timing
+report_worst_slack -min >> $timing
+report_tns >> $timing
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules and the library no diode, so
 # the repair runs only if the check finds something.
@@ -36,8 +52,7 @@ if {$antenna_nets > 0} {
 }
 
 # DETAILED ROUTING
-detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1
 set markers 0
 if {[file exists $report_dir/5_route_drc.rpt]} {
   set handle [open $report_dir/5_route_drc.rpt]
