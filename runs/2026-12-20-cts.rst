@@ -127,3 +127,24 @@ parasitics the slow-corner setup slack is -65.0 ps (TNS -2,050 ps) and the fast-
 slack -14.8 ps, against +2.7 and +4.1 ps on placement estimates, so timing
 repair after global routing is needed before the detailed route is judged.
 check_floorplan and ``signoff run --early`` pass on the rebuilt placement.
+
+Detailed routing
+----------------
+
+After the repair round on global-route parasitics (commit cc90caa) the
+stage reported:
+
+.. code-block:: text
+
+   worst slack max -53.08
+   worst slack min 6.25
+   tns max -379.46
+
+Detailed routing was started on that database with 8 threads. Its first
+iteration was still running when the session ended, with 9,628 markers at
+70% of the die after about 50 minutes and 16.8 GB of memory. No later
+iteration, fill, final database or GDS was reached, so nothing routed is
+recorded here. Setup at -53 ps is 4.5% of the period, which is short of
+"nearly met", and the next run should close more of it on global-route
+parasitics (the pipe's head registers and the ``vic_ready`` next-state
+logic lead the list) before detailed routing is started again.

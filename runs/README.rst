@@ -60,8 +60,8 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 5,309
      - 33,101
    * - `2026-12-20-cts <2026-12-20-cts.rst>`_ (grid fix)
-     - 8dcc1da
-     - global route, detailed route started
+     - 8dcc1da, cc90caa
+     - global route and repair (-53 ps, hold +6.3 ps after it); detailed route not finished
      - -65.0 (global-route parasitics)
      - -2,050
      - -14.8 (global-route parasitics)

@@ -44,10 +44,12 @@ run.
 - Global routing first left 565 overflows, then 16 in rows with no
   horizontal capacity under the M8 straps, whose via stacks down to M5
   blocked M6 over the banks. With M8 connected through M7 straps it ends
-  with no overflow in 46 s, but with global-route parasitics setup misses
-  by 65 ps and hold by 14.8 ps, so timing repair after global routing is the
-  next work, then detailed routing, GDS and `make signoff`, which has not
-  been run.
+  with no overflow in 46 s. With global-route parasitics setup missed by
+  65 ps and hold by 14.8 ps; a repair round on those parasitics left setup
+  at -53 ps and hold at +6.3 ps. Detailed routing was started but did not
+  finish its first iteration, so closing setup on global-route parasitics,
+  then detailed routing, GDS and `make signoff` (not run) are the next
+  work.
 - DR-1: the SRAMs lead their drivers by about 60 ps at the slow corner but
   only 5 to 27 ps at the fast corner, so hold repair still adds cells at
   SRAM inputs. Hold repair added 3,625 cells in all, most on short scan
