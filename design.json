@@ -59,15 +59,15 @@
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
-      "+test=plain",
-      "+test=early",
+      "+test=plain,fault_store",
+      "+test=flush_lookup,early",
       "+test=violation",
       "+test=collide",
       "+test=miss",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=ahb",
-      "+test=parity",
+      "+test=reset_core,fill_reset",
+      "+test=ahb,reset_ahb,ahb_phase",
+      "+test=parity,parity_buffered",
+      "+test=precise",
       "+test=mix +seed=1",
       "+test=mix +seed=2",
       "+test=workload"

@@ -128,5 +128,87 @@ test or run that covers the fix. Runs are those of the top-level testbench
        at another address), the tag-uniqueness assertion in
        ``lsu_early_entries``. The Murphi pipeline model (scenario P5)
 
+A second review of the plan, against the design as it then stood, gave the
+cases below. Each was run as a directed test. One held and was fixed. The
+others were already settled by the interface specification, and the test
+now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - DR-11
+     - Line X is requested and the L2 is slow. A lone ``rst_n`` and its
+       sweep pass, old beats 0 and 1 are dropped, a new miss on X is sent,
+       and old beats 2 and 3 then complete it with half the line missing
+     - high
+     - Already handled. The L2 takes a new request only after every beat of
+       its previous answer was accepted (North: miss requests), so old beats
+       arrive before the new miss is outstanding and are dropped
+     - ``+test=fill_reset`` (answer held across the reset, four beat orders,
+       X written back and reloaded). The L2 model fails a run that takes a
+       request with beats open. With the rule broken on purpose
+       (``+l2_accept_early``) the reload returns stale data
+   * - DR-12
+     - A misaligned load is followed by a store that hits, or by a load that
+       validates on ``early_``. Both take effect before the fault is
+       reported, although the older op faulted
+     - high
+     - Fixed. Faults are precise: every op captured after a misaligned op is
+       dropped at capture until the first ``win_flush`` after the fault is in
+       the ``res_`` register. Two flops in the pipe, off the critical cones
+     - ``+test=precise`` (younger store, validated load and loads, a flush
+       during the fault, flushes at the fault's edge and one after, an older
+       miss replaying the misaligned op, a misaligned store as the faulting
+       op), and the model's case files, which put discarded ops behind every
+       misaligned op. Fails on the RTL before the fix
+   * - DR-13
+     - A one-cycle ``hresetn`` cuts a read that the core has already seen.
+       The next read sees the old acknowledge through the synchronizer and
+       returns the old register's data
+     - medium
+     - Already handled. The slave waits 8 ``hclk`` cycles after
+       ``hresetn`` and then for the acknowledge low (DR-7), and the held
+       address is not cleared by ``hresetn``. A reset shorter than four edges
+       is outside the specification, and also passes when tried
+     - ``+test=ahb_phase`` (48 cases: resets of 4 to 6 edges cut 1 or 2
+       edges after the address phase, at 8 ``clk`` phases)
+   * - DR-14
+     - A 4-byte store at base 0x1000 and offset 6 has no defined outcome. It
+       could wrap, be dropped, or be half written, and the core is told
+       nothing
+     - medium
+     - Already handled. A misaligned store returns a fault on ``res_`` with
+       its tag, ``res_dst`` and ``res_data`` zero, and touches no memory
+     - ``+test=fault_store`` (three sizes, line absent, clean, in the store
+       buffer and dirty, then both doublewords read back)
+   * - DR-15
+     - A store waits in the buffer for line X in way 0 when a parity error
+       in way 0 is found. The way is invalidated, the replayed load picks it
+       as victim, and the drain makes it valid and dirty, so a victim goes
+       to an unrelated line
+     - high
+     - Already handled. The miss unit drains the buffer before it
+       invalidates the way (DR-6), and a victim is written back only if it
+       is valid, dirty and free of parity errors
+     - ``+test=parity_buffered`` (two stores into clean X with ``PAR_INJ``
+       armed, then a hit or a miss in the set after 0 to 3 slots, in 16
+       sets). A dirty X cannot be given a parity error from the ports
+   * - DR-16
+     - A window load finishes its lookup, or is transferred, in the cycle of
+       ``win_flush``, is allocated after the flush, and leaves two valid
+       entries with one tag
+     - high
+     - Already handled (DR-10). A window load captured at the edge of
+       ``win_flush`` or up to two edges before it takes no entry
+     - ``+test=flush_lookup`` (flush at w to w+3, then the tag reused three
+       ways, then three loads in the lookup and one flush). The scoreboard
+       fails any ``early_`` result whose window copy is gone
+
 The RTL assertions are evaluated by ``scripts/run_bench.py``, which builds
 the testbench with assertions on. The sign-off bench build leaves them out.

@@ -264,9 +264,30 @@ The address is ``(iss_base + sign_extend(iss_offset))`` bits 35:0. An access
 is naturally aligned when the address is a multiple of its size.
 
 Ops execute in the order they are captured. A load produces exactly one
-result, on ``early_`` or on ``res_``. An aligned store produces no result. A
-misaligned load or store produces a result on ``res_`` with ``res_fault``
-high and ``res_data`` zero, and touches no memory.
+result, on ``early_`` or on ``res_``, unless a fault discards it. An aligned
+store produces no result. A misaligned load or store produces a result on
+``res_`` with ``res_fault`` high and ``res_data`` zero, and touches no memory.
+
+Faults are precise. Every op captured after a misaligned op is discarded: it
+produces no result on ``res_`` or ``early_``, a store writes nothing, and a
+load neither validates nor frees an early entry. Discarding ends with the
+first ``win_flush`` captured after the edge at which the fault is in the
+``res_`` register; an op captured at the same edge as that ``win_flush`` is
+discarded as well, and ops captured after it execute. The issue stage must
+therefore assert ``win_flush`` once it has seen the fault and before it
+presents the first op of the new path. A ``win_flush`` captured earlier, while
+the fault is still in the pipe, drops the early entries as usual but does not
+end the discarding, since every op after the misaligned one is younger than
+it. ``iss_ready`` behaves as for any other op while ops are discarded, so the
+issue stage needs no other handshake. Older ops, and an older miss that
+replays the misaligned op, are not affected; the fault is reported once.
+
+A discarded op is still counted in ``LOADS`` or ``STORES``, and a discarded
+load still cancels a window allocation of its tag as the early-load rules
+say. Otherwise it touches neither the cache, the store buffer nor the
+predictor, and it never lowers ``iss_ready``. A misaligned op that is itself
+discarded starts no new discarding. A core reset ends discarding without a
+``win_flush``.
 
 Load-to-use. A load captured at edge n that hits in the cache, with no miss
 handling in progress, has its result in the ``res_`` register at edge n+5.
@@ -678,6 +699,9 @@ the error in ``PARITY``, sets ``STATUS.PARITY_ERR`` and is executed again. The
 line's later accesses miss and fetch it again from the L2. A store that was
 written into that line before the error is lost, since the dirty data in it
 cannot be trusted.
+A parity error that only the victim choice of a miss sees (written by a
+store drained after the missing op read the set) drops that way without a
+write-back if it is the victim, and is neither counted nor flagged.
 
 Readiness predictor
 -------------------
@@ -747,6 +771,10 @@ Where requests meet
      - The flush wins and no entry is allocated
    * - ``win_flush`` and an in-order load of a flushed entry
      - The load runs in the pipe
+   * - Misaligned op and younger ops
+     - The fault leaves on ``res_`` in order. Every younger op, a validated
+       load included, is discarded until the first ``win_flush`` captured
+       after the fault is in the ``res_`` register
    * - Early result and pipe result in one cycle
      - Never. Validation is refused and the load runs in the pipe
    * - Register write and window load at one edge

@@ -60,9 +60,27 @@ pending result. The scoreboard checks:
   for a misaligned op,
 - at most one load result per cycle on ``res_`` and ``early_`` together,
 - no ``early_`` result ahead of an older pending load with the same dst,
+- an ``early_`` result only for a load whose window copy is still live, that
+  is, captured at least three edges before the in-order copy with no
+  ``win_flush`` and no in-order copy of its tag in between,
 - the port and the latency that a directed case expects,
 - the final register file against program order (and against the model in
   the runs from case files).
+
+Faults are precise, so every op captured after a misaligned op is discarded,
+up to and including the edge of the first ``win_flush`` captured after the
+fault is in the ``res_`` register. The scoreboard applies that rule from what
+it sees at the ports: a discarded op gets no pending result, a discarded store
+does not reach the program-order image and a discarded load writes no
+register. ``LOADS`` and ``STORES`` count discarded ops too, since they are
+captured on ``iss_``. The issue side of the bench behaves as an issue stage
+would. It flushes once it has seen the fault, and its own random traffic
+flushes right behind each misaligned op, so that the directed runs do not
+rest on discarding.
+
+The live-window check is how the ports show that no entry outlives a flush.
+The sign-off bench must not reach into the design, so "at most one valid
+entry per tag" itself is held by the assertion in ``lsu_early_entries``.
 
 The register file is written when a write is reported on ``wb_``. ALU writes
 use lanes 0 and 1 with a delay of zero to three cycles, and every load result
@@ -103,21 +121,35 @@ the first victim beat. It checks:
 
 A core reset turns the outstanding request into an orphan. Its beats still
 arrive and the block must accept and drop them. A new request waits behind
-them.
+them. An answer carries the line as it stood when its request was taken, and
+directed cases can hold an orphan's beats and fix the order of the beats.
+
+The model checks itself against the rule the note sets for the L2: a run
+fails if the model takes a request while any beat of its previous answer is
+still open. ``+l2_accept_early`` breaks that rule on purpose. It is not in
+design.json, and ``fill_reset`` then fails on the data of the reloaded
+line, which is how we know that the test depends on the rule.
 
 Runs
 ----
 
-Each run is one ``+test`` entry. All runs start with both resets and check
-the event counters (``LOADS``, ``STORES``, ``MISSES``, ``VICTIMS``,
-``EARLY_VALID``) exactly at the end, with the traffic drained. Training reports
-are sent eight cycles apart, because the note gives the predictor's update
-latency and not its rate.
+Each run is one ``+test`` entry of design.json, which may chain tests
+separated by commas. Sign-off takes at most twelve runs, so newer tests ride
+along with a run on the same subject. The runs are ``plain,fault_store``,
+``flush_lookup,early``, ``violation``, ``collide``, ``miss``,
+``reset_core,fill_reset``, ``ahb,reset_ahb,ahb_phase``,
+``parity,parity_buffered``, ``precise``, ``mix`` with seeds 1 and 2, and
+``workload``. A chained test starts after a drain, a core reset of six edges
+and the default settings. All runs start with both resets and check the
+event counters (``LOADS``, ``STORES``, ``MISSES``, ``VICTIMS``,
+``EARLY_VALID``) exactly at the end of each test, with the traffic drained.
+Training reports are sent eight cycles apart, because the note gives the
+predictor's update latency and not its rate.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
      - Content
      - Review finding
    * - ``+test=plain``
@@ -192,6 +224,57 @@ latency and not its rate.
        takes the bad parity, ``STATUS`` write one to clear, then random loads
        and stores to those sets
      - DR-9
+   * - ``+test=precise``
+     - A store, a validated load (x5 = [x5]) and loads of every kind one to
+       four edges behind a misaligned load, a second misaligned op among
+       them, one ``win_flush`` 1 to 10 edges after a misaligned load (before,
+       at and after the edge of its fault) and one held high, a load at the
+       edge of the ending flush and a load and a validated load after it, an
+       older miss that replays a misaligned load or store (one fault), and a
+       misaligned store as the faulting op
+     - none
+   * - ``+test=fault_store``
+     - Misaligned stores of four bytes at 0x1000 + 6, two bytes at 0x2000 + 7
+       and eight bytes at 0x3000 + 4, each with its line absent, clean, with
+       the doubleword in the store buffer, and dirty. Each must give a fault
+       with ``res_dst`` and ``res_data`` zero although ``iss_dst`` and
+       ``iss_data`` are not, send no miss request, leave both doublewords
+       with their old data, and leave a clean line unwritten back
+     - none
+   * - ``+test=parity_buffered``
+     - A fill with bad parity found by the replay of its missing load or
+       store while two younger loads or stores wait behind it, each checked
+       afterwards. Then, in sixteen sets, two stores hit
+       clean line X at n and n+1 with ``PAR_INJ`` armed, so that the drain of
+       the first writes the bad tag, followed by zero to three idle slots
+       and a load of line Z in the set that hits or misses. Once the error
+       is found, X must not be written back, both stores are lost, and the
+       next access to X misses
+     - none
+   * - ``+test=flush_lookup``
+     - ``win_flush`` at w, w+1, w+2 and w+3 after a window load (at w+3 the
+       entry may have been taken). The tag then comes back on an in-order
+       load alone, which must run in the pipe, or on a new window load at
+       another address, or at the same address after a store, whose
+       in-order copy must be validated with its own data. Three window loads
+       in the lookup and one flush, then every entry must be free
+     - none
+   * - ``+test=fill_reset``
+     - In four sets, a miss for X whose answer the L2 holds across a lone
+       ``rst_n``. Beats 0 and 1 of the old answer arrive after the sweep and
+       beats 2 and 3 while the new request for X waits for them. The new
+       answer comes in one of four beat orders, every doubleword of X is
+       checked, and X is then stored to, written back and reloaded
+     - none
+   * - ``+test=ahb_phase``
+     - A read of ``PARITY`` or ``PRED_DROP`` cut by ``hresetn`` one or two
+       ``hclk`` edges after its address phase, for resets of four to six
+       edges and with the address phase at eight phases of ``clk``. A read of
+       the other register in the first cycle after the reset must return its
+       own value, no earlier than eight cycles after the release.
+       ``+hresetn_min=1`` adds pulses of one to three edges, which the note
+       does not allow
+     - DR-7
    * - ``+test=mix +seed=1``, ``+seed=2``
      - tests/cases/mix_1.hex and mix_2.hex: about 3,200 ops each of loads,
        stores, window copies, ALU writes, training reports, flushes with
@@ -361,8 +444,12 @@ and ``make vectors_check`` compares them with the committed ones. Each line
 is one op, 64 hex digits, with the field layout of ``unpack_op`` in the
 package. The model keeps the registers and the memory in program order and
 gives every load its address, data and fault, and the final value of every
-register. ``python3 model/lsu_model.py --check CASE LOG`` compares the
-``RESULT`` lines of a run made with ``+trace`` against a case file.
+register. Every misaligned op in a case file is followed by one to three ops
+marked ``exp_discard`` (bit 237), some with window copies, and by a flush op
+with ``aux`` 1, which the bench presents only once the fault has left on
+``res_``. The ops after it reuse the discarded tags.
+``python3 model/lsu_model.py --check CASE LOG`` compares the ``RESULT`` lines
+of a run made with ``+trace`` against a case file.
 
 Not covered
 -----------
@@ -374,3 +461,14 @@ Not covered
 - A counter write in the same cycle as its event is only bounded, since the
   AHB side cannot place a write on a given core edge.
 - The scan ports stay at zero in every run.
+- A store that found line X already dirty and is still buffered when a tag
+  parity error on X is found. Such a store writes no tag, so ``PAR_INJ``
+  cannot reach the tag of X while X stays valid. The reachable case is the
+  one in ``parity_buffered``.
+- A store still in the buffer when the tag parity error of its line is found
+  is taken as lost with the line. The note names only the stores already
+  written into the line.
+- Whether a discarded load may send a miss request is left open by the
+  note, so ``MISSES`` is only held to the requests that the L2 took.
+- The reset of the A-stage victim-read flag in ``lsu_pipe`` shows only after
+  a core reset shorter than the four edges that the note requires.

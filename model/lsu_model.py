@@ -102,7 +102,7 @@ class Lsu:
             op["exp_addr"] = addr
             op["exp_fault"] = int(misaligned(addr, op["size"]))
             op["exp_data"] = 0
-            if op["exp_fault"]:
+            if op["exp_fault"] or op["exp_discard"]:
                 return
             index = addr >> 3
             if kind == OP_LOAD:
@@ -116,7 +116,8 @@ class Lsu:
 FIELDS = [
     ("kind", 0, 4), ("tag", 4, 6), ("pc", 10, 35), ("base_reg", 45, 5), ("offset", 50, 12),
     ("size", 62, 2), ("signed", 64, 1), ("dst", 65, 5), ("win", 70, 1), ("data", 72, 64),
-    ("exp_data", 136, 64), ("exp_addr", 200, 36), ("exp_fault", 236, 1), ("aux", 240, 8),
+    ("exp_data", 136, 64), ("exp_addr", 200, 36), ("exp_fault", 236, 1), ("exp_discard", 237, 1),
+    ("aux", 240, 8),
 ]
 
 
@@ -192,16 +193,32 @@ class Generator:
         for reg in BASE_REGS:
             self.set_base(reg, reg - 1)
 
-    def memory_op(self, kind, reg, set_index, dword, byte, size, win, pc, misalign=False):
+    def memory_op(self, kind, reg, set_index, dword, byte, size, win, pc, misalign=False, discard=False):
         region = self.region_of[reg]
         target = REGION_BASE + region * 0x1000 + set_index * 0x40 + dword * 8
         target += byte & ~((1 << size) - 1)
         if misalign and size:
             target |= 1
         offset = (target - region_base(region)) & 0xFFF
-        self.emit(new_op(kind, tag=self.next_tag(), pc=pc, base_reg=reg, offset=offset, size=size,
-                         signed=self.random.below(2), dst=self.random.pick(LOAD_DSTS),
-                         win=int(win), data=self.random.next64()))
+        op = new_op(kind, tag=self.next_tag(), pc=pc, base_reg=reg, offset=offset, size=size,
+                    signed=self.random.below(2), dst=self.random.pick(LOAD_DSTS),
+                    win=int(win), data=self.random.next64(), exp_discard=int(discard))
+        self.emit(op)
+        return op
+
+    # Faults are precise: the ops behind a misaligned one are discarded until
+    # the issue stage, having seen the fault on res_, flushes (aux 1 makes the
+    # bench wait for it). The new path then takes their tags again.
+    def discarded_path(self, sets):
+        r = self.random
+        saved = self.tag
+        for _ in range(r.range(1, 3)):
+            kind = OP_STORE if r.chance(30) else OP_LOAD
+            self.memory_op(kind, r.range(1, 4), r.pick(sets), r.below(8), r.below(8), r.below(4),
+                           kind == OP_LOAD and r.chance(50), r.pick(PC_POOL[:16]),
+                           misalign=r.chance(10), discard=True)
+        self.emit(new_op(OP_FLUSH, aux=1))
+        self.tag = saved
 
     # x1 to x4 stay in regions 0 to 3 over the hot sets, which then fit the
     # four ways; x5 to x7 roam regions 4 to 7 over every set and make the misses.
@@ -234,9 +251,11 @@ class Generator:
             else:
                 reg = r.range(1, 4)
                 set_index = r.pick(sets)
-            self.memory_op(kind, reg, set_index, r.below(8), r.below(8), r.below(4),
-                           kind == OP_LOAD and r.chance(window_pct), r.pick(PC_POOL[:16]),
-                           misalign=r.chance(3))
+            op = self.memory_op(kind, reg, set_index, r.below(8), r.below(8), r.below(4),
+                                kind == OP_LOAD and r.chance(window_pct), r.pick(PC_POOL[:16]),
+                                misalign=r.chance(3))
+            if op["exp_fault"]:
+                self.discarded_path(sets)
 
     # Reports eight cycles apart never wait in the predictor's update queue
     def train_all(self, pcs):
@@ -298,8 +317,8 @@ CASES = {
 # RESULT LOG CHECK
 # The bench prints "RESULT seq tag dst data fault" for every result under +trace.
 def check_log(case_path, log_path):
-    expected = [op for op in read_case(case_path)
-                if op["kind"] == OP_LOAD or (op["kind"] == OP_STORE and op["exp_fault"])]
+    expected = [op for op in read_case(case_path) if not op["exp_discard"]
+                and (op["kind"] == OP_LOAD or (op["kind"] == OP_STORE and op["exp_fault"]))]
     pattern = re.compile(r"^RESULT (\d+) ([0-9a-f]+) ([0-9a-f]+) ([0-9a-f]+) (\d)")
     seen = {}
     with open(log_path) as handle:

@@ -241,6 +241,7 @@ module lsu_early #(
     logic             store_valid;
     logic [35:3]      store_dword;
     logic             check_valid;
+    logic             cancel_valid;
     logic [5:0]       check_tag;
     logic [35:0]      check_addr;
     logic [1:0]       check_size;
@@ -347,6 +348,7 @@ module lsu_early #(
         .store_valid      (store_valid),
         .store_dword      (store_dword),
         .check_valid      (check_valid),
+        .cancel_valid     (cancel_valid),
         .check_tag        (check_tag),
         .check_addr       (check_addr),
         .check_size       (check_size),
@@ -525,6 +527,7 @@ module lsu_early #(
         .store_valid   (store_valid),
         .store_dword   (store_dword),
         .check_valid   (check_valid),
+        .cancel_valid  (cancel_valid),
         .check_tag     (check_tag),
         .check_addr    (check_addr),
         .check_size    (check_size),

@@ -50,6 +50,7 @@ module lsu_early_entries #(
 
     // VALIDATION
     input  logic             check_valid,
+    input  logic             cancel_valid,      // also set for a load dropped after a fault
     input  logic [5:0]       check_tag,
     input  logic [35:0]      check_addr,
     input  logic [1:0]       check_size,
@@ -138,7 +139,7 @@ module lsu_early_entries #(
 
     assign window_addr = win_base[35:0] + {{24{win_offset[11]}}, win_offset};
 
-    assign window_cancel = check_valid && check_tag == win_tag;
+    assign window_cancel = cancel_valid && check_tag == win_tag;
 
     logic        stage2_valid;
     logic [5:0]  stage2_tag;
@@ -174,7 +175,7 @@ module lsu_early_entries #(
 
     assign stage2_written = stage2_reg_flag || register_written(stage2_base_reg, wb_valid, wb_reg);
 
-    assign stage2_cancel = check_valid && check_tag == stage2_tag;
+    assign stage2_cancel = cancel_valid && check_tag == stage2_tag;
 
     always_comb begin
         for (int entry = 0; entry < EARLY_ENTRIES; entry++) begin

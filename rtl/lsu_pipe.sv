@@ -43,6 +43,7 @@ module lsu_pipe #(
     output logic             store_valid,
     output logic [35:3]      store_dword,
     output logic             check_valid,
+    output logic             cancel_valid,
     output logic [5:0]       check_tag,
     output logic [35:0]      check_addr,
     output logic [1:0]       check_size,
@@ -139,6 +140,10 @@ module lsu_pipe #(
     logic        event_load_q;
     logic        event_store_q;
 
+    // PRECISE FAULTS
+    logic        discard_q;          // ops captured now follow a misaligned op
+    logic        fault_reported_q;   // its fault has been in the res_ register
+
     // REPLAY QUEUE
     logic [1:0]  replay_count_q;
     op_t         replay_op_q [3];
@@ -215,6 +220,8 @@ module lsu_pipe #(
     // COMBINATIONAL
     logic        squash;
     logic        iss_take;
+    logic        discard_end;
+    logic        discard_next;
     logic [35:0] head_addr;
     logic        head_fault;
     op_t         head_op;
@@ -341,7 +348,8 @@ module lsu_pipe #(
     // A load is checked once, in the cycle after its capture. It can only be
     // validated if it leaves I in that cycle, because an op held there waits
     // on a miss or on an older store that has not yet made its store check.
-    assign check_valid = (fresh_head_q & ~head_q.store) | (fresh_skid_q & ~skid_q.store);
+    assign check_valid = (fresh_head_q & head_valid_q & ~head_q.store) | (fresh_skid_q & skid_valid_q & ~skid_q.store);
+    assign cancel_valid = (fresh_head_q & ~head_q.store) | (fresh_skid_q & ~skid_q.store);
     assign check_tag = fresh_skid_q ? skid_q.tag : head_q.tag;
     assign check_addr = head_addr;
     assign check_size = head_q.size;
@@ -375,14 +383,35 @@ module lsu_pipe #(
     assign inject = par_inj & ((slot_tag_write & slot_inject) | (drain_take & drain_clean));
     assign par_inj_used = inject;
 
+    // PRECISE FAULTS
+    // Ops captured after a misaligned op are dropped at capture. Their fields
+    // still load the head or skid register, without the valid bit, so that a
+    // dropped load still cancels a window allocation of its tag. The
+    // misaligned op sits in the head before the next capture, since nothing
+    // is taken while the skid is full. Only a win_flush captured after the
+    // edge that puts the fault into res_ ends the discarding, so
+    // fault_reported_q is set one edge after res_.
+    assign discard_end = discard_q & fault_reported_q & win_flush;
+    assign discard_next = (discard_q & ~discard_end) | (head_valid_q & head_fault);
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            discard_q <= 1'b0;
+            fault_reported_q <= 1'b0;
+        end else begin
+            discard_q <= discard_next;
+            fault_reported_q <= discard_next & (fault_reported_q | (res_valid_q & res_fault_q));
+        end
+    end
+
     // I STAGE
     // iss_valid goes straight into the next-state logic. The skid entry
     // catches the op that arrives in the cycle iss_ready falls.
     assign iss_take = iss_valid & iss_ready_q;
     assign head_load = (~head_valid_q | leave_head) & (skid_valid_q | iss_take);
     assign skid_load = iss_take & head_valid_q & (~leave_head | skid_valid_q);
-    assign head_valid_next = (head_valid_q & ~leave_head) | skid_valid_q | iss_take;
-    assign skid_valid_next = skid_load | (skid_valid_q & ~leave_head);
+    assign head_valid_next = (head_valid_q & ~leave_head) | skid_valid_q | (iss_take & ~discard_next);
+    assign skid_valid_next = (skid_load & ~discard_next) | (skid_valid_q & ~leave_head);
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
@@ -450,6 +479,13 @@ module lsu_pipe #(
     assign iss_ready = iss_ready_q;
     assign event_load = event_load_q;
     assign event_store = event_store_q;
+
+    // NO CAPTURE INTO A FULL SKID
+    always_ff @(posedge clk) begin
+        if (core_rst_n && iss_take) begin
+            assert (!skid_valid_q);
+        end
+    end
 
     // REPLAY QUEUE
     // A squash refills the queue in program order: the missing op, the ops

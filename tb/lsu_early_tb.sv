@@ -213,6 +213,7 @@ module lsu_early_tb;
     int          expect_latency;
     bit          segment;
     bit          held;           // iss_ready low in the cycle after the capture
+    bit          may_early;      // a live window copy was captured three or more edges before
   } pending_t;
 
   typedef struct {
@@ -229,6 +230,7 @@ module lsu_early_tb;
   logic [63:0] reg_arch [32];    // value an issuing op gets, bypass included
 
   longint seq_count;
+  longint window_live [logic [5:0]];   // edge of the oldest window copy that may still hold an entry
   int     next_expect_port;
   int     next_expect_latency;
   int     load_wb_delay;
@@ -252,6 +254,15 @@ module lsu_early_tb;
   longint last_result_cycle;
   longint last_progress;
   longint iss_wait_start = 0;
+
+  // Precise faults
+  bit     discarding;            // ops captured now are discarded
+  bit     fault_out;             // the fault that started it has left on res_
+  longint fault_out_cycle;
+  longint fault_seq;
+  int     discarded_ops;
+  bit     discard_ending;        // a win_flush at this edge ends the discarding
+  bit     iss_discarded;         // the op captured at this edge is discarded
 
   // Counts since the last core reset
   int     loads_captured;
@@ -286,6 +297,7 @@ module lsu_early_tb;
   logic [4:0]   s_iss_dst;
   logic [63:0]  s_iss_data;
   logic         s_win_valid;
+  logic [5:0]   s_win_tag;
   logic         s_win_flush;
   logic         s_miss_ready;
 
@@ -311,6 +323,13 @@ module lsu_early_tb;
     last_result_tag = 0;
     last_result_cycle = 0;
     last_progress = 0;
+    discarding = 0;
+    fault_out = 0;
+    fault_out_cycle = 0;
+    fault_seq = -1;
+    discarded_ops = 0;
+    discard_ending = 0;
+    iss_discarded = 0;
     loads_captured = 0;
     stores_captured = 0;
     early_results = 0;
@@ -337,6 +356,7 @@ module lsu_early_tb;
     s_iss_dst = 0;
     s_iss_data = 0;
     s_win_valid = 0;
+    s_win_tag = 0;
     s_win_flush = 0;
     for (int r = 0; r < 32; r++) begin
       rf[r] = '0;
@@ -434,6 +454,7 @@ module lsu_early_tb;
     s_iss_dst = iss_dst;
     s_iss_data = iss_data;
     s_win_valid = win_valid;
+    s_win_tag = win_tag;
     s_win_flush = win_flush;
     s_miss_ready = miss_ready;
     #(tick_ns);
@@ -469,6 +490,9 @@ module lsu_early_tb;
   function automatic void reset_event();
     core_resets++;
     pending.delete();
+    window_live.delete();
+    discarding = 0;
+    fault_out = 0;
     arch_forget_all();
     settle_expect();
     loads_captured = 0;
@@ -560,8 +584,16 @@ module lsu_early_tb;
           pending[i].held = 1;
     iss_captured = s_iss_valid && p_iss_ready;
     win_captured = s_win_valid && p_win_ready;
+    discard_ending = discarding && fault_out && s_win_flush && cycle > fault_out_cycle;
+    iss_discarded = iss_captured && discarding;
+    if (s_win_flush)
+      window_live.delete();
+    else if (win_captured && !window_live.exists(s_win_tag))
+      window_live[s_win_tag] = cycle;
     if (iss_captured)
       capture_op();
+    if (discard_ending)
+      discarding = 0;
     if (trace_on)
       trace_edge();
 
@@ -586,8 +618,8 @@ module lsu_early_tb;
     if (s_win_flush)
       $display("%0d FLUSH", cycle);
     if (iss_captured)
-      $display("%0d ISS tag %h %s addr %h size %0d dst %0d", cycle, s_iss_tag, s_iss_store ? "store" : "load",
-               op_address(s_iss_base, s_iss_offset), s_iss_size, s_iss_dst);
+      $display("%0d ISS tag %h %s addr %h size %0d dst %0d%s", cycle, s_iss_tag, s_iss_store ? "store" : "load",
+               op_address(s_iss_base, s_iss_offset), s_iss_size, s_iss_dst, iss_discarded ? " discarded" : "");
     if (res_valid)
       $display("%0d RES tag %h dst %0d data %h fault %b", cycle, res_tag, res_dst, res_data, res_fault);
     if (early_valid)
@@ -611,6 +643,22 @@ module lsu_early_tb;
       if (pending[i].tag == s_iss_tag)
         fail($sformatf("bench reused tag %h while it is in flight", s_iss_tag));
 
+    // Younger than a misaligned op: no result, no store, the window copy stays
+    if (discarding) begin
+      if (s_iss_store)
+        stores_captured++;
+      else
+        loads_captured++;
+      discarded_ops++;
+      next_expect_port = EXPECT_ANY;
+      next_expect_latency = 0;
+      if (engine_on && iss_busy && prog[iss_index].has_exp
+          && (!prog[iss_index].exp_discard || prog[iss_index].exp_addr != addr || prog[iss_index].exp_fault != fault))
+        fail($sformatf("bench and model disagree on op %0d: discarded 1/%b, address %h/%h, fault %b/%b", iss_index,
+                       prog[iss_index].exp_discard, addr, prog[iss_index].exp_addr, fault, prog[iss_index].exp_fault));
+      return;
+    end
+
     entry.seq = seq_count++;
     entry.tag = s_iss_tag;
     entry.store = s_iss_store;
@@ -622,6 +670,9 @@ module lsu_early_tb;
     entry.segment = segment_active && !s_iss_store;
     entry.data = '0;
     entry.held = !iss_ready;
+    entry.may_early = window_live.exists(s_iss_tag) && window_live[s_iss_tag] <= cycle - 3;
+    if (window_live.exists(s_iss_tag))
+      window_live.delete(s_iss_tag);
     next_expect_port = EXPECT_ANY;
     next_expect_latency = 0;
 
@@ -642,7 +693,7 @@ module lsu_early_tb;
       segment_loads++;
 
     if (engine_on && iss_busy && prog[iss_index].has_exp) begin
-      if (prog[iss_index].exp_addr != addr || prog[iss_index].exp_fault != fault
+      if (prog[iss_index].exp_addr != addr || prog[iss_index].exp_fault != fault || prog[iss_index].exp_discard
           || (!s_iss_store && prog[iss_index].exp_data != entry.data))
         fail($sformatf("bench and model disagree on op %0d: address %h/%h data %h/%h fault %b/%b",
                        iss_index, addr, prog[iss_index].exp_addr, entry.data, prog[iss_index].exp_data,
@@ -651,6 +702,11 @@ module lsu_early_tb;
 
     if (!s_iss_store || fault)
       pending.push_back(entry);
+    if (fault) begin
+      discarding = 1;
+      fault_out = 0;
+      fault_seq = entry.seq;
+    end
   endfunction
 
   function automatic void result_done(pending_t entry, logic [63:0] data, bit fault);
@@ -683,6 +739,10 @@ module lsu_early_tb;
     entry = pending[index];
     pending.delete(index);
     latency = int'(cycle - entry.captured);
+    if (entry.fault && entry.seq == fault_seq) begin
+      fault_out = 1;
+      fault_out_cycle = cycle;
+    end
 
     if (res_dst != entry.dst)
       fail($sformatf("res_ tag %h: dst %0d, expected %0d", res_tag, res_dst, entry.dst));
@@ -744,6 +804,9 @@ module lsu_early_tb;
       fail($sformatf("tag %h returned on early_, expected through the pipe on res_", early_tag));
     if (entry.segment)
       fail($sformatf("segment load tag %h returned on early_", early_tag));
+    if (!entry.may_early)
+      fail($sformatf("early_ tag %h with no live window copy (none, dropped by win_flush, freed, or fewer than three edges ahead)",
+                     early_tag));
     result_done(entry, early_data, 1'b0);
   endfunction
 
@@ -872,6 +935,9 @@ module lsu_early_tb;
           final_value[op.dst] = op.data;
         ip++;
       end else if (op.kind == OP_FLUSH) begin
+        // aux 1: the flush of an issue stage that has seen a fault on res_
+        if (op.aux == 1 && discarding && !fault_out)
+          break;
         win_flush = 1;
         ip++;
         break;
@@ -1005,6 +1071,20 @@ module lsu_early_tb;
     win_flush = 1;
     tick();
     win_flush = 0;
+  endtask
+
+  // What an issue stage does after a misaligned op: wait for its fault on
+  // res_, then flush before the next op
+  task automatic fault_flush();
+    int waited;
+    waited = 0;
+    while (discarding && !fault_out && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    if (discarding && !fault_out)
+      fail("no fault on res_ for the misaligned op within 3000 cycles");
+    flush_pulse();
   endtask
 
   // Window copy and in-order load presented for the next edge, without waiting
@@ -1279,6 +1359,11 @@ module lsu_early_tb;
         op.data = bench_random.next64();
         op.win = op.kind == OP_LOAD && bench_random.chance(window_percent);
         prog.push_back(op);
+        if (misaligned(target, op.size)) begin
+          op = blank_op(OP_FLUSH);
+          op.aux = 8'd1;
+          prog.push_back(op);
+        end
       end
     end
   endfunction
@@ -1370,8 +1455,10 @@ module lsu_early_tb;
     // Misaligned loads and stores fault without touching memory
     for (int size = 1; size < 4; size++) begin
       issue(0, next_tag(), addr_of(2, 3, 2) + 64'd1, 12'd0, 2'(size), 0, 5'd13, '0, EXPECT_RES, 0);
+      fault_flush();
       issue(1, next_tag(), addr_of(2, 3, 2) + 64'(1 << (size - 1)) + 64'd1, 12'd0, 2'(size), 0, 5'd0,
             64'hFFFF_FFFF_FFFF_FFFF, EXPECT_RES, 0);
+      fault_flush();
     end
     load(next_tag(), addr_of(2, 3, 2), 2'd3, 0, 5'd14);
     drain(1000);
@@ -1633,6 +1720,7 @@ module lsu_early_tb;
     // Misaligned window load takes no entry
     read_counter(REG_EARLY_ALLOC, alloc0);
     early_pair(next_tag(), case_pc(1), addr_of(0, 4, 0) + 64'd2, 2'd2, 0, 5'd15, 16, EXPECT_RES);
+    fault_flush();
     drain(200);
     delta_expect(REG_EARLY_ALLOC, alloc0, 0, "misaligned window load");
 
@@ -3076,6 +3164,738 @@ module lsu_early_tb;
   endtask
 
   // ================================================================
+  // DIRECTED SEQUENCES
+  // ================================================================
+  function automatic void set_issue(bit store, logic [5:0] tag, logic [63:0] addr, logic [1:0] size,
+                                    logic [4:0] dst, logic [63:0] data);
+    iss_valid = 1;
+    iss_tag = tag;
+    iss_store = store;
+    iss_base = addr;
+    iss_offset = 0;
+    iss_size = size;
+    iss_signed = 0;
+    iss_dst = dst;
+    iss_data = data;
+    next_expect_port = EXPECT_ANY;
+    next_expect_latency = 0;
+  endfunction
+
+  // One edge of a sequence: every transfer presented for it must be taken
+  task automatic step_edge(string what, int edge_number);
+    tick();
+    if ((win_valid && !win_captured) || (iss_valid && !iss_captured))
+      fail($sformatf("%s: transfer at edge n+%0d not taken", what, edge_number));
+    win_valid = 0;
+    iss_valid = 0;
+    win_flush = 0;
+  endtask
+
+  // ================================================================
+  // PRECISE FAULTS
+  // ================================================================
+  // The scoreboard discards by the rule alone. The sequences place the
+  // younger ops and the flushes around it.
+  task automatic test_precise();
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [5:0] t;
+    longint n;
+    int alloc0;
+    int valid0;
+    int lead;
+    bit covered [3];
+    string what;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 56; s < 60; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(4000);
+    train_and_wait(case_pc(20));
+
+    // Store that hits, one to four edges behind a misaligned load, and a
+    // load of its doubleword right behind it
+    for (int k = 1; k <= 4; k++) begin
+      what = $sformatf("store %0d edges behind a misaligned load", k);
+      a = addr_of(0, 56, k);
+      for (int c = 0; c <= k + 1; c++) begin
+        if (c == 0)
+          set_issue(0, next_tag(), addr_of(1, 56, 0) + 64'd1, 2'd1, 5'd8, '0);
+        else if (c == k)
+          set_issue(1, next_tag(), a, 2'd3, 5'd0, bench_random.next64());
+        else if (c == k + 1)
+          set_issue(0, next_tag(), a, 2'd3, 5'd9, '0);
+        step_edge(what, c);
+      end
+      fault_flush();
+      load(next_tag(), a, 2'd3, 0, 5'd10);
+      drain(500);
+    end
+
+    // Validated load x5 = [x5] one to four edges behind a misaligned load
+    read_counter(REG_EARLY_VALID, valid0);
+    for (int k = 1; k <= 4; k++) begin
+      what = $sformatf("validated load %0d edges behind a misaligned load", k);
+      a = addr_of(2, 57, k);
+      write_reg(0, 5'd5, a);
+      ticks(3);
+      read_counter(REG_EARLY_ALLOC, alloc0);
+      t = next_tag();
+      window(t, case_pc(20), 5'd5, a, 12'd0, 2'd3, 0);
+      ticks(16);
+      delta_expect(REG_EARLY_ALLOC, alloc0, 1, what);
+      for (int c = 0; c <= k; c++) begin
+        if (c == 0)
+          set_issue(0, next_tag(), addr_of(3, 57, 0) + 64'd2, 2'd2, 5'd11, '0);
+        else if (c == k)
+          set_issue(0, t, a, 2'd3, 5'd5, '0);
+        step_edge(what, c);
+      end
+      fault_flush();
+      issue(0, t, a, 12'd0, 2'd3, 0, 5'd5, '0, EXPECT_RES, 0);
+      drain(500);
+    end
+    delta_expect(REG_EARLY_VALID, valid0, 0, "validated loads behind a misaligned load");
+
+    // Hit, a second misaligned op, a store and a load of its doubleword,
+    // and a load that would miss
+    what = "younger ops of every kind";
+    a = addr_of(1, 58, 1);
+    for (int c = 0; c <= 5; c++) begin
+      case (c)
+        0: set_issue(0, next_tag(), addr_of(0, 58, 0) + 64'd4, 2'd3, 5'd12, '0);
+        1: set_issue(0, next_tag(), addr_of(2, 58, 3), 2'd3, 5'd13, '0);
+        2: set_issue(0, next_tag(), addr_of(2, 58, 0) + 64'd1, 2'd1, 5'd14, '0);
+        3: set_issue(1, next_tag(), a, 2'd3, 5'd0, bench_random.next64());
+        4: set_issue(0, next_tag(), a, 2'd2, 5'd15, '0);
+        default: set_issue(0, next_tag(), addr_of(5, 58, 0), 2'd3, 5'd16, '0);
+      endcase
+      step_edge(what, c);
+    end
+    fault_flush();
+    load(next_tag(), a, 2'd3, 0, 5'd17);
+    load(next_tag(), addr_of(5, 58, 0), 2'd3, 0, 5'd18);
+    drain(3000);
+
+    // One win_flush 1 to 10 edges after a misaligned load, loads at every
+    // edge. Those up to the edge at which the fault is in the res_ register
+    // do not end the discarding.
+    covered = '{0, 0, 0};
+    for (int d = 1; d <= 10; d++) begin
+      what = $sformatf("win_flush %0d edges after a misaligned load", d);
+      for (int c = 0; c <= 12; c++) begin
+        if (c == 0)
+          set_issue(0, next_tag(), addr_of(3, 58, 2) + 64'd2, 2'd2, 5'd17, '0);
+        else
+          set_issue(0, next_tag(), addr_of(c % 4, 59, c % 8), 2'd3, 5'(18 + c % 8), '0);
+        if (c == d)
+          win_flush = 1;
+        step_edge(what, c);
+        if (c == 0)
+          n = cycle;
+      end
+      if (discarding)
+        fault_flush();
+      drain(500);
+      lead = int'(fault_out_cycle - n);
+      covered[d < lead ? 0 : (d == lead ? 1 : 2)] = 1;
+    end
+    if (!covered[0] || !covered[1] || !covered[2])
+      fail($sformatf("win_flush before, at and after the fault edge not all reached (%b %b %b)",
+                     covered[0], covered[1], covered[2]));
+
+    // win_flush held high from the edge after a misaligned load
+    what = "win_flush held high behind a misaligned load";
+    for (int c = 0; c <= 12; c++) begin
+      if (c == 0)
+        set_issue(0, next_tag(), addr_of(0, 59, 5) + 64'd1, 2'd3, 5'd26, '0);
+      else
+        set_issue(0, next_tag(), addr_of(c % 4, 59, (c + 3) % 8), 2'd3, 5'(18 + c % 8), '0);
+      win_flush = c > 0;
+      step_edge(what, c);
+    end
+    if (discarding)
+      fault_flush();
+    drain(500);
+
+    // Load at the edge of the ending win_flush, then the new path
+    what = "load at the edge of the ending win_flush";
+    issue(0, next_tag(), addr_of(0, 59, 1) + 64'd1, 12'd0, 2'd1, 0, 5'd8, '0, EXPECT_RES, 0);
+    begin
+      int waited;
+      waited = 0;
+      while (!fault_out && waited < 200) begin
+        tick();
+        waited++;
+      end
+    end
+    set_issue(0, next_tag(), addr_of(1, 59, 1), 2'd3, 5'd9, '0);
+    win_flush = 1;
+    step_edge(what, 0);
+    set_issue(0, next_tag(), addr_of(2, 59, 1), 2'd3, 5'd10, '0);
+    next_expect_port = EXPECT_RES;
+    next_expect_latency = 5;
+    step_edge(what, 1);
+    early_pair(next_tag(), case_pc(20), addr_of(3, 59, 3), 2'd3, 0, 5'd11, 16, EXPECT_EARLY);
+    drain(500);
+
+    // An older miss replays the misaligned op, a load and then a store
+    for (int v = 0; v < 2; v++) begin
+      a = addr_of(0, 56, 6);
+      b = addr_of(6 + v, 56, 0);
+      load(next_tag(), b, 2'd3, 0, 5'd20);
+      if (v == 0)
+        issue(0, next_tag(), addr_of(1, 56, 3) + 64'd4, 12'd0, 2'd3, 0, 5'd21, '0, EXPECT_RES, 0);
+      else
+        issue(1, next_tag(), addr_of(1, 56, 3) + 64'd2, 12'd0, 2'd2, 0, 5'd0, bench_random.next64(), EXPECT_RES, 0);
+      store(next_tag(), a, 2'd3, bench_random.next64());
+      load(next_tag(), a, 2'd3, 0, 5'd22);
+      fault_flush();
+      load(next_tag(), a, 2'd3, 0, 5'd23);
+      drain(3000);
+    end
+
+    // Misaligned store as the faulting op
+    what = "ops behind a misaligned store";
+    a = addr_of(2, 56, 3);
+    b = addr_of(2, 56, 4);
+    for (int c = 0; c <= 2; c++) begin
+      case (c)
+        0: set_issue(1, next_tag(), a + 64'd2, 2'd2, 5'd0, bench_random.next64());
+        1: set_issue(1, next_tag(), b, 2'd3, 5'd0, bench_random.next64());
+        default: set_issue(0, next_tag(), b, 2'd3, 5'd24, '0);
+      endcase
+      step_edge(what, c);
+    end
+    fault_flush();
+    load(next_tag(), a, 2'd3, 0, 5'd25);
+    load(next_tag(), b, 2'd3, 0, 5'd26);
+    drain(500);
+
+    check_counters("precise");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // MISALIGNED STORE
+  // ================================================================
+  // Each line is taken absent, clean, with the doubleword in the store
+  // buffer, and dirty. iss_dst and iss_data are not zero, res_dst and
+  // res_data must be.
+  task automatic test_fault_store();
+    logic [63:0] base;
+    logic [11:0] offset;
+    logic [1:0]  size;
+    int miss0;
+    int victims0;
+    string what;
+    string states [4];
+
+    states = '{"absent", "clean", "in the store buffer", "dirty"};
+    for (int form = 0; form < 3; form++) begin
+      base = 64'h1000 * 64'(form + 1);
+      size = form == 0 ? 2'd2 : (form == 1 ? 2'd1 : 2'd3);
+      offset = form == 0 ? 12'd6 : (form == 1 ? 12'd7 : 12'd4);
+      for (int state = 0; state < 4; state++) begin
+        what = $sformatf("misaligned store of %0d bytes at %h + %0d, line %s", 1 << size, base, offset, states[state]);
+        if (state == 3) begin
+          store(next_tag(), base + 64'd8, 2'd3, bench_random.next64());
+          ticks(30);
+        end
+        read_counter(REG_MISSES, miss0);
+        if (state == 2)
+          store(next_tag(), base, 2'd3, bench_random.next64());
+        issue(1, next_tag(), base, offset, size, 0, 5'd21, 64'hFFFF_FFFF_FFFF_FFFF, EXPECT_RES, 0);
+        fault_flush();
+        drain(200);
+        delta_expect(REG_MISSES, miss0, 0, what);
+        load(next_tag(), base, 2'd3, 0, 5'd22);
+        load(next_tag(), base + 64'd8, 2'd3, 0, 5'd23);
+        drain(3000);
+      end
+    end
+
+    // A clean line must not be written back once evicted
+    base = 64'h5000;
+    load(next_tag(), base, 2'd3, 0, 5'd24);
+    drain(3000);
+    victims0 = u_l2.victim_lines.size();
+    issue(1, next_tag(), base, 12'd6, 2'd2, 0, 5'd25, 64'h0123_4567_89AB_CDEF, EXPECT_RES, 0);
+    fault_flush();
+    for (int k = 0; k < 8; k++)
+      load(next_tag(), 64'h1000 * 64'(8 + k), 2'd3, 0, 5'd26);
+    drain(3000);
+    for (int i = victims0; i < u_l2.victim_lines.size(); i++)
+      if (u_l2.victim_lines[i] == base[35:6])
+        fail("clean line written back after a misaligned store to it");
+    check_counters("fault_store");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // TAG PARITY ERROR WITH A STORE IN THE BUFFER
+  // ================================================================
+  // PAR_INJ reaches the tag of a present line only through the drain of a
+  // store into it while it is clean. Stores A and B hit clean line X at n
+  // and n+1, so that A's drain writes the bad parity while B may still be
+  // buffered, and a load of line Z in the set follows a few idle slots
+  // later. Whichever slot the drains take and whichever op finds the error,
+  // X must end invalid with no write-back, and both stores lost.
+  task automatic test_parity_buffered();
+    logic [63:0] x;
+    logic [63:0] z;
+    logic [31:0] errors0;
+    logic [31:0] errors;
+    int parity0;
+    int miss0;
+    int victims0;
+    int found_rounds;
+    string what;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 40; s < 42; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(3000);
+
+    // The replayed missing op finds the bad parity of its own fill while
+    // younger ops wait behind it. In the last round all three are stores,
+    // so the third also waits for store-buffer room.
+    for (int round = 0; round < 4; round++) begin
+      bit x_store;
+      bit first_store;
+      bit second_store;
+      x_store = round == 3;
+      first_store = round == 1 || round == 3;
+      second_store = round >= 2;
+      what = $sformatf("parity error of a replayed miss, round %0d", round);
+      x = addr_of(6, 36 + round, 0);
+      read_counter(REG_PARITY, parity0);
+      arm_parity();
+      if (x_store)
+        store(next_tag(), x, 2'd3, bench_random.next64());
+      else
+        load(next_tag(), x, 2'd3, 0, 5'd9);
+      if (first_store)
+        store(next_tag(), addr_of(1, 40, 2), 2'd3, bench_random.next64());
+      else
+        load(next_tag(), addr_of(1, 40, 3), 2'd3, 0, 5'd10);
+      if (second_store)
+        store(next_tag(), addr_of(2, 41, 2), 2'd3, bench_random.next64());
+      else
+        load(next_tag(), addr_of(2, 41, 3), 2'd3, 0, 5'd11);
+      drain(3000);
+      wait_parity_used();
+      delta_expect(REG_PARITY, parity0, 1, what);
+      load(next_tag(), x, 2'd3, 0, 5'd12);
+      load(next_tag(), addr_of(1, 40, 2), 2'd3, 0, 5'd13);
+      load(next_tag(), addr_of(2, 41, 2), 2'd3, 0, 5'd14);
+      drain(500);
+    end
+
+    found_rounds = 0;
+    for (int round = 0; round < 16; round++) begin
+      int s;
+      int gap;
+      bit z_hit;
+      bit same_dword;
+      bit found;
+      s = 48 + round;
+      gap = round % 4;
+      z_hit = round / 4 % 2;
+      same_dword = round / 8;
+      what = $sformatf("tag parity error with a store buffered, gap %0d, Z %s, second store to the %s doubleword",
+                       gap, z_hit ? "hits" : "misses", same_dword ? "same" : "next");
+      x = addr_of(0, s, 0);
+      z = addr_of(z_hit ? 1 : 5, s, 0);
+
+      // Set full: X with Z and two other lines, or with three others when Z misses
+      load(next_tag(), x, 2'd3, 0, 5'd8);
+      for (int r = 1; r < 5; r++)
+        if (r != (z_hit ? 4 : 1))
+          load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+      drain(3000);
+
+      arm_parity();
+      ahb_read(REG_PARITY, errors0);
+      read_counter(REG_MISSES, miss0);
+      victims0 = u_l2.victim_lines.size();
+      for (int c = 0; c <= 1 + gap; c++) begin
+        if (c == 0)
+          set_issue(1, next_tag(), x + 64'd8, 2'd3, 5'd0, bench_random.next64());
+        else if (c == 1)
+          set_issue(1, next_tag(), x + (same_dword ? 64'd8 : 64'd16), 2'd2, 5'd0, bench_random.next64());
+        step_edge(what, c);
+      end
+      load(next_tag(), addr_of(round % 4, 40, 5), 2'd3, 0, 5'd9);
+      load(next_tag(), z, 2'd3, 0, 5'd10);
+      for (int k = 0; k < 4; k++)
+        load(next_tag(), addr_of(k, 41, k), 2'd3, 0, 5'(11 + k));
+      drain(3000);
+      wait_parity_used();
+      ahb_read(REG_PARITY, errors);
+      found = errors != errors0;
+
+      // Found by Z or a filler: X misses next
+      if (found) begin
+        found_rounds++;
+        arch_forget_line(x[35:6]);
+        read_counter(REG_MISSES, miss0);
+        load(next_tag(), x + 64'd8, 2'd3, 0, 5'd15);
+        drain(3000);
+        delta_expect(REG_MISSES, miss0, 1, $sformatf("%s: first access to X after the error", what));
+      end
+
+      // Evict the set. The first of these loads finds the error if no op did.
+      for (int r = 8; r < 14; r++)
+        load(next_tag(), addr_of(r, s, 3), 2'd3, 0, 5'd16);
+      drain(3000);
+      if (!found) begin
+        ahb_read(REG_PARITY, errors);
+        if (errors != errors0) begin
+          found_rounds++;
+          arch_forget_line(x[35:6]);
+        end
+      end
+      if (errors != errors0)
+        for (int i = victims0; i < u_l2.victim_lines.size(); i++)
+          if (u_l2.victim_lines[i] == x[35:6])
+            fail($sformatf("%s: line X written back after its tag parity error", what));
+      for (int d = 0; d < 8; d++)
+        load(next_tag(), x + 64'(8 * d), 2'd3, 0, 5'(17 + d));
+      drain(3000);
+    end
+    if (found_rounds == 0)
+      fail("no round found the tag parity error on line X");
+    if (trace_on)
+      $display("parity_buffered: error on X found in %0d of 16 rounds", found_rounds);
+    check_counters("parity_buffered");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // WIN_FLUSH AT THE END OF THE LOOKUP
+  // ================================================================
+  // A window load captured at w and win_flush at w to w+3. The tag then
+  // comes back on an in-order load alone, which no entry may serve, or on a
+  // new window load and its in-order copy, which must get exactly their
+  // own data.
+  task automatic test_flush_lookup();
+    logic [5:0]  t;
+    logic [5:0]  tags [3];
+    logic [63:0] a;
+    logic [63:0] b;
+    int alloc0;
+    int alloc1;
+    int valid0;
+    int extra;
+    string what;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 60; s < 64; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(4000);
+    train_and_wait(case_pc(30));
+
+    for (int d = 0; d <= 3; d++)
+      for (int reuse = 0; reuse < 3; reuse++) begin
+        what = $sformatf("win_flush at w+%0d, reuse %0d", d, reuse);
+        t = next_tag();
+        a = addr_of(0, 60 + reuse, d);
+        b = addr_of(1, 60 + reuse, d + 4);
+        read_counter(REG_EARLY_ALLOC, alloc0);
+        read_counter(REG_EARLY_VALID, valid0);
+        for (int c = 0; c <= d; c++) begin
+          if (c == 0)
+            set_window(t, case_pc(30), a);
+          if (c == d)
+            win_flush = 1;
+          step_edge(what, c);
+        end
+        case (reuse)
+          0: begin
+            ticks(16);
+            issue(0, t, a, 12'd0, 2'd3, 0, 5'd8, '0, EXPECT_RES, 5);
+          end
+          1: begin
+            window(t, case_pc(30), 5'd1, b, 12'd0, 2'd3, 0);
+            ticks(16);
+            issue(0, t, b, 12'd0, 2'd3, 0, 5'd9, '0, EXPECT_EARLY, 2);
+          end
+          default: begin
+            store(next_tag(), a, 2'd3, bench_random.next64());
+            window(t, case_pc(30), 5'd1, a, 12'd0, 2'd3, 0);
+            ticks(16);
+            issue(0, t, a, 12'd0, 2'd3, 0, 5'd10, '0, EXPECT_EARLY, 2);
+          end
+        endcase
+        drain(300);
+        read_counter(REG_EARLY_ALLOC, alloc1);
+        extra = alloc1 - alloc0 - (reuse > 0 ? 1 : 0);
+        if (extra < 0 || extra > (d == 3 ? 1 : 0))
+          fail($sformatf("%s: EARLY_ALLOC moved by %0d", what, alloc1 - alloc0));
+        delta_expect(REG_EARLY_VALID, valid0, reuse > 0 ? 1 : 0, what);
+      end
+
+    // Three window loads in the lookup, one win_flush
+    what = "three window loads in the lookup and one win_flush";
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    for (int c = 0; c < 3; c++) begin
+      tags[c] = next_tag();
+      set_window(tags[c], case_pc(30), addr_of(2, 60 + c, c));
+      win_flush = c == 2;
+      step_edge(what, c);
+    end
+    ticks(16);
+    for (int c = 0; c < 3; c++)
+      issue(0, tags[c], addr_of(2, 60 + c, c), 12'd0, 2'd3, 0, 5'(11 + c), '0, EXPECT_RES, 0);
+    drain(300);
+    delta_expect(REG_EARLY_ALLOC, alloc0, 0, what);
+
+    // Every entry is still free: all but the last of EARLY_ENTRIES + 1 window loads validate
+    what = "every entry after the flushes";
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    read_counter(REG_EARLY_VALID, valid0);
+    begin
+      logic [5:0] all_tags [EARLY_ENTRIES + 1];
+      for (int n = 0; n <= EARLY_ENTRIES; n++) begin
+        all_tags[n] = next_tag();
+        window(all_tags[n], case_pc(30), 5'd1, addr_of(n % 4, 60 + n % 4, n % 8), 12'd0, 2'd3, 0);
+      end
+      ticks(20);
+      for (int n = 0; n <= EARLY_ENTRIES; n++)
+        issue(0, all_tags[n], addr_of(n % 4, 60 + n % 4, n % 8), 12'd0, 2'd3, 0, 5'(8 + n), '0,
+              n < EARLY_ENTRIES ? EXPECT_EARLY : EXPECT_RES, n < EARLY_ENTRIES ? 2 : 0);
+    end
+    drain(400);
+    delta_expect(REG_EARLY_ALLOC, alloc0, EARLY_ENTRIES, what);
+    delta_expect(REG_EARLY_VALID, valid0, EARLY_ENTRIES, what);
+    check_counters("flush_lookup");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // FILL BEATS ACROSS A CORE RESET
+  // ================================================================
+  // Line X is requested and its answer held in the L2. rst_n pulses alone.
+  // After the sweep beats 0 and 1 of the old answer arrive, then a load of X
+  // is presented as a request that the L2 may not take before beats 2 and 3
+  // of the old answer are accepted. The new answer comes in another order.
+  // X is then stored to, written back and loaded again.
+  task automatic wait_request_shown(logic [63:0] x, output bit held);
+    int shown;
+    int waited;
+    int requests0;
+    shown = 0;
+    waited = 0;
+    requests0 = u_l2.requests;
+    held = 0;
+    while (waited < 1000) begin
+      tick();
+      waited++;
+      if (u_l2.requests != requests0 && u_l2.taken_line == x[35:6])
+        return;
+      if (miss_valid && miss_addr == x[35:6] && u_l2.miss_gated)
+        shown++;
+      if (shown == 2) begin
+        held = 1;
+        return;
+      end
+    end
+    fail($sformatf("no request for line %h in 1000 cycles", x[35:6]));
+  endtask
+
+  task automatic wait_request_taken(logic [63:0] x);
+    int waited;
+    int requests0;
+    waited = 0;
+    requests0 = u_l2.requests;
+    while (!(u_l2.requests != requests0 && u_l2.taken_line == x[35:6]) && waited < 3000) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic test_fill_reset();
+    logic [1:0] orders [4][4];
+    logic [63:0] x;
+    int strays0;
+    int held0;
+    int victims0;
+    bit held;
+    bit written_back;
+
+    orders = '{'{2'd0, 2'd1, 2'd2, 2'd3}, '{2'd2, 2'd3, 2'd0, 2'd1}, '{2'd3, 2'd2, 2'd1, 2'd0}, '{2'd1, 2'd3, 2'd0, 2'd2}};
+    u_l2.miss_ready_mode = 0;
+    u_l2.fill_gap_min = 0;
+    u_l2.fill_gap_max = 0;
+    u_l2.fill_fixed = 1;
+    for (int round = 0; round < 4; round++) begin
+      int s;
+      s = 33 + round;
+      x = addr_of(12, s, 0);
+
+      // Other lines in every way, so that a beat never written shows their data
+      for (int r = 8; r < 12; r++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+      drain(3000);
+
+      u_l2.fill_order = '{2'd0, 2'd1, 2'd2, 2'd3};
+      u_l2.fill_delay_min = 40;
+      u_l2.fill_delay_max = 40;
+      u_l2.orphan_release = 0;
+      load(next_tag(), x, 2'd3, 0, 5'd9);
+      wait_request_taken(x);
+      tick();
+      core_reset(4);
+      wait_core_ready(200);
+
+      strays0 = u_l2.strays;
+      held0 = u_l2.held_requests;
+      u_l2.orphan_release = 2;
+      begin
+        int waited;
+        waited = 0;
+        while (u_l2.strays != strays0 + 2 && waited < 200) begin
+          tick();
+          waited++;
+        end
+      end
+      if (u_l2.strays != strays0 + 2)
+        fail($sformatf("fill_reset round %0d: beats 0 and 1 of the old answer not accepted after the sweep", round));
+      u_l2.fill_order = orders[round];
+      u_l2.fill_delay_min = 6;
+      u_l2.fill_delay_max = 6;
+      load(next_tag(), x, 2'd3, 0, 5'd10);
+      // Under +l2_accept_early the old beats are held instead until the
+      // request after the write-back, where they would corrupt the line
+      wait_request_shown(x, held);
+      if (held)
+        u_l2.orphan_release = -1;
+      drain(3000);
+      if (u_l2.strays != strays0 + 4)
+        fail($sformatf("fill_reset round %0d: %0d beats of the old answer accepted and dropped, expected 4",
+                       round, u_l2.strays - strays0));
+      if (u_l2.held_requests == held0)
+        fail($sformatf("fill_reset round %0d: the new request never waited behind the old answer", round));
+      for (int d = 0; d < 8; d++)
+        load(next_tag(), x + 64'(8 * d), 2'd3, 0, 5'(11 + d));
+      drain(3000);
+
+      store(next_tag(), x + 64'd40, 2'd3, bench_random.next64());
+      victims0 = u_l2.victim_lines.size();
+      written_back = 0;
+      for (int r = 13; r < 24 && !written_back; r++) begin
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd19);
+        drain(3000);
+        for (int i = victims0; i < u_l2.victim_lines.size(); i++)
+          if (u_l2.victim_lines[i] == x[35:6])
+            written_back = 1;
+      end
+      if (!written_back)
+        fail($sformatf("fill_reset round %0d: line %h not written back after eleven other lines of its set",
+                       round, x[35:6]));
+      u_l2.fill_delay_min = 12;
+      u_l2.fill_delay_max = 12;
+      load(next_tag(), x + 64'd40, 2'd3, 0, 5'd20);
+      if (u_l2.orphan_release == 0) begin
+        wait_request_taken(x);
+        u_l2.orphan_release = -1;
+      end
+      drain(3000);
+      for (int d = 0; d < 8; d++)
+        load(next_tag(), x + 64'(8 * d), 2'd3, 0, 5'(21 + d));
+      drain(3000);
+      u_l2.orphan_release = -1;
+    end
+    u_l2.defaults();
+    check_counters("fill_reset");
+    check_final_registers();
+  endtask
+
+  // ================================================================
+  // AHB READ AFTER HRESETN AT EVERY CLOCK PHASE
+  // ================================================================
+  // A read is cut by hresetn one or two hclk edges after its address phase,
+  // and a read of another register follows in the first cycle after the
+  // reset. The address phase is placed at eight phases of clk against hclk.
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  function automatic real clk_lead(realtime when);
+    real since;
+    since = when - clk_rise_time;
+    since = since - period_ns * $floor(since / period_ns);
+    return since == 0.0 ? 0.0 : period_ns - since;
+  endfunction
+
+  // Returns at the hclk edge before an address phase whose next clk edge
+  // follows it by about target ns
+  task automatic wait_hclk_lead(real target);
+    real distance;
+    for (int n = 0; n < 16; n++) begin
+      @(posedge hclk);
+      distance = clk_lead($realtime + HCLK_NS) - target;
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance > period_ns / 2.0)
+        distance = period_ns - distance;
+      if (distance <= period_ns / 16.0 + 0.01)
+        return;
+    end
+    fail($sformatf("no hclk edge with clk %0.3f ns behind it in 16 cycles", target));
+  endtask
+
+  task automatic test_ahb_phase();
+    logic [11:0] registers [2];
+    logic [31:0] values [2];
+    logic [31:0] data;
+    int resp;
+    int id_cut;
+    int id_read;
+    int shortest;
+    int round;
+
+    registers = '{REG_PARITY, REG_PRED_DROP};
+    // The note asks for at least four edges; +hresetn_min gives shorter pulses
+    shortest = 4;
+    void'($value$plusargs("hresetn_min=%d", shortest));
+    round = 0;
+    for (int length = shortest; length <= 6; length++)
+      for (int delay = 1; delay <= 2; delay++)
+        for (int phase = 0; phase < 8; phase++) begin
+          int cut;
+          cut = round % 2;
+          values[0] = 32'h5A00_0000 + 32'(round);
+          values[1] = 32'hA500_0000 + 32'(round);
+          ahb_write(registers[0], values[0]);
+          ahb_write(registers[1], values[1]);
+          wait_hclk_lead(real'(phase) * period_ns / 8.0);
+          id_cut = u_ahb.post(1'b0, registers[cut], '0, 3'd2, 2'b10);
+          u_ahb.reset_after(id_cut, delay, length);
+          id_read = u_ahb.post(1'b0, registers[1 - cut], '0, 3'd2, 2'b10);
+          if (trace_on)
+            $display("ahb_phase length %0d delay %0d: clk edge %0.3f ns after the address phase", length, delay,
+                     clk_lead(u_ahb.addr_time[id_cut]));
+          u_ahb.wait_done(id_cut, resp, data);
+          if (resp == RESP_ERROR || (resp == RESP_OKAY && data != values[cut]))
+            fail($sformatf("ahb_phase %0d/%0d/%0d: read of %h cut by hresetn: response %0d, data %h",
+                           length, delay, phase, registers[cut], resp, data));
+          u_ahb.wait_done(id_read, resp, data);
+          if (resp != RESP_OKAY || data != values[1 - cut])
+            fail($sformatf("ahb_phase %0d/%0d/%0d: read of %h after hresetn: response %0d, data %h, expected %h",
+                           length, delay, phase, registers[1 - cut], resp, data, values[1 - cut]));
+          if (u_ahb.done_hcycle[id_read] - u_ahb.release_hcycle < 8)
+            fail($sformatf("ahb_phase %0d/%0d/%0d: read ended %0d hclk cycles after the release", length, delay,
+                           phase, u_ahb.done_hcycle[id_read] - u_ahb.release_hcycle));
+          round++;
+        end
+    tick();
+    check_counters("ahb_phase");
+  endtask
+
+  // ================================================================
   // RANDOM MIXES AND THE WORKLOAD FROM THE MODEL
   // ================================================================
   task automatic test_case(string name, int limit);
@@ -3148,22 +3968,58 @@ module lsu_early_tb;
     $display("test %s seed %0d", test, seed);
 
     power_on();
-    case (test)
-      "plain":      test_plain();
-      "early":      test_early();
-      "violation":  test_violation();
-      "collide":    test_collide();
-      "miss":       test_miss();
-      "reset_core": test_reset_core();
-      "reset_ahb":  test_reset_ahb();
-      "ahb":        test_ahb();
-      "parity":     test_parity();
-      "mix":        test_case($sformatf("mix_%0d", seed), 200000);
-      "workload":   test_workload();
-      default:      fail($sformatf("unknown test %s", test));
-    endcase
+    begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test.substr(i, i) == ",") begin
+          if (start > 0)
+            next_test();
+          run_test(test.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
     finish_run();
   end
+
+  // A run may chain tests, as in +test=plain,fault_store
+  task automatic run_test(string name);
+    $display("test %s", name);
+    case (name)
+      "plain":           test_plain();
+      "early":           test_early();
+      "violation":       test_violation();
+      "collide":         test_collide();
+      "miss":            test_miss();
+      "reset_core":      test_reset_core();
+      "reset_ahb":       test_reset_ahb();
+      "ahb":             test_ahb();
+      "parity":          test_parity();
+      "mix":             test_case($sformatf("mix_%0d", seed), 200000);
+      "workload":        test_workload();
+      "precise":         test_precise();
+      "fault_store":     test_fault_store();
+      "parity_buffered": test_parity_buffered();
+      "flush_lookup":    test_flush_lookup();
+      "fill_reset":      test_fill_reset();
+      "ahb_phase":       test_ahb_phase();
+      default:           fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Each chained test starts from a drained block just out of a core reset,
+  // with the default settings
+  task automatic next_test();
+    drain(6000);
+    core_reset(6);
+    wait_core_ready(200);
+    u_l2.defaults();
+    win_ahead_min = 3;
+    win_ahead_max = 3;
+    load_wb_delay = 1;
+    u_ahb.idle(4);
+    tick();
+  endtask
 
   // Watchdog: the longest run takes about 80 us
   initial begin
@@ -3173,8 +4029,9 @@ module lsu_early_tb;
   end
 
   function automatic void finish_run();
-    $display("cycles %0d, loads %0d, stores %0d, early results %0d, misses %0d, victims %0d, stray beats %0d",
-             cycle, loads_captured, stores_captured, early_results, u_l2.requests, u_l2.victims, u_l2.strays);
+    $display("cycles %0d, loads %0d, stores %0d, early results %0d, misses %0d, victims %0d, stray beats %0d, discarded ops %0d",
+             cycle, loads_captured, stores_captured, early_results, u_l2.requests, u_l2.victims, u_l2.strays,
+             discarded_ops);
     if (error_count == 0)
       $display("BENCH PASS");
     else

@@ -30,6 +30,10 @@ module lsu_l2_model (
   int  fill_gap_min;
   int  fill_gap_max;
   bit  fill_shuffle;
+  bit  fill_fixed;               // beats in fill_order instead
+  logic [1:0] fill_order [4];
+  int  orphan_release;           // orphan beats that may still be sent, -1 for any number
+  bit  accept_early;             // breaks the one-answer rule, to show what the bench then finds
   int  stray_percent;
   int  victim_depth;             // stores that a victim may lag behind
 
@@ -41,6 +45,7 @@ module lsu_l2_model (
   int  outstanding;              // requests of the block's current life not yet filled
   int  held_requests;            // cycles of miss_valid held back behind an unfinished answer
   bit  miss_gated;
+  logic [29:0] taken_line;       // line of the last request taken
   bit  victim_partial;
   logic [29:0] victim_lines [$];
 
@@ -48,10 +53,11 @@ module lsu_l2_model (
 
   // FILL JOBS
   typedef struct {
-    logic [29:0] line;
-    logic [3:0]  sent;
-    longint      start;
-    bit          orphan;         // issued before a core reset, now a stray for the block
+    logic [29:0]  line;
+    logic [511:0] data;          // line as it stood when the request was taken
+    logic [3:0]   sent;
+    longint       start;
+    bit           orphan;        // issued before a core reset, now a stray for the block
   } job_t;
 
   job_t jobs [$];
@@ -86,8 +92,7 @@ module lsu_l2_model (
   logic         s_vic_ready;
   int           reset_edges;
 
-  initial begin
-    checks_on = 0;
+  function automatic void defaults();
     miss_ready_mode = 1;
     vic_ready_mode = 1;
     vic_stall_cycles = 40;
@@ -96,8 +101,17 @@ module lsu_l2_model (
     fill_gap_min = 0;
     fill_gap_max = 2;
     fill_shuffle = 1;
+    fill_fixed = 0;
+    fill_order = '{2'd0, 2'd1, 2'd2, 2'd3};
+    orphan_release = -1;
     stray_percent = 0;
     victim_depth = 8;
+  endfunction
+
+  initial begin
+    checks_on = 0;
+    defaults();
+    accept_early = $test$plusargs("l2_accept_early");
     requests = 0;
     victims = 0;
     fills = 0;
@@ -105,6 +119,7 @@ module lsu_l2_model (
     outstanding = 0;
     held_requests = 0;
     miss_gated = 0;
+    taken_line = '0;
     victim_partial = 0;
     random = new(64'h1234);
     presenting = 0;
@@ -142,8 +157,14 @@ module lsu_l2_model (
     random = new(seed);
   endfunction
 
-  function automatic logic [127:0] beat_data(logic [29:0] line, logic [1:0] beat);
-    return {l2_read({line, beat, 1'b1}), l2_read({line, beat, 1'b0})};
+  function automatic int open_beats();
+    int count;
+    count = 0;
+    foreach (jobs[j])
+      for (int b = 0; b < 4; b++)
+        if (!jobs[j].sent[b])
+          count++;
+    return count;
   endfunction
 
   // EDGE AND TICK
@@ -161,8 +182,10 @@ module lsu_l2_model (
     bit miss_taken;
     bit fill_taken;
     bit vic_taken;
+    int answer_open;
 
     miss_taken = checks_on && p_miss_valid && s_miss_ready;
+    answer_open = open_beats();
     fill_taken = s_fill_valid && p_fill_ready;
     vic_taken = checks_on && p_vic_valid && s_vic_ready;
 
@@ -257,6 +280,9 @@ module lsu_l2_model (
     if (miss_taken) begin
       job_t job;
       requests++;
+      if (answer_open != 0)
+        fail($sformatf("L2 model took the request for line %h with %0d beats of its previous answer not yet accepted",
+                       p_miss_addr, answer_open));
       if (outstanding != 0)
         fail($sformatf("miss request for line %h while another miss is outstanding", p_miss_addr));
       if (victim_partial && vic_started_before_request)
@@ -266,7 +292,9 @@ module lsu_l2_model (
       if (victim_partial)
         vic_started_before_request = 1;
       outstanding++;
+      taken_line = p_miss_addr;
       job.line = p_miss_addr;
+      job.data = l2_line(p_miss_addr);
       job.sent = 4'h0;
       job.start = cycle + random.range(fill_delay_min, fill_delay_max);
       job.orphan = 0;
@@ -293,7 +321,7 @@ module lsu_l2_model (
         fill_valid = 1;
       end else begin
         for (int j = 0; j < jobs.size(); j++) begin
-          if (jobs[j].start <= cycle) begin
+          if (jobs[j].start <= cycle && !(jobs[j].orphan && orphan_release == 0)) begin
             logic [1:0] beat;
             int count;
             count = 0;
@@ -301,7 +329,11 @@ module lsu_l2_model (
               if (!jobs[j].sent[b])
                 count++;
             beat = 0;
-            if (fill_shuffle) begin
+            if (fill_fixed) begin
+              for (int k = 3; k >= 0; k--)
+                if (!jobs[j].sent[fill_order[k]])
+                  beat = fill_order[k];
+            end else if (fill_shuffle) begin
               int pick;
               pick = random.below(count);
               for (int b = 3; b >= 0; b--)
@@ -321,8 +353,10 @@ module lsu_l2_model (
             present_beat = beat;
             fill_addr = jobs[j].line;
             fill_beat = beat;
-            fill_data = beat_data(jobs[j].line, beat);
+            fill_data = jobs[j].data[128*beat +: 128];
             fill_valid = 1;
+            if (jobs[j].orphan && orphan_release > 0)
+              orphan_release--;
             break;
           end
         end
@@ -333,7 +367,7 @@ module lsu_l2_model (
     // A new request is taken only once every beat of the previous answer,
     // orphans included, has been accepted.
     miss_ready = (miss_ready_mode == 0) ? 1'b1 : random.chance(60);
-    miss_gated = jobs.size() != 0;
+    miss_gated = jobs.size() != 0 && !accept_early;
     if (miss_gated)
       miss_ready = 1'b0;
     case (vic_ready_mode)
