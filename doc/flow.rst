@@ -51,10 +51,22 @@ Stages
      - ``4_cts.odb``
      - Clock trees, SRAM clock taps, setup repair at the slow corner and
        hold repair at the fast corner
+   * - ``grt``
+     - ``grt.tcl``
+     - ``5_grt.odb``
+     - Global routing, then setup and hold repair on global-route parasitics
+       with the touched nets routed again
    * - ``route``
      - ``route.tcl``
      - ``5_route.odb``
-     - Global and detailed routing, fill
+     - Global routing of the repaired database, antenna check, detailed
+       routing, fill
+   * - ``eco``
+     - ``extract.tcl``, ``eco.tcl``
+     - ``5_route.spef``, ``5_eco.odb``
+     - Extraction of the routed database in a session of its own, setup and
+       hold repair on those parasitics with every unchanged cell locked,
+       rerouting of the touched nets, fill
    * - ``final``
      - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``

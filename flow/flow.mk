@@ -47,7 +47,11 @@ MACRO_CLOCK_EARLY ?= 60
 HOLD_MARGIN       ?= 15
 
 # ROUTING
-ROUTING_ADJUSTMENT ?= 0.10
+ROUTING_ADJUSTMENT ?= M2 0.50 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10
+DR_END_ITER        ?= 64
+GRT_SETUP_MARGIN   ?= 0
+ECO_SETUP_MARGIN   ?= 5
+ECO_HOLD_MARGIN    ?= 5
 FILL_CELLS         ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
 
 # CHECKS
@@ -66,7 +70,7 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
   MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -79,11 +83,11 @@ endef
 
 define run_openroad
 mkdir -p $(LOG_DIR) $(REPORT_DIR)
-$(FLOW_ENV) $(STAGE_TIME) -o $(LOG_DIR)/$(1).time \
+$(FLOW_ENV) $(3) $(STAGE_TIME) -o $(LOG_DIR)/$(1).time \
   openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/$(1).log flow/scripts/$(2)
 endef
 
-.PHONY: flow kit synth floorplan pdn place scan cts route final views signoff_run check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
+.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final views signoff_run check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
 FORCE:
 
 flow: final
@@ -166,22 +170,47 @@ $(STAMP_DIR)/4_cts.in: $(CTS_INPUTS) FORCE
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.in
 	$(call run_openroad,4_cts,cts.tcl)
 
-# ROUTING
+# GLOBAL ROUTING AND REPAIR
+grt: $(FLOW_DIR)/5_grt.odb
+
+GRT_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/grt.tcl
+$(STAMP_DIR)/5_grt.in: $(GRT_INPUTS) FORCE
+	@$(call stamp,$@,$(GRT_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_WIRE_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/5_grt.odb: $(STAMP_DIR)/5_grt.in
+	$(call run_openroad,5_grt,grt.tcl)
+
+# DETAILED ROUTING
 route: $(FLOW_DIR)/5_route.odb
 
-ROUTE_INPUTS = $(FLOW_DIR)/4_cts.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl
+ROUTE_INPUTS = $(FLOW_DIR)/5_grt.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/route.tcl
 $(STAMP_DIR)/5_route.in: $(ROUTE_INPUTS) FORCE
-	@$(call stamp,$@,$(ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(FILL_CELLS) $(SYNTH_VT))
+	@$(call stamp,$@,$(ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(DR_END_ITER) $(FILL_CELLS) $(CLOCK_WIRE_LAYER) $(SYNTH_VT))
 
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/5_route.in
 	$(call run_openroad,5_route,route.tcl)
+
+# ECO ON THE ROUTED DATABASE
+# The routed database is extracted in a session of its own, and the last
+# setup and hold misses are repaired on those parasitics and rerouted.
+eco: $(FLOW_DIR)/5_eco.odb
+
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb flow/scripts/extract.tcl
+	$(call run_openroad,5_route_extract,extract.tcl,EXTRACT_STAGE=5_route)
+
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl
+$(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
+	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(DR_END_ITER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
+
+$(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
+	$(call run_openroad,5_eco,eco.tcl)
 
 # FINAL DATABASE, NETLIST AND LAYOUT
 # The layout is streamed by the KLayout Python module.
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 final: $(FLOW_DIR)/6_final.gds $(REPORT_DIR)/6_final_layout.png
 
-FINAL_INPUTS = $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
+FINAL_INPUTS = $(FLOW_DIR)/5_eco.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
 $(STAMP_DIR)/6_final.in: $(FINAL_INPUTS) FORCE
 	@$(call stamp,$@,$(FINAL_INPUTS),$(SYNTH_VT) $(SRAMS))
 

@@ -110,3 +110,18 @@ proc place_io {} {
     -pin_names [ports_like {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata* scan_*}]
   place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 }
+
+# Markers in a detailed-routing DRC report; a missing report counts none.
+proc drc_markers {report} {
+  set markers 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach line [split [read $handle] \n] {
+      if {[string match violation* $line]} {
+        incr markers
+      }
+    }
+    close $handle
+  }
+  return $markers
+}
