@@ -59,6 +59,13 @@ Slot priority at A is miss handling (victim reads, fill writes, tag writes,
 the missing op and its replay queue), then a forced store-buffer drain, then
 the in-order op, then the oldest waiting early op.
 
+Faults are precise. The alignment of the op in I is known in the cycle
+before its A edge, so the op captured at the next edge is already dropped:
+its fields load I without the valid bit, and only a load's window cancel
+still sees it. Dropping continues until a ``win_flush`` arrives after the
+fault has been in the ``res_`` register. Two flops (``discard_q``,
+``fault_reported_q``) hold this state, and none of it lies between I and A.
+
 Units
 -----
 
