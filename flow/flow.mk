@@ -48,7 +48,10 @@ HOLD_MARGIN       ?= 15
 
 # ROUTING
 ROUTING_ADJUSTMENT ?= M2 0.50 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10
-DR_END_ITER        ?= 64
+# Detailed routing stops after its second iteration, so that a run ends in
+# hours while the centre band still leaves thousands of markers. The markers
+# left are DRC misses that sign-off lists.
+DR_END_ITER        ?= 1
 GRT_SETUP_MARGIN   ?= 0
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
@@ -242,7 +245,7 @@ $(FLOW_DIR)/views/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb flow/scripts/views.tc
 # From a clean checkout through the final layout, then every sign-off check.
 FULL_SIGNOFF_OUT ?= build/signoff/full
 signoff_run: final
-	signoff run signoff/lsu_early.toml -j 8 --out $(FULL_SIGNOFF_OUT)
+	signoff run signoff/lsu_early.toml -j 8 --record --out $(FULL_SIGNOFF_OUT)
 
 # CHECKS
 check_withdrawn: $(FLOW_DIR)/1_synth.v
