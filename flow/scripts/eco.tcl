@@ -34,7 +34,14 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Only new and resized cells are to move, so every other cell is locked
 # around the legalisation.
+# A database read from disk holds no global routes, so the repaired nets are
+# routed globally once before the incremental router takes over.
 remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 20
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 set_dont_use_cells
