@@ -95,7 +95,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $::env(DR_END_ITER) \
+detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $::env(ECO_DR_END_ITER) \
   -drc_report_iter_step 1 -verbose 1
 
 set markers [drc_markers $report_dir/5_eco_drc.rpt]
