@@ -57,7 +57,9 @@ ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
 # The ECO reroutes only what it touched, in one iteration.
 ECO_DR_END_ITER    ?= 0
-FILL_CELLS         ?= FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill comes in every flavour, since filler_placement matches each gap to the
+# implant of the cells beside it.
+FILL_CELLS         ?= $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 
 # CHECKS
 SCAN_STITCHED ?= 1

@@ -36,6 +36,10 @@ if {$markers} {
   puts "route: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_route_drc.rpt"
 }
 
+# The routed database is kept before fill, so that a failure after this point
+# does not cost the detailed route.
+write_db $flow_dir/5_route_unfilled.odb
+
 # FILL
 # Every row is filled around the taps.
 filler_placement $::env(FILL_CELLS)
