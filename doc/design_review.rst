@@ -26,11 +26,13 @@ test or run that covers the fix. Runs are those of the top-level testbench
        absorbs the offset and H gains it
      - The fast-corner hold report on every macro input pin after clock-tree
        synthesis and before hold repair, with the hold cells inserted and
-       the macro-minus-driver latency per macro: run ``2026-12-20-cts`` in
-       runs/. The SRAMs lead their drivers by about 60 ps at the slow corner
-       but only 5 to 27 ps at the fast corner, 133 of 805 SRAM inputs miss
-       hold before repair (worst -37.2 ps), and hold repair inserted 3,625
-       cells in all (estimated parasitics, not yet routed)
+       the macro-minus-driver latency per macro: run ``2026-12-20-signoff``
+       in runs/ (the full run of the frozen RTL). The SRAMs lead their
+       drivers by 4 to 96 ps at the slow corner but by -19 to +42 ps at the
+       fast corner, where the tree is faster, and 131 of 805 SRAM inputs
+       miss hold before repair (worst -29.9 ps, in banks w2 even, w3 even
+       and w3 odd). Hold repair inserted 3,612 cells in all, most of them on
+       scan links
    * - DR-2
      - A window load's base is written on ``wb_`` during the lookup, and the
        entry is allocated afterwards with the old value. Or an in-order

@@ -401,9 +401,9 @@ Floorplan
 
 The die is a rectangle of about 2:1 with its long side west to east. Its
 size follows from the synthesized netlist at a starting utilization of 53%,
-and doc/flow.rst gives the derivation. At ``EARLY_ENTRIES`` = 20 the core is
-203.904 x 100.440 um and the die 206.064 x 102.600 um (run
-``2026-12-20-place-e20`` in runs/).
+and doc/flow.rst gives the derivation. For the frozen RTL the core is
+204.336 x 100.440 um and the die 206.496 x 102.600 um (run
+``2026-12-20-signoff`` in runs/).
 
 - The eight banks form two rows of four, way w in column w. The even row is
   flush with the north core edge in orientation N and the odd row flush with
@@ -467,3 +467,13 @@ The planned size was about 50,000 placed instances. The first synthesis at
 instances, and at 20 entries 26,010 cells and 29,066 placed instances, so
 the block is about 40% smaller than planned even at the largest accepted
 entry count. The design carries no logic to make up the difference.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 33f2aeb, the change that made faults precise.
+The full run of that RTL (``2026-12-20-signoff`` in runs/) places 29,234
+instances with 4,759 um2 of standard cells and 6,330.2 um2 of macros (LEF),
+in a core of 204.336 x 100.440 um and a die of 206.496 x 102.600 um at 53.0%
+utilization and an aspect of 2.03. Later RTL changes need a reason from a
+report, a review or a failing test, and each one names it in its commit.

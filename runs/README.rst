@@ -69,3 +69,14 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not run
      - not recorded
      - not recorded
+   * - `2026-12-20-signoff <2026-12-20-signoff.rst>`_
+     - 33f2aeb (RTL), 9610fd8 (flow)
+     - full run from a clean checkout: global route and repair, two
+       detailed-routing iterations, ECO, GDS, ``make signoff``
+     - -52.2 (global-route parasitics, after repair)
+     - -436
+     - -15.3 (global-route parasitics)
+     - 0 (M2 0.50, M3 0.30, M4 0.15, above 0.10)
+     - 1,654 markers after two iterations (first attempt)
+     - 4,759 (placed)
+     - 29,234 (placed)

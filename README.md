@@ -14,48 +14,44 @@ counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 
 ## Status
 
-The RTL, the testbench, the protocol models and the flow through global
-placement and placement repair are in place, and `make ci` passes from a
-clean checkout in 23 minutes. Scan stitching and the clock tree with timing
-repair at both corners run too. The block is **not signed off**: global
-routing does not converge yet, so detailed routing, GDS and the full
-`signoff run` have not been done. Figures below come from commit 38fc322
-(the CI run `ci-38fc322` in runs/README.rst) unless the row names another
-run.
+The RTL is frozen at commit 33f2aeb (doc/plan.rst, RTL freeze). The RTL,
+the testbench, the protocol models and the flow from synthesis through
+placement, scan stitching, the clock tree, global and detailed routing, an
+ECO stage, fill and GDS are in place, and `make ci` passes from a clean
+checkout in about 28 minutes. The block is **not signed off**: the first
+full run (`2026-12-20-signoff` in runs/) misses setup and leaves DRC
+markers, and every miss stands in `signoff/pending`. Figures below come from
+that run (RTL 33f2aeb, flow 9610fd8) unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +0.5 ps after placement (ideal clocks), +2.1 ps after the clock tree (estimated parasitics) | ci-38fc322, 2026-12-20-cts |
-| Hold, FF | 8 ps uncertainty | +9.4 ps after the clock tree and repair (estimated parasitics) | 2026-12-20-cts |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +2.3 ps after placement (ideal clocks), -20.5 ps after the clock tree, -52.2 ps on global-route parasitics after repair | 2026-12-20-signoff |
+| Hold, FF | 8 ps uncertainty | +3.5 ps after the clock tree, -15.3 ps on global-route parasitics | 2026-12-20-signoff |
 | Load-to-use | at most 5 cycles | 5 | `make function` (workload) |
 | Loads per cycle | 1.0 | 1.00 | `make function` (workload) |
-| Coverage | 90% of lines and branches | 98.6% lines, 98.4% branches | `make function` |
+| Coverage | 90% of lines and branches | 98.7% lines, 98.4% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function` |
-| Planned size | about 50,000 instances | 29,309 placed at `EARLY_ENTRIES` = 20, 33,101 after the clock tree | ci-38fc322, 2026-12-20-cts |
-| Outline | about 2:1, 53% starting utilization | 206.064 x 102.600 um die, 53.06% at floorplan | 2026-12-20-place-e20 |
-| SLVT share | at most 28% | 5.1% after placement, 4.9% after the clock tree | ci-38fc322, 2026-12-20-cts |
-| Port registers | within 5% of the period of the mean clock arrival | -40 to +42 ps at the slow corner (estimated) | 2026-12-20-cts |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-cts |
-| IR drop, DRC, LVS, equivalence, gate simulation on the final netlist | sign-off | not run | open |
+| Planned size | about 50,000 instances | 29,234 placed at `EARLY_ENTRIES` = 20 | 2026-12-20-signoff |
+| Outline | about 2:1, 53% starting utilization | core 204.336 x 100.440 um, die 206.496 x 102.600 um, 53.0% at floorplan | 2026-12-20-signoff |
+| Port registers | within 5% of the period of the mean clock arrival | -27.9 to +53.0 ps at the slow corner after the tree | 2026-12-20-signoff |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-signoff |
 | Withdrawn `fakeram_256x128` | never instantiated | check passes, fails on the fixture | `make check_withdrawn` |
 
 ## Open
 
-- Global routing first left 565 overflows, then 16 in rows with no
-  horizontal capacity under the M8 straps, whose via stacks down to M5
-  blocked M6 over the banks. With M8 connected through M7 straps it ends
-  with no overflow in 46 s. With global-route parasitics setup missed by
-  65 ps and hold by 14.8 ps; a repair round on those parasitics left setup
-  at -53 ps and hold at +6.3 ps. Detailed routing was started but did not
-  finish its first iteration, so closing setup on global-route parasitics,
-  then detailed routing, GDS and `make signoff` (not run) are the next
+- Setup: -52 ps on global-route parasitics after repair. The worst paths
+  run from the `wb_` port registers through the register check and the
+  validation into the tag and bank chip enables, and into the clock-gate
+  enables of the store buffer and the replay queue, whose clocks arrive
+  about 250 ps before the flops they gate. Closing them needs an RTL change
+  under the freeze rule, with the timing report as its reason.
+- Detailed routing is bounded to two iterations (`DR_END_ITER`), because
+  each takes about half an hour and the centre band leaves thousands of
+  markers after the first. More iterations, or a wider band, are the next
   work.
 - DR-1: the SRAMs lead their drivers by about 60 ps at the slow corner but
-  only 5 to 27 ps at the fast corner, so hold repair still adds cells at
-  SRAM inputs. Hold repair added 3,625 cells in all, most on short scan
-  links.
-- RTL freeze has not been declared, because the full sign-off run that may
-  still call for RTL changes has not been made.
+  by -19 to +42 ps at the fast corner, so hold repair still adds cells at
+  SRAM inputs (131 of 805 inputs below zero before repair).
 - Two mutants survive: an enable of the replay queue's first clock gate that
   no reachable state changes, and a reset of `a_victim_read_q` that only a
   reset shorter than the specified four edges shows. Both are within the
@@ -92,6 +88,10 @@ make place          # synthesis, floorplan, power grid, placement
 make early          # signoff --early on the placed database
 make check_floorplan
 make cts            # scan stitching, clock tree, repair at both corners
+make grt            # global route and repair on its parasitics
+make route          # detailed route and fill
+make eco            # extraction, repair and reroute on the routed database
+make final          # final views, GDS and the layout picture
 make signoff        # everything to GDS, signoff run and the own checks
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
