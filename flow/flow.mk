@@ -55,8 +55,12 @@ DR_END_ITER        ?= 1
 GRT_SETUP_MARGIN   ?= 0
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
-# The ECO reroutes only what it touched, in one iteration.
+# The ECO reroutes only what it touched, in one iteration. Its detailed route
+# passes over the whole die, which costs about half an hour, so ECO = 0 takes
+# the final views straight from the routed database.
 ECO_DR_END_ITER    ?= 0
+ECO                ?= 1
+FINAL_SOURCE       := $(if $(filter 1,$(ECO)),5_eco,5_route)
 # Fill comes in every flavour, since filler_placement matches each gap to the
 # implant of the cells beside it.
 FILL_CELLS         ?= $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
@@ -77,7 +81,7 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
   MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_DR_END_ITER='$(ECO_DR_END_ITER)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_DR_END_ITER='$(ECO_DR_END_ITER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -217,9 +221,9 @@ $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 final: $(FLOW_DIR)/6_final.gds $(REPORT_DIR)/6_final_layout.png
 
-FINAL_INPUTS = $(FLOW_DIR)/5_eco.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
+FINAL_INPUTS = $(FLOW_DIR)/$(FINAL_SOURCE).odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
 $(STAMP_DIR)/6_final.in: $(FINAL_INPUTS) FORCE
-	@$(call stamp,$@,$(FINAL_INPUTS),$(SYNTH_VT) $(SRAMS))
+	@$(call stamp,$@,$(FINAL_INPUTS),$(FINAL_SOURCE) $(SYNTH_VT) $(SRAMS))
 
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/6_final.in
 	$(call run_openroad,6_final,final.tcl)

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_db $flow_dir/5_eco.odb
+read_db $flow_dir/$::env(FINAL_SOURCE).odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints
