@@ -1,13 +1,15 @@
 2026-12-20-signoff: first full run of the frozen RTL
 ====================================================
 
-The RTL of commit 33f2aeb (precise faults), with the flow of commit 9610fd8,
-was built from a clean checkout through every stage to GDS and judged by
-``make signoff``. Stages up to global routing ran at 8 threads, detailed
-routing and everything after it at 12 (``make signoff THREADS=12``). The
-checkout started at a commit with the same ``rtl/``, ``flow/`` and
-``scripts/`` and was moved to each later flow commit before the stage that
-it changed, so that no stage was built twice from the same inputs.
+The RTL of commit 33f2aeb (precise faults) was built from a clean checkout
+through every stage to GDS and judged by ``make signoff``. The checkout was
+moved forward to each flow commit before the stage that it changed, ending
+at 333f9b6, and the content-hashed stamps kept every earlier stage. Stages
+up to global routing ran at 8 threads, detailed routing and everything after
+it at 12, and the last command was ``make signoff THREADS=12 ECO=0``
+(31 minutes from the final views to the verdict). The checkout lay outside
+the project's own folder, so signoff's lock comparison had nothing to read
+(N/A); ``make function`` in the project folder passes it.
 
 Placement and clock tree
 ------------------------
@@ -90,3 +92,62 @@ implant) and lost the routed database, so the fill list now holds every
 flavour and the stage writes ``5_route_unfilled.odb`` before fill. The
 second attempt routed to the same 1,654 markers, placed 54,602 fill and
 decap cells and wrote ``5_route.odb``.
+
+ECO and final views
+-------------------
+
+The ECO stage ran as far as its detailed route. On the routed database's
+own extraction, setup was -170.3 ps and hold -37.9 ps, against -52 ps and
+-15 ps on global-route parasitics, and its repair resized 25 cells and
+added 59 hold buffers (82 cells, 184 nets rerouted). Its detailed route then
+assigned tracks for some 300,000 wires, a pass over the whole die like the
+first routing iteration, which would have cost half an hour and undone the
+second iteration's work, so it was stopped and the final views were taken
+from ``5_route.odb`` (``ECO = 0``). An ECO that reroutes only what it
+touched is open.
+
+.. code-block:: text
+
+   6_final  33,598 cells (6,967 flops, 60 clock gates, 983 clock buffers,
+            4,129 hold buffers), 5,376.7 um2; macros 6,330.2 um2 (LEF)
+            utilization 57.0% of the 20,523.5 um2 core; 54,602 fill and decap
+            RVT 79.4%, LVT 14.8%, SLVT 5.8%
+
+.. image:: 2026-12-20-signoff.png
+   :alt: Routed layout, signal layers M2 to M7
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run --record`` and the own scripts. The
+verdict was SIGNOFF FAIL, with 22 checks passed and five failed. Every
+failure now stands in ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  placement grid size structure design equiv crossings parasitics corners
+         exceptions constrained clocks sdc macros coverage bench power ir gatesim
+         rtl mutants goals
+   FAIL  slack        setup -0.170 ns at SS (122 endpoints), hold -0.038 ns at FF (28)
+   FAIL  electrical   slew: 46 pins over 0.32 ns at SS, worst 0.444 ns
+   FAIL  routing      1,654 router markers (EOL keep-out and spacing on M2 and M3)
+   FAIL  drc          M4.AUX.3, M4.S.1, M4.S.2, V4.S, V5.S in the 47 windows checked
+   FAIL  lvs          65 shorts, some of them to VDD and VSS
+   N/A   lock (no ../shared beside the checkout), antenna (no rules in the kit)
+   figures: synth_cells=25923 die_area_um2=21186 cell_area_um2=5376.7
+            wire_length_um=3.5123e+05 power_mw=57.362 setup_slack_ns=-0.17032
+            hold_slack_ns=-0.037888
+
+   check_withdrawn   PASS, no fakeram_256x128 in 1_synth.v
+   scan_sim          PASS, 8 chains through all 6,967 flops of 6_final.v
+   xprop_rtl         PASS, 9 control outputs known for 400 cycles after reset
+   xprop_netlist     PASS, the same on 6_final.v
+   physical_checks   PASS, SLVT 5.8%, utilization 57.0%, clk port registers
+                     48.5 ps (slow) and 35.6 ps (fast) off the mean, limit 58.8
+
+Power is 57.4 mW on the workload, and static IR drop passes with the grid
+fed at its M9 pins. The port registers stay within the 58.8 ps limit,
+although the clock tree spreads the flops over 75 ps at the slow corner.
+
+Not run or not judged: antenna rules (the kit has none), the DRC deck on
+184 of the die's 231 windows (signoff samples 47), and the ECO's reroute.

@@ -70,13 +70,14 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not recorded
      - not recorded
    * - `2026-12-20-signoff <2026-12-20-signoff.rst>`_
-     - 33f2aeb (RTL), 9610fd8 (flow)
-     - full run from a clean checkout: global route and repair, two
-       detailed-routing iterations, ECO, GDS, ``make signoff``
-     - -52.2 (global-route parasitics, after repair)
-     - -436
-     - -15.3 (global-route parasitics)
+     - 33f2aeb (RTL), 333f9b6 (flow)
+     - ``make signoff`` from a clean checkout: two detailed-routing
+       iterations, ECO stopped (``ECO=0``), GDS, SIGNOFF FAIL (22 passed,
+       slack, electrical, routing, DRC and LVS failed)
+     - -170.3 (extracted); -52.2 on global-route parasitics
+     - -6,241 over 122 endpoints (extracted)
+     - -37.9 (extracted, FF)
      - 0 (M2 0.50, M3 0.30, M4 0.15, above 0.10)
-     - 1,654 markers after two iterations (first attempt)
-     - 4,759 (placed)
-     - 29,234 (placed)
+     - 1,654 router markers, 65 LVS shorts
+     - 5,377 (routed)
+     - 33,598 (routed; 29,234 placed)

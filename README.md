@@ -10,7 +10,7 @@ the east, exchanges lines with the L2 on the north and has its controls and
 counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 850 MHz.
 
-![Placement at 20 entries](runs/2026-12-20-place-e20.png)
+![Routed layout, signal layers M2 to M7](runs/2026-12-20-signoff.png)
 
 ## Status
 
@@ -18,37 +18,49 @@ The RTL is frozen at commit 33f2aeb (doc/plan.rst, RTL freeze). The RTL,
 the testbench, the protocol models and the flow from synthesis through
 placement, scan stitching, the clock tree, global and detailed routing, an
 ECO stage, fill and GDS are in place, and `make ci` passes from a clean
-checkout in about 28 minutes. The block is **not signed off**: the first
-full run (`2026-12-20-signoff` in runs/) misses setup and leaves DRC
-markers, and every miss stands in `signoff/pending`. Figures below come from
-that run (RTL 33f2aeb, flow 9610fd8) unless the row names another.
+checkout in about 31 minutes. The block is **not signed off**: the first
+full run (`2026-12-20-signoff` in runs/), `make signoff` from a clean
+checkout, ended in SIGNOFF FAIL with 22 checks passed and slack,
+electrical, routing, DRC and LVS failed, and every one of those stands in
+`signoff/pending`. The project's own scripts all passed. Figures below come
+from that run (RTL 33f2aeb, flow 333f9b6, the last row of
+`runs/signoff.csv`) unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | WNS +2.3 ps after placement (ideal clocks), -20.5 ps after the clock tree, -52.2 ps on global-route parasitics after repair | 2026-12-20-signoff |
-| Hold, FF | 8 ps uncertainty | +3.5 ps after the clock tree, -15.3 ps on global-route parasitics | 2026-12-20-signoff |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | -170 ps routed and extracted (122 endpoints); -52 ps on global-route parasitics after repair, +2.3 ps after placement | 2026-12-20-signoff |
+| Hold, FF | 8 ps uncertainty | -37.9 ps routed and extracted (28 endpoints) | 2026-12-20-signoff |
+| Slew | 0.32 ns | 46 pins over at SS, worst 0.444 ns | 2026-12-20-signoff |
+| DRC, LVS | no error beyond a stock block's | 1,654 router markers, 38 deck errors in the windows checked, 65 shorts | 2026-12-20-signoff |
+| Power, IR drop | 2.5% drop | 57.4 mW on the workload, IR check passes | 2026-12-20-signoff |
+| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-20-signoff |
 | Load-to-use | at most 5 cycles | 5 | `make function` (workload) |
 | Loads per cycle | 1.0 | 1.00 | `make function` (workload) |
 | Coverage | 90% of lines and branches | 98.7% lines, 98.4% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function` |
-| Planned size | about 50,000 instances | 29,234 placed at `EARLY_ENTRIES` = 20 | 2026-12-20-signoff |
+| Planned size | about 50,000 instances | 29,234 placed at `EARLY_ENTRIES` = 20, 33,598 after routing (5,376.7 um2) | 2026-12-20-signoff |
 | Outline | about 2:1, 53% starting utilization | core 204.336 x 100.440 um, die 206.496 x 102.600 um, 53.0% at floorplan | 2026-12-20-signoff |
-| Port registers | within 5% of the period of the mean clock arrival | -27.9 to +53.0 ps at the slow corner after the tree | 2026-12-20-signoff |
+| Port registers | within 5% of the period of the mean clock arrival | 48.5 ps off the mean at the slow corner, 35.6 ps at the fast (limit 58.8) | 2026-12-20-signoff |
+| SLVT share | at most 28% | 5.8% | 2026-12-20-signoff |
 | Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-signoff |
 | Withdrawn `fakeram_256x128` | never instantiated | check passes, fails on the fixture | `make check_withdrawn` |
 
 ## Open
 
-- Setup: -52 ps on global-route parasitics after repair. The worst paths
-  run from the `wb_` port registers through the register check and the
-  validation into the tag and bank chip enables, and into the clock-gate
-  enables of the store buffer and the replay queue, whose clocks arrive
-  about 250 ps before the flops they gate. Closing them needs an RTL change
-  under the freeze rule, with the timing report as its reason.
+- Setup and hold: -170 ps and -37.9 ps on the routed database, against
+  -52 ps and -15 ps on global-route parasitics. The worst paths run from the
+  `wb_` port registers through the register check and the validation into
+  the tag and bank chip enables, and into the clock-gate enables of the
+  store buffer and the replay queue, whose clocks arrive about 250 ps before
+  the flops they gate. Closing them needs an RTL change under the freeze
+  rule, with the timing report as its reason, and a working ECO.
+- The ECO stage's detailed route passes over the whole die, so the full run
+  took its final views from the routed database (`ECO=0`). An ECO that
+  reroutes only the nets it touched is open.
 - Detailed routing is bounded to two iterations (`DR_END_ITER`), because
   each takes about half an hour and the centre band leaves thousands of
-  markers after the first. More iterations, or a wider band, are the next
-  work.
+  markers after the first. The 1,654 markers left are the routing, DRC and
+  LVS misses.
 - DR-1: the SRAMs lead their drivers by about 60 ps at the slow corner but
   by -19 to +42 ps at the fast corner, so hold repair still adds cells at
   SRAM inputs (131 of 805 inputs below zero before repair).
@@ -57,7 +69,8 @@ that run (RTL 33f2aeb, flow 9610fd8) unless the row names another.
   reset shorter than the specified four edges shows. Both are within the
   bars.
 - The block is about 40% below the planned 50,000 instances even at the
-  largest accepted entry count (doc/plan.rst, Sizes and margins).
+  largest accepted entry count (doc/plan.rst, Sizes and margins). The
+  locked limits plan 100,000 cells, which nothing fails under.
 
 ## Layout
 
@@ -91,7 +104,7 @@ make cts            # scan stitching, clock tree, repair at both corners
 make grt            # global route and repair on its parasitics
 make route          # detailed route and fill
 make eco            # extraction, repair and reroute on the routed database
-make final          # final views, GDS and the layout picture
+make final          # final views, GDS and the layout picture (ECO=0 takes them from 5_route)
 make signoff        # everything to GDS, signoff run and the own checks
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
