@@ -121,7 +121,10 @@ Sign-off
 
 ``make signoff`` ran ``signoff run --record`` and the own scripts. The
 verdict was SIGNOFF FAIL, with 22 checks passed and five failed. Every
-failure now stands in ``signoff/pending``.
+failure now stands in ``signoff/pending``, and ``signoff run`` on the same
+database with that file (into ``build/signoff/full_pending``, without
+``--record``) gave SIGNOFF OPEN: 23 passed, open routing, drc, lvs, slack
+and electrical.
 
 .. code-block:: text
 

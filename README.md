@@ -22,7 +22,8 @@ checkout in about 31 minutes. The block is **not signed off**: the first
 full run (`2026-12-20-signoff` in runs/), `make signoff` from a clean
 checkout, ended in SIGNOFF FAIL with 22 checks passed and slack,
 electrical, routing, DRC and LVS failed, and every one of those stands in
-`signoff/pending`. The project's own scripts all passed. Figures below come
+`signoff/pending`; with those rows the same database reads SIGNOFF OPEN.
+The project's own scripts all passed. Figures below come
 from that run (RTL 33f2aeb, flow 333f9b6, the last row of
 `runs/signoff.csv`) unless the row names another.
 
