@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 52000
 
 [timing]
 max_delay_ns = 1.176
@@ -79,3 +79,9 @@ max = 5
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 1.0
+
+# OUTLINE
+# Die of the frozen RTL at 53% starting utilization, 2:1 (206.496 x 102.600 um)
+[[goal]]
+figure = "die_area_um2"
+max = 21200
