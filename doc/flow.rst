@@ -57,10 +57,10 @@ Stages
      - Global routing, then setup and hold repair on global-route parasitics
        with the touched nets routed again
    * - ``route``
-     - ``route.tcl``
+     - ``route.tcl``, ``markers.py``
      - ``5_route.odb``
      - Global routing of the repaired database, antenna check, detailed
-       routing, fill
+       routing, fill, and a picture of the markers left
    * - ``eco``
      - ``extract.tcl``, ``eco.tcl``
      - ``5_route.spef``, ``5_eco.odb``
@@ -73,7 +73,8 @@ Stages
      - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``
      - Final views, extraction, timing at both corners, clock slew at the
-       typical corner, GDS and a picture of the layout
+       typical corner, GDS and a picture of the layout with the macros
+       outlined and named, the cells and the signal routing
 
 The flow reads macros only from ``build/kit``. The stages up to ``scan`` run
 at the slow corner (SS, 0.63 V, 100 C) with all three flavours loaded. From
@@ -146,8 +147,13 @@ Synthesis
 Floorplan
 ---------
 
-The outline is derived from the synthesized area, with each ``DFFHQNx1``
-already swapped for the larger ``SDFHx1`` that placement carries.
+The outline is fixed at that of the frozen RTL (commit 33f2aeb): core
+204.336 x 100.440 um and die 206.496 x 102.600 um, which held its cells,
+with each ``DFFHQNx1`` already swapped for the larger ``SDFHx1``, at a
+starting utilization of 53.0% and an aspect of 2.03. It no longer follows
+the cell area, so that an RTL change for timing keeps the floorplan, and
+``check_floorplan`` holds the utilization at floorplan to 53% within one
+point.
 
 .. list-table::
    :header-rows: 1
@@ -159,15 +165,15 @@ already swapped for the larger ``SDFHx1`` that placement carries.
      - 6,330.2 um2
      - 8 x 16.72 x 42.0 + 4 x 14.63 x 6.0 + 16.72 x 21.6
    * - Core area
-     - (cells + macros) / 0.53
-     - starting utilization of 53%
+     - 20,523.5 um2
+     - (cells + macros) / 0.53 for the frozen RTL
    * - Core height
-     - about sqrt(area / 2)
-     - whole row pairs (0.54 um), chosen so that the north bank row lies on
-       the M4 track grid (0.048 um)
+     - 100.440 um
+     - about sqrt(area / 2) in whole row pairs (0.54 um), with the north
+       bank row on the M4 track grid (0.048 um)
    * - Core width
-     - area / height
-     - multiple of 0.432 um (8 sites, 9 M5 tracks)
+     - 204.336 um
+     - area / height, a multiple of 0.432 um (8 sites, 9 M5 tracks)
    * - Die margin
      - 1.08 um on every side
      - two rows, room for pins outside the core
@@ -190,9 +196,12 @@ placed with ``place_macro``, which puts their M4 pins on tracks.
   with its pins facing the same channel.
 - The predictor sits at x = 20/224 of the width and y = 70/112 of the height,
   behind the window registers, in orientation N so that its pins face west.
-- A soft placement blockage covers the west channel of every bank, less the
-  halo, so that global placement keeps it for the pin routes. Legalization and
-  repair can still put buffers there.
+- A soft placement blockage 3 um wide covers the strip beside every bank's
+  west edge, outside the halo, for the fan-out of its pins. The rest of the
+  channel takes cells. With the whole channel blocked, the centre band and
+  the east block were packed at the placement density of 0.62 while the
+  channels stood empty, and the first detailed-routing iteration left its
+  markers there.
 - Taps and end caps are ``TAPCELL_ASAP7_75t_R`` every 25 um.
 
 Pins
@@ -325,19 +334,27 @@ of the kit's clock default, and are routed on M4 to M7.
 
 The 13 SRAM clock pins are taken off ``clk`` before the tree is built and
 hung on it afterwards, so that the SRAMs are clocked ``MACRO_CLOCK_EARLY``
-(60 ps) before the mean arrival at the flops, at the slow corner. Each SRAM
+(60 ps) before the mean arrival at the flops, at the fast corner, where
+their hold binds. Each SRAM
 gets a ``BUFx12_ASAP7_75t_R`` of its own, set beside a buffer of the ungated
 ``clk`` tree and fed from that buffer's input net, so that the tree sees one
 small pin and the new buffer drives the 25 fF clock pin. For each SRAM the
-eight candidate taps whose estimated latency lies closest to the target are
-tried in turn, and the one whose measured latency came closest is kept.
+eight candidate taps whose estimated fast latency lies closest to the
+target are tried in turn, and the one whose measured latency came closest is
+kept.
 
 The SDC is then read again with ``::clock_tree_built`` set, and
 ``4_cts_macro_clock.rpt`` records the fast-corner hold slack at every SRAM
 input before hold repair, with each SRAM's clock latency less that of the
 flops that launch into it. ``repair_timing`` works on setup at the slow corner
-and on hold at the fast corner with a margin of ``HOLD_MARGIN`` (15 ps), for
-the change from estimated to extracted parasitics. Hold repair may use the
+and on hold at the fast corner with a margin of ``HOLD_MARGIN`` (5 ps), for
+the change from estimated to routed parasitics. On the routed database the
+flow's hold figure equals sign-off's (-37.89 ps both in run
+``2026-12-20-signoff``), so no margin is needed for a difference between the
+two, and the ECO repairs what routing moves. With 15 ps, hold repair added
+3,612 cells at the tree and 4,129 by the end, 2,504 of them straight in front
+of a scan input. The median scan link without a hold cell had 25 ps of
+slack, so most links that got one were within the margin, not failing. Hold repair may use the
 kit's delay buffers (``HB1xp67`` to ``HB4xp67``), which the don't-use list
 otherwise bars with the other xp cells, and may add buffers up to half the
 instance count, because nearly every scan link between neighbouring flops
@@ -348,16 +365,33 @@ that of the registers on port paths against the mean.
 Routing and final views
 -----------------------
 
-Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
-capacity adjustment of ``ROUTING_ADJUSTMENT`` (0.10) on every layer. At 0.25
-the router left 565 overflows with 25% of the tracks in use, and at 0.10 it
-left 16, which the M7 straps then removed (run ``2026-12-20-cts``). M8 and
-M9 carry the supplies only. The global router may end with overflow, so that
-``5_route_congestion.rpt`` shows where, but the stage then stops before
-detailed routing. ``repair_antennas`` runs although the kit's
-technology LEF has no antenna rules. Detailed routing must end without a DRC
-marker, or the stage fails. The rows are then filled with the platform's
-filler and decap cells (RVT) around the taps.
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with the
+capacity adjustments of ``ROUTING_ADJUSTMENT``: 0.50 on M2, 0.30 on M3, 0.15
+on M4 and 0.10 above. A flat 0.10 routed without overflow but left M2, where
+the pins are, so full that the first detailed-routing iteration left 16,051
+markers, and 0.25 everywhere overflowed in the centre band (run
+``2026-12-20-signoff``). M8 and M9 carry the supplies only. The global
+router may end with overflow, so that ``5_grt_congestion.rpt`` shows where
+(``make congestion_picture`` draws it), but the stage then stops before
+detailed routing.
+
+Setup and hold are repaired on global-route parasitics in two rounds. Each
+round repairs inside an incremental global route and then routes the whole
+database again, because the incremental router takes the repaired nets the
+short way: in run ``2026-12-20-signoff`` it reported -52 ps after repair,
+where a fresh global route of the same database gave -147 ps and the routed
+extraction -170 ps. Per endpoint, the fresh global route and the routed
+extraction differ by 7 ps on average over the failing endpoints and by at
+most 42 ps.
+
+``repair_antennas`` runs only if the check finds a violation, since the
+kit's technology LEF has no antenna rules. Detailed routing runs until no
+marker is left, and ``DR_END_ITER`` (20) only stops a run whose markers no
+longer fall. Markers left do not stop the stage, so that sign-off judges the
+layout, and ``5_route_drc.png`` draws them over the floorplan. The routed
+database is saved before fill, and the rows are then filled with the
+filler and decap cells of every flavour, because the filler placer matches
+each gap to the implant of the cells beside it.
 
 The ``final`` stage writes the database, DEF, netlist (without fill and
 taps) and SDC before extraction, which drops the router's patches. OpenRCX
@@ -374,7 +408,8 @@ Placement
 
 A first global placement without pins places the logic for the pin placer.
 The final global placement is timing- and routability-driven at a target
-density of 0.62. Tie cells are then split per load, every port gets a buffer, and
+density of ``PLACE_DENSITY``, with one site of padding on each side of every
+cell, which the legaliser keeps too. Tie cells are then split per load, every port gets a buffer, and
 ``repair_design`` fixes slew, capacitance and a fanout of 32, which keeps the
 scan_en and reset trees shallow. ``repair_timing`` then works on setup at the
 slow corner before the final detailed placement. Reports go to
@@ -389,7 +424,9 @@ so it is a relative measure.
 Checks
 ------
 
-- ``make check_withdrawn`` runs the withdrawn-shape check on the netlist, and
+- The synthesis, scan and final stages run the withdrawn-shape check on the
+  netlist that each writes and fail on it. ``make check_withdrawn`` runs it
+  on every netlist in the build folder, and
   ``make check_withdrawn_fixture`` shows that it fails on
   ``tests/fixtures/withdrawn_netlist.v``.
 - ``make check_floorplan`` runs ``scripts/check_floorplan.py`` on the placed

@@ -25,11 +25,16 @@ TIELO_CELL_AND_PORT    ?= TIELOx1_ASAP7_75t_R L
 MIN_BUF_CELL_AND_PORTS ?= BUFx2_ASAP7_75t_R A Y
 
 # FLOORPLAN
+# The outline is that of the frozen RTL at 53% and 2:1, fixed so that later
+# RTL changes keep it. check_floorplan holds the utilization to the plan.
+CORE_WIDTH       ?= 204.336
+CORE_HEIGHT      ?= 100.440
 CORE_UTILIZATION ?= 0.53
 CORE_ASPECT      ?= 2.0
 CORE_MARGIN      ?= 1.08
 MACRO_HALO       ?= 1.0
 BANK_CHANNEL     ?= 13.0
+BANK_PIN_KEEPOUT ?= 3.0
 TAP_CELL         ?= TAPCELL_ASAP7_75t_R
 TAP_DISTANCE     ?= 25
 
@@ -43,15 +48,18 @@ SETUP_MARGIN      ?= 0
 CTS_BUFFERS       ?= BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 CTS_ROOT_BUFFER   ?= BUFx12_ASAP7_75t_R
 CLOCK_WIRE_LAYER  ?= M5
+# The SRAMs lead their drivers by MACRO_CLOCK_EARLY at the fast corner.
 MACRO_CLOCK_EARLY ?= 60
-HOLD_MARGIN       ?= 15
+# On the routed database the flow's hold figure equals sign-off's, so the
+# margin before routing only covers the drift to routed wires, and the ECO
+# repairs what is left on extracted parasitics.
+HOLD_MARGIN       ?= 5
 
 # ROUTING
 ROUTING_ADJUSTMENT ?= M2 0.50 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10
-# Detailed routing stops after its second iteration, so that a run ends in
-# hours while the centre band still leaves thousands of markers. The markers
-# left are DRC misses that sign-off lists.
-DR_END_ITER        ?= 1
+# Detailed routing runs until no marker is left. The bound on its iterations
+# only stops a run whose markers no longer fall.
+DR_END_ITER        ?= 20
 GRT_SETUP_MARGIN   ?= 0
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
@@ -75,8 +83,9 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   ABC_DRIVER_CELL='$(ABC_DRIVER_CELL)' ABC_LOAD_IN_FF='$(ABC_LOAD_IN_FF)' \
   TIEHI_CELL_AND_PORT='$(TIEHI_CELL_AND_PORT)' TIELO_CELL_AND_PORT='$(TIELO_CELL_AND_PORT)' \
   MIN_BUF_CELL_AND_PORTS='$(MIN_BUF_CELL_AND_PORTS)' \
+  CORE_WIDTH='$(CORE_WIDTH)' CORE_HEIGHT='$(CORE_HEIGHT)' \
   CORE_UTILIZATION='$(CORE_UTILIZATION)' CORE_ASPECT='$(CORE_ASPECT)' CORE_MARGIN='$(CORE_MARGIN)' \
-  MACRO_HALO='$(MACRO_HALO)' BANK_CHANNEL='$(BANK_CHANNEL)' TAP_CELL='$(TAP_CELL)' TAP_DISTANCE='$(TAP_DISTANCE)' \
+  MACRO_HALO='$(MACRO_HALO)' BANK_CHANNEL='$(BANK_CHANNEL)' BANK_PIN_KEEPOUT='$(BANK_PIN_KEEPOUT)' TAP_CELL='$(TAP_CELL)' TAP_DISTANCE='$(TAP_DISTANCE)' \
   PLACE_DENSITY='$(PLACE_DENSITY)' MIN_ROUTING_LAYER='$(MIN_ROUTING_LAYER)' \
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
@@ -98,7 +107,7 @@ $(FLOW_ENV) $(3) $(STAGE_TIME) -o $(LOG_DIR)/$(1).time \
   openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/$(1).log flow/scripts/$(2)
 endef
 
-.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final views signoff_run check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
+.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final views signoff_run congestion_picture check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
 FORCE:
 
 flow: final
@@ -123,14 +132,14 @@ $(STAMP_DIR)/1_synth.in: $(SYNTH_INPUTS) FORCE
 $(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.in
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(FLOW_ENV) $(STAGE_TIME) -o $(LOG_DIR)/1_synth.time yosys -q -l $(LOG_DIR)/1_synth.log -c flow/scripts/synth.tcl
-	python3 scripts/check_withdrawn.py $@
+	python3 scripts/check_withdrawn.py $@ || { rm -f $@; exit 1; }
 
 # FLOORPLAN
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 FLOORPLAN_INPUTS = $(FLOW_DIR)/1_synth.v $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl $(KIT_DIR)/memories.txt
 $(STAMP_DIR)/2_floorplan.in: $(FLOORPLAN_INPUTS) FORCE
-	@$(call stamp,$@,$(FLOORPLAN_INPUTS),$(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(TAP_CELL) $(TAP_DISTANCE) $(SYNTH_VT) $(TIELO_CELL_AND_PORT))
+	@$(call stamp,$@,$(FLOORPLAN_INPUTS),$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(BANK_PIN_KEEPOUT) $(TAP_CELL) $(TAP_DISTANCE) $(SYNTH_VT) $(TIELO_CELL_AND_PORT))
 
 $(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/2_floorplan.in
 	$(call run_openroad,2_floorplan,floorplan.tcl)
@@ -170,6 +179,7 @@ $(STAMP_DIR)/3_scan.in: $(SCAN_INPUTS) FORCE
 
 $(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/3_scan.in
 	$(call run_openroad,3_scan,scan.tcl)
+	python3 scripts/check_withdrawn.py $(FLOW_DIR)/3_scan.v || { rm -f $@; exit 1; }
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_DIR)/4_cts.odb
@@ -191,6 +201,10 @@ $(STAMP_DIR)/5_grt.in: $(GRT_INPUTS) FORCE
 $(FLOW_DIR)/5_grt.odb: $(STAMP_DIR)/5_grt.in
 	$(call run_openroad,5_grt,grt.tcl)
 
+# GCells over capacity, drawn after grt.tcl stops on overflow
+congestion_picture:
+	$(FLOW_ENV) openroad -no_splash -python flow/scripts/markers.py 5_grt_failed $(REPORT_DIR)/5_grt_congestion.rpt
+
 # DETAILED ROUTING
 route: $(FLOW_DIR)/5_route.odb
 
@@ -200,6 +214,12 @@ $(STAMP_DIR)/5_route.in: $(ROUTE_INPUTS) FORCE
 
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/5_route.in
 	$(call run_openroad,5_route,route.tcl)
+
+# Markers left by detailed routing, over the floorplan
+$(REPORT_DIR)/5_route_drc.png: $(FLOW_DIR)/5_route.odb flow/scripts/markers.py flow/scripts/images.py
+	$(FLOW_ENV) openroad -no_splash -python flow/scripts/markers.py 5_route $(REPORT_DIR)/5_route_drc.rpt
+
+route: $(REPORT_DIR)/5_route_drc.png
 
 # ECO ON THE ROUTED DATABASE
 # The routed database is extracted in a session of its own, and the last
@@ -227,6 +247,7 @@ $(STAMP_DIR)/6_final.in: $(FINAL_INPUTS) FORCE
 
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/6_final.in
 	$(call run_openroad,6_final,final.tcl)
+	python3 scripts/check_withdrawn.py $(FLOW_DIR)/6_final.v || { rm -f $@; exit 1; }
 	$(call run_openroad,6_typical,typical.tcl)
 
 # final.tcl writes the netlist beside the database.
@@ -236,7 +257,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/scripts/stream.py
 	$(FLOW_ENV) $(STAGE_TIME) -o $(LOG_DIR)/6_stream.time \
 	  $(STREAM_PYTHON) flow/scripts/stream.py > $(LOG_DIR)/6_stream.log 2>&1 || { tail $(LOG_DIR)/6_stream.log; exit 1; }
 
-$(REPORT_DIR)/6_final_layout.png: $(FLOW_DIR)/6_final.gds flow/scripts/render.py
+$(REPORT_DIR)/6_final_layout.png: $(FLOW_DIR)/6_final.gds flow/scripts/render.py $(KIT_DIR)/memories.txt
 	$(FLOW_ENV) IMAGE_WIDTH=800 $(STREAM_PYTHON) flow/scripts/render.py
 
 # HAND-OFF VIEWS
@@ -256,8 +277,10 @@ signoff_run: final
 	signoff run signoff/lsu_early.toml -j 8 --record --out $(FULL_SIGNOFF_OUT)
 
 # CHECKS
+# Every netlist that the flow writes; the stages also run it on their own.
+WITHDRAWN_NETLISTS = $(foreach netlist,1_synth 3_scan 6_final,$(wildcard $(FLOW_DIR)/$(netlist).v))
 check_withdrawn: $(FLOW_DIR)/1_synth.v
-	python3 scripts/check_withdrawn.py $(FLOW_DIR)/1_synth.v
+	python3 scripts/check_withdrawn.py $(WITHDRAWN_NETLISTS)
 
 # The fixture instantiates the withdrawn shape, so the check must fail on it.
 check_withdrawn_fixture:

@@ -1,16 +1,15 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Slow and fast corners from the clock tree on. The SRAMs keep their typical
-# view in both, under the derate of the SDC. The kit holds two issues of some
-# fast files, and the older one has the same arcs as the slow corner.
+# view in both, under the derate of the SDC.
 proc read_corner_libraries {} {
-  global platform kit
+  global kit
   suppress_message STA 1212
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
     foreach vt $::env(SYNTH_VT) {
       foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+        read_liberty -corner $corner [liberty_file $group $vt $tag]
       }
     }
     foreach sram $::env(SRAMS) {

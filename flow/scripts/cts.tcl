@@ -10,6 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # Clock wires are estimated on their own layer; the kit's clock default is
 # more than twice the resistance of M5.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_placement_padding -global -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -113,16 +114,18 @@ report_worst_slack -max
 # MACRO CLOCK TAPS
 # Each SRAM gets a buffer of its own, set beside a clock buffer of the clk
 # tree and fed from that buffer's input net, so that the tree sees one small
-# pin and the new buffer drives the wire to the SRAM. The tap is the one whose
-# arrival, plus the buffer and the wire, lies closest to MACRO_CLOCK_EARLY
-# before the flops' mean at the slow corner. The estimate takes about 45 ps
-# through the buffer and 0.5 ps per um of M5 into the 25 fF clock pin; the
-# best few candidates are then tried and measured.
+# pin and the new buffer drives the wire to the SRAM. The lead is set at the
+# fast corner, where the SRAMs' 50 ps hold binds, since their typical view
+# keeps that hold while the tree's delays shrink to less than half. The tap
+# is the one whose fast arrival, plus the buffer and the wire, lies closest
+# to MACRO_CLOCK_EARLY before the flops' fast mean. The estimate takes about
+# 20 ps through the buffer and 0.25 ps per um of M5 into the 25 fF clock pin;
+# the best few candidates are then tried and measured.
 set taps {}
 foreach inst [$block getInsts] {
   if {![regexp {^BUF} [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]] || [behind_gate $inst]} continue
   set input [get_pins "[$inst getName]/A"]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$input vertices] 0] rise max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$input vertices] 0] rise min]
   if {$path eq "NULL" || [clock_of_path $path] ne "clk"} continue
   set box [$inst getBBox]
   lappend taps [list [[$inst findITerm A] getNet] [sta::time_sta_ui [$path arrival]] [$box xMin] [$box yMin]]
@@ -136,7 +139,7 @@ proc candidate_taps {inst goal count} {
     lassign $tap net arrival x y
     set distance [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
     if {$distance > 80.0} continue
-    lappend ranked [list [expr {abs($arrival + 45.0 + 0.5 * $distance - $goal)}] {*}$tap]
+    lappend ranked [list [expr {abs($arrival + 20.0 + 0.25 * $distance - $goal)}] {*}$tap]
   }
   set chosen {}
   foreach tap [lsort -real -index 0 $ranked] {
@@ -159,8 +162,8 @@ foreach inst $macros {
   lappend macro_buffers $buffer
 }
 
-set flops_slow [flop_latencies clk max]
-set target [expr {[mean [dict values $flops_slow]] - $::env(MACRO_CLOCK_EARLY)}]
+set flops_fast [flop_latencies clk min]
+set target [expr {[mean [dict values $flops_fast]] - $::env(MACRO_CLOCK_EARLY)}]
 set trials 8
 set candidates {}
 foreach inst $macros {
@@ -194,7 +197,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
   foreach buffer $macro_buffers inst $macros {
     set list [dict get $candidates $inst]
     set tap [lindex $list [expr {min($trial, [llength $list] - 1)}]]
-    set latency [clock_latency [get_pins "[$inst getName]/clk"] max]
+    set latency [clock_latency [get_pins "[$inst getName]/clk"] min]
     set error [expr {abs($latency - $target)}]
     if {![dict exists $best $inst] || $error < [lindex [dict get $best $inst] 0]} {
       dict set best $inst [list $error $tap $latency]
@@ -204,7 +207,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
 foreach buffer $macro_buffers inst $macros {
   lassign [dict get $best $inst] error tap latency
   hang $buffer $tap
-  puts [format "cts: %s from %s, %.1f ps in trial against a target of %.1f ps" \
+  puts [format "cts: %s from %s, %.1f ps fast in trial against a target of %.1f ps" \
     [$inst getName] [[lindex $tap 0] getName] $latency $target]
 }
 detailed_placement

@@ -9,10 +9,28 @@ read_constraints
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # CORE SIZE
-# The core holds the cells after the scan swap plus the macros at the target
-# utilization, 2:1 with the long side west to east.
+# The outline is fixed at that of the frozen RTL at 53% and 2:1. Its height
+# is a whole number of row pairs and leaves the top of the even bank row on
+# the M4 track grid, where place_macro puts the bank.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+set row_pair 0.54
+set column_step 0.432
+set bank_height 42.0
+set track_m4 0.048
+
+set pairs [expr {$core_height / $row_pair}]
+set offset [expr {($margin + $core_height - $bank_height) / $track_m4}]
+if {abs($pairs - round($pairs)) > 1e-6 || abs($offset - round($offset)) > 1e-6} {
+  error "floorplan: a core height of $core_height um is not a whole number of row pairs with the north banks on the M4 grid"
+}
+if {abs($core_width / $column_step - round($core_width / $column_step)) > 1e-6} {
+  error "floorplan: a core width of $core_width um is not a multiple of $column_step um"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,28 +42,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-set row_pair 0.54
-set column_step 0.432
-set margin $::env(CORE_MARGIN)
-
-# The height is a whole number of row pairs that also leaves the top of the
-# even bank row on the M4 track grid, where place_macro puts the bank.
-set bank_height 42.0
-set track_m4 0.048
-set core_height 0
-set wanted [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-for {set pairs [expr {int($wanted / $row_pair) - 4}]} {$pairs < int($wanted / $row_pair) + 5} {incr pairs} {
-  set height [expr {$pairs * $row_pair}]
-  set offset [expr {($margin + $height - $bank_height) / $track_m4}]
-  if {abs($offset - round($offset)) < 1e-6 && abs($height - $wanted) < abs($core_height - $wanted)} {
-    set core_height $height
-  }
-}
-if {$core_height == 0} {
-  error "floorplan: no core height near $wanted um puts the north banks on the track grid"
-}
-set core_width [expr {$column_step * round($core_area / $core_height / $column_step)}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
@@ -142,11 +138,13 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # BANK CHANNELS
-# The west channel of each bank carries its 139 pins, so the placer keeps it
-# free; buffers may still land there.
+# A strip beside each bank's west edge is kept free for the pin fan-out of
+# its 139 pins. The rest of the channel takes cells, so that the bank's own
+# registers can sit next to it and the centre band and the east block are
+# not packed while the channels stand empty.
 foreach way [dict keys $bank_x] {
   set x1 [expr {[dict get $bank_x $way] - $::env(MACRO_HALO)}]
-  set x0 [expr {$x1 - $bank_channel + 2 * $::env(MACRO_HALO)}]
+  set x0 [expr {$x1 - $::env(BANK_PIN_KEEPOUT)}]
   create_blockage -soft -region [list $x0 $core_y0 $x1 [expr {$core_y0 + $bank_height}]]
   create_blockage -soft -region [list $x0 [expr {$core_y1 - $bank_height}] $x1 $core_y1]
 }

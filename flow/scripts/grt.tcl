@@ -7,6 +7,7 @@ read_constraints
 set_parasitics
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_propagated_clock [all_clocks]
+set_placement_padding -global -left 1 -right 1
 
 # GLOBAL ROUTING
 # Signals on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the supplies only.
@@ -35,25 +36,40 @@ report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Routed wires are longer than the placement estimate, so setup and hold are
-# repaired again before detailed routing, and the touched nets rerouted.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
-set_dont_use_cells
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_grt_congestion_incremental.rpt
-estimate_parasitics -global_routing
+# repaired again before detailed routing. The incremental router takes the
+# repaired nets the short way, and timing on its routes read 100 ps better
+# than on a fresh route of the same database, so each round ends with the
+# whole database routed again and judged on those routes.
+proc repair_round {round} {
+  global report_dir
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+  set_dont_use_cells
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+  detailed_placement
+  global_route -end_incremental
+  file delete -force $report_dir/5_grt_congestion_$round.rpt
+  global_route -congestion_report_file $report_dir/5_grt_congestion_$round.rpt -congestion_iterations 20 -allow_congestion
+  estimate_parasitics -global_routing
+}
 
-set handle [open $timing a]
-puts $handle "\nGlobal-route parasitics, after repair"
-close $handle
-report_worst_slack -max >> $timing
-report_worst_slack -min >> $timing
-report_tns >> $timing
+foreach round {1 2} {
+  repair_round $round
+  set handle [open $timing a]
+  puts $handle "\nGlobal-route parasitics, after repair round $round and a fresh global route"
+  close $handle
+  report_worst_slack -max >> $timing
+  report_worst_slack -min >> $timing
+  report_tns >> $timing
+}
 report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $timing
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+if {[file exists $report_dir/5_grt_congestion_2.rpt] && [file size $report_dir/5_grt_congestion_2.rpt] > 0} {
+  write_db $flow_dir/5_grt_failed.odb
+  error "grt: global routing after repair left overflow, see $report_dir/5_grt_congestion_2.rpt"
+}
 
 write_stage 5_grt

@@ -18,14 +18,28 @@ proc read_lefs {} {
   }
 }
 
+# Issue of each Liberty group, the same at every corner and the same as
+# sign-off reads. The kit also holds a later fast SIMPLE file with other arcs.
+set liberty_issues {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
+
+proc liberty_file {group vt corner} {
+  global platform liberty_issues
+  set issue [dict get $liberty_issues $group]
+  set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${issue}.lib*]
+  if {[llength $files] != 1} {
+    error "no single Liberty file for $group $vt $corner issue $issue: $files"
+  }
+  return [lindex $files 0]
+}
+
 # Slow corner only; the SRAMs have a typical view alone.
 proc read_libraries {} {
-  global platform kit
+  global kit
   # The kit's Liberty has timing groups on output pins, harmless and reported by the thousand.
   suppress_message STA 1212
   foreach vt $::env(SYNTH_VT) {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
+      read_liberty [liberty_file $group $vt SS]
     }
   }
   foreach sram $::env(SRAMS) {

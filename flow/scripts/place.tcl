@@ -15,6 +15,10 @@ place_io
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
+# The legaliser keeps the same site of padding on each side, which leaves
+# room for M2 line ends between neighbouring cells.
+set_placement_padding -global -left 1 -right 1
+
 # TIE CELLS
 # The scan input ties stay as they are until stitching replaces them.
 set_dont_touch [get_cells scan_tie_lo_*]

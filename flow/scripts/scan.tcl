@@ -6,6 +6,7 @@ set_parasitics
 set_dont_use_cells
 set_max_fanout 32 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -global -left 1 -right 1
 
 # CHAINS
 source [file join [file dirname [info script]] .. .. scripts scan_stitch.tcl]

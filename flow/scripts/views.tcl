@@ -9,7 +9,7 @@ read_db $flow_dir/6_final.odb
 suppress_message STA 1212
 foreach vt $::env(SYNTH_VT) {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib*]] 0]
+    read_liberty [liberty_file $group $vt $tag]
   }
 }
 foreach sram $::env(SRAMS) {
