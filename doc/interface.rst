@@ -173,7 +173,10 @@ never sends a miss request.
 Register check. From edge w on, the window load's base register number is
 compared with every ``wb_`` lane. A write captured at edge w or later counts
 as newer than the value the window load read, and flags the entry. A flagged
-entry does not issue its early op.
+entry does not issue its early op. A write holds the issue back only from the
+edge after its capture, so an early op can still issue in the cycle right
+after the capture. That op ran with the old base, so its entry ends failed.
+The load then runs in the pipe, and no predictor failure is counted.
 
 Store check. A store that computes its address while an entry's early op is
 already in the pipe, or after the entry is done, flags the entry if the two
@@ -795,6 +798,9 @@ Where requests meet
        ended
    * - Two AHB writes to one counter and its event
      - The written value wins
+   * - ``PAR_INJ`` write and the tag write that disarms it
+     - A write that reaches the core side in the cycle of that tag write is
+       taken with it and arms no second inversion
    * - Training report and failure for one PC
      - Applied in the order they enter the queue. The order of a report and a
        failure queued in the same cycle is free

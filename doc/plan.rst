@@ -243,7 +243,7 @@ each granted early op gives exactly one ``result_valid``.
      - Predictor flush sweep running
    * - ``par_inj_used``
      - in
-     - A tag write took the inverted parity
+     - A tag write took the inverted parity (registered)
    * - ``event_load``, ``event_store``, ``event_miss``, ``event_victim``,
        ``event_alloc``, ``event_valid``, ``event_fail``, ``event_drop``,
        ``event_parity``
@@ -278,6 +278,15 @@ again, and the entry is written at the end of the cycle. From then on the
 entry compares its base register with all three lanes every cycle. The
 register check thus covers every write captured from the window load's own
 edge until the entry is freed.
+
+Only the registered register flag holds an early op back. The ``wb_``
+compare of the current cycle stays out of the issue select, where it would
+sit in front of the age matrix, the slot grant and the macro enables in one
+cycle. An op granted in the cycle its base is written therefore runs with the
+old base. Its entry is marked stale instead of issued and ends failed when
+the op reaches L, so that it is neither validated nor counted as a predictor
+failure, as if it had been held back. Validation still counts the ``wb_``
+lanes of its own cycle.
 
 Validation happens in the cycle after the in-order load is captured, while
 it leaves the west input register. A load that is held there by an older op
@@ -335,6 +344,12 @@ issues while a miss is handled.
 A tag parity error in a valid way at H is handled like a miss without a
 fill: the way is invalidated without a write-back, the error is counted,
 ``STATUS.PARITY_ERR`` is set and the op is replayed.
+
+``CTRL.PAR_INJ`` sits in ``lsu_ctrl`` in the south-west corner. The pipe
+registers the tag write that uses it, and ``lsu_ctrl`` clears the bit one
+edge later, so that the clear does not wait for the slot arbitration of the
+same cycle. The pipe blocks a second use in the cycle between, and one
+arming inverts exactly one tag write.
 
 Readiness predictor
 -------------------
@@ -413,6 +428,12 @@ and doc/flow.rst gives the derivation. For the frozen RTL the core is
 - The tags, the A-stage address registers and the way select sit in the
   centre band between the rows, and read data flows east along it to the
   aligner, the preload buffer and the ``res_`` and ``early_`` registers.
+- The bank and tag address registers have one copy per way
+  (``u_pipe.g_way[W]``, flops ``bank_addr[8W+7:8W]`` and
+  ``tag_addr[6W+5:6W]`` in the netlist), placed by its column, because one
+  register for all eight banks over 120 um missed the M stage by 90 to
+  110 ps. The copies carry a keep attribute, since synthesis merges equal
+  registers.
 - The predictor macro sits behind the window registers at the west, with its
   pins facing west. The AHB slave and the synchronizers take the south-west
   corner, and the scan pins share the south edge.
@@ -424,9 +445,14 @@ Clocking
 
 ``clk`` enters at the middle of the west edge, and its tree runs as a trunk
 along the centre band. The bank and tag macros need 50 ps of hold at their
-inputs. They are clocked about 60 ps before the flops that drive them, which
-the M stage can give up, instead of adding hold buffers at some 800 macro
-pins, and the H stage gains the same 60 ps. Port registers on all four edges
+inputs. They are clocked about 60 ps before the flops that drive them at the
+fast corner, instead of adding hold buffers at some 800 macro pins. The
+SRAMs have a typical view only, so their 50 ps of hold stays the same at the
+fast corner while the tree's delays shrink to less than half, and a lead of
+60 ps set at the slow corner left only -19 to +42 ps at the fast one (DR-1).
+The lead is therefore set at the fast corner, which makes it roughly twice
+as large at the slow corner. The M stage, a register next to each bank
+column driving its pins, gives that up, and the H stage gains it. Port registers on all four edges
 are balanced to the mean arrival, which the port budgets count from.
 ``hclk`` enters on the south edge next to the AHB pins and clocks only the
 AHB side.
@@ -456,8 +482,8 @@ Sizes and margins
      - 20
      - the accepted size nearest the 50,000 planned instances (below)
    * - Macro clock offset
-     - about 60 ps early
-     - 50 ps macro hold plus 8 ps hold uncertainty
+     - about 60 ps early at the fast corner
+     - 50 ps macro hold plus 8 ps hold uncertainty, where hold binds
    * - SRAM power for IR drop
      - 19.6 mW
      - 8 x 2.0 + 4 x 0.6 + 1.2 mW

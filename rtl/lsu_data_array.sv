@@ -7,7 +7,7 @@ module lsu_data_array (
     input  logic [3:0]      even_we,
     input  logic [3:0]      odd_ce,
     input  logic [3:0]      odd_we,
-    input  logic [7:0]      bank_addr,
+    input  logic [3:0][7:0] bank_addr,
     input  logic [63:0]     even_wdata,
     input  logic [63:0]     odd_wdata,
 
@@ -27,7 +27,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (even_ce[0]),
         .we    (even_we[0]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[0]),
         .wdata (even_wdata),
         .rdata (even_rdata[0])
     );
@@ -36,7 +36,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (odd_ce[0]),
         .we    (odd_we[0]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[0]),
         .wdata (odd_wdata),
         .rdata (odd_rdata[0])
     );
@@ -46,7 +46,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (even_ce[1]),
         .we    (even_we[1]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[1]),
         .wdata (even_wdata),
         .rdata (even_rdata[1])
     );
@@ -55,7 +55,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (odd_ce[1]),
         .we    (odd_we[1]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[1]),
         .wdata (odd_wdata),
         .rdata (odd_rdata[1])
     );
@@ -65,7 +65,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (even_ce[2]),
         .we    (even_we[2]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[2]),
         .wdata (even_wdata),
         .rdata (even_rdata[2])
     );
@@ -74,7 +74,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (odd_ce[2]),
         .we    (odd_we[2]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[2]),
         .wdata (odd_wdata),
         .rdata (odd_rdata[2])
     );
@@ -84,7 +84,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (even_ce[3]),
         .we    (even_we[3]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[3]),
         .wdata (even_wdata),
         .rdata (even_rdata[3])
     );
@@ -93,7 +93,7 @@ module lsu_data_array (
         .clk   (clk),
         .ce    (odd_ce[3]),
         .we    (odd_we[3]),
-        .addr  (bank_addr),
+        .addr  (bank_addr[3]),
         .wdata (odd_wdata),
         .rdata (odd_rdata[3])
     );

@@ -252,7 +252,7 @@ module lsu_early #(
 
     logic [3:0]       tag_ce;
     logic [3:0]       tag_we;
-    logic [5:0]       tag_addr;
+    logic [3:0][5:0]  tag_addr;
     logic [27:0]      tag_wdata;
     logic             tag_lookup;
     logic [35:12]     lookup_tag;
@@ -266,7 +266,7 @@ module lsu_early #(
     logic [3:0]       even_we;
     logic [3:0]       odd_ce;
     logic [3:0]       odd_we;
-    logic [7:0]       bank_addr;
+    logic [3:0][7:0]  bank_addr;
     logic [63:0]      even_wdata;
     logic [63:0]      odd_wdata;
     logic             odd_select;

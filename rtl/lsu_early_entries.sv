@@ -77,6 +77,7 @@ module lsu_early_entries #(
         FREE,
         WAITING,
         ISSUED,
+        STALE,
         DONE,
         FAILED
     } entry_state_t;
@@ -219,11 +220,12 @@ module lsu_early_entries #(
     end
 
     // EARLY ISSUE
-    // A base write arriving in this cycle flags the entry only at the next
-    // edge, so it holds the issue back already now.
+    // Only the registered flag holds the issue back. A base write arriving
+    // in the grant cycle is left out of the select for timing, and the op it
+    // lets through ends failed (STALE below).
     always_comb begin
         for (int entry = 0; entry < EARLY_ENTRIES; entry++) begin
-            entry_ready[entry] = entry_state[entry] == WAITING && !entry_reg_flag[entry] && !entry_written[entry];
+            entry_ready[entry] = entry_state[entry] == WAITING && !entry_reg_flag[entry];
         end
     end
 
@@ -296,6 +298,10 @@ module lsu_early_entries #(
         assign result_match[entry] = result_valid && result_idx == IDX_W'(entry) && result_gen == entry_gen[entry];
 
         // State
+        // An op granted in the cycle its base is written ran with a stale
+        // base. Its entry ends failed, as one flagged a cycle earlier would
+        // have stayed waiting, so validation and the failure count see no
+        // difference.
         always_ff @(posedge clk) begin
             if (!core_rst_n) begin
                 state_q <= FREE;
@@ -303,9 +309,11 @@ module lsu_early_entries #(
                 state_q <= FREE;
             end else if (allocate && allocate_select[entry]) begin
                 state_q <= WAITING;
+            end else if (issue_grant && issue_select[entry] && entry_written[entry]) begin
+                state_q <= STALE;
             end else if (issue_grant && issue_select[entry]) begin
                 state_q <= ISSUED;
-            end else if (result_match[entry] && result_ok) begin
+            end else if (result_match[entry] && result_ok && state_q == ISSUED) begin
                 state_q <= DONE;
             end else if (result_match[entry]) begin
                 state_q <= FAILED;
@@ -484,7 +492,7 @@ module lsu_early_entries #(
                 for (int other = entry + 1; other < EARLY_ENTRIES; other++) begin
                     assert (!(entry_valid[entry] && entry_valid[other] && entry_tag[entry] == entry_tag[other]));
                 end
-                assert (!(result_match[entry] && entry_state[entry] != ISSUED));
+                assert (!(result_match[entry] && entry_state[entry] != ISSUED && entry_state[entry] != STALE));
             end
         end
     end

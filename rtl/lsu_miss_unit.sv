@@ -100,6 +100,17 @@ module lsu_miss_unit (
     logic          event_victim_q;
     logic [2:0]    plru_q [64];
 
+    // REGISTERED DECODES
+    logic          busy_q;
+    logic          sweep_q;
+    logic          tag_write_q;
+    logic          tag_read_q;
+    logic          victim_read_q;
+    logic          fill_q;
+    logic          fill_tag_q;
+    logic          parity_tag_q;
+    logic          inject_q;
+
     // VICTIM BUFFER
     logic          vic_valid_q;
     logic          vic_active_q;
@@ -164,7 +175,7 @@ module lsu_miss_unit (
     end
 
     // FILL MATCH
-    assign fill_accept = (state_q == FILL) & fill_valid & (fill_addr == line_q) & ~fill_got_q[fill_beat];
+    assign fill_accept = fill_q & fill_valid & (fill_addr == line_q) & ~fill_got_q[fill_beat];
     assign fill_got_next = fill_got_q | ({3'b000, fill_accept} << fill_beat);
 
     // SEQUENCE
@@ -279,6 +290,33 @@ module lsu_miss_unit (
         end
     end
 
+    // STATE DECODES
+    // The outputs are decoded from state_next into flops, so that the slot
+    // arbitration in the pipe starts at a flop and not at a decode of state_q.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            busy_q <= 1'b1;
+            sweep_q <= 1'b1;
+            tag_write_q <= 1'b1;
+            tag_read_q <= 1'b0;
+            victim_read_q <= 1'b0;
+            fill_q <= 1'b0;
+            fill_tag_q <= 1'b0;
+            parity_tag_q <= 1'b0;
+            inject_q <= 1'b0;
+        end else begin
+            busy_q <= (state_next != IDLE);
+            sweep_q <= (state_next == SWEEP);
+            tag_write_q <= (state_next == SWEEP) | (state_next == INVALIDATE) | (state_next == FILL_TAG) | (state_next == PARITY_TAG);
+            tag_read_q <= (state_next == TAG_READ);
+            victim_read_q <= (state_next == VICTIM_READ);
+            fill_q <= (state_next == FILL);
+            fill_tag_q <= (state_next == FILL_TAG);
+            parity_tag_q <= (state_next == PARITY_TAG);
+            inject_q <= (state_next == INVALIDATE) | (state_next == FILL_TAG);
+        end
+    end
+
     // MISS RECORD
     always_ff @(posedge clk) begin
         if (state_q == IDLE && (miss_start || parity_start)) begin
@@ -298,28 +336,28 @@ module lsu_miss_unit (
         end
     end
 
-    assign busy = (state_q != IDLE);
-    assign sweep_done = (state_q != SWEEP);
+    assign busy = busy_q;
+    assign sweep_done = ~sweep_q;
     assign miss_valid = miss_valid_q;
     assign miss_addr = line_q;
     assign event_miss = event_miss_q;
 
     // SLOT REQUEST
-    assign slot_tag_write = (state_q == SWEEP) | (state_q == INVALIDATE) | (state_q == FILL_TAG) | (state_q == PARITY_TAG);
-    assign slot_tag_read = (state_q == TAG_READ);
-    assign slot_victim_read = (state_q == VICTIM_READ);
+    assign slot_tag_write = tag_write_q;
+    assign slot_tag_read = tag_read_q;
+    assign slot_victim_read = victim_read_q;
     assign slot_fill = fill_accept;
-    assign slot_set = (state_q == SWEEP) ? sweep_set_q : line_q[11:6];
-    assign slot_beat = (state_q == VICTIM_READ) ? read_beat_q : fill_beat;
-    assign slot_tag = (state_q == FILL_TAG) ? line_q[35:12] : 24'd0;
-    assign slot_line_valid = (state_q == FILL_TAG);
-    assign slot_inject = (state_q == INVALIDATE) | (state_q == FILL_TAG);
+    assign slot_set = sweep_q ? sweep_set_q : line_q[11:6];
+    assign slot_beat = victim_read_q ? read_beat_q : fill_beat;
+    assign slot_tag = fill_tag_q ? line_q[35:12] : 24'd0;
+    assign slot_line_valid = fill_tag_q;
+    assign slot_inject = inject_q;
     assign slot_data = fill_data;
 
     always_comb begin
-        if (state_q == SWEEP) begin
+        if (sweep_q) begin
             slot_way = 4'b1111;
-        end else if (state_q == PARITY_TAG) begin
+        end else if (parity_tag_q) begin
             slot_way = parity_ways_q;
         end else begin
             slot_way = victim_way_q;
@@ -448,8 +486,19 @@ module lsu_miss_unit (
     assign vic_data = vic_data_q;
     assign event_victim = event_victim_q;
 
-    // ONE MISS AT A TIME
+    // ONE MISS AT A TIME, DECODES MATCH THE STATE
     always_ff @(posedge clk) begin
+        if (core_rst_n) begin
+            assert (busy_q == (state_q != IDLE));
+            assert (sweep_q == (state_q == SWEEP));
+            assert (tag_write_q == ((state_q == SWEEP) | (state_q == INVALIDATE) | (state_q == FILL_TAG) | (state_q == PARITY_TAG)));
+            assert (tag_read_q == (state_q == TAG_READ));
+            assert (victim_read_q == (state_q == VICTIM_READ));
+            assert (fill_q == (state_q == FILL));
+            assert (fill_tag_q == (state_q == FILL_TAG));
+            assert (parity_tag_q == (state_q == PARITY_TAG));
+            assert (inject_q == ((state_q == INVALIDATE) | (state_q == FILL_TAG)));
+        end
         if (core_rst_n && (miss_start || parity_start)) begin
             assert (state_q == IDLE);
         end

@@ -62,7 +62,7 @@ module lsu_pipe #(
     // TAG MACROS
     output logic [3:0]       tag_ce,
     output logic [3:0]       tag_we,
-    output logic [5:0]       tag_addr,
+    output logic [3:0][5:0]  tag_addr,
     output logic [27:0]      tag_wdata,
     output logic             tag_lookup,
     output logic [35:12]     lookup_tag,
@@ -75,7 +75,7 @@ module lsu_pipe #(
     output logic [3:0]       even_we,
     output logic [3:0]       odd_ce,
     output logic [3:0]       odd_we,
-    output logic [7:0]       bank_addr,
+    output logic [3:0][7:0]  bank_addr,
     output logic [63:0]      even_wdata,
     output logic [63:0]      odd_wdata,
     output logic             odd_select,
@@ -146,6 +146,7 @@ module lsu_pipe #(
 
     // REPLAY QUEUE
     logic [1:0]  replay_count_q;
+    logic        replay_clock_en;
     op_t         replay_op_q [3];
     logic [63:0] replay_data_q [3];
 
@@ -162,13 +163,12 @@ module lsu_pipe #(
     logic [1:0]       a_beat_q;
     logic [3:0]       tag_ce_q;
     logic [3:0]       tag_we_q;
-    logic [5:0]       tag_addr_q;
     logic [27:0]      tag_wdata_q;
+    logic             par_inj_used_q;
     logic [3:0]       even_ce_q;
     logic [3:0]       even_we_q;
     logic [3:0]       odd_ce_q;
     logic [3:0]       odd_we_q;
-    logic [7:0]       bank_addr_q;
     logic [63:0]      even_wdata_q;
     logic [63:0]      odd_wdata_q;
 
@@ -243,6 +243,8 @@ module lsu_pipe #(
     logic        lookup;
     logic [11:3] lookup_index;
     logic        inject;
+    logic [5:0]  tag_addr_next;
+    logic [7:0]  bank_addr_next;
     logic [23:0] write_tag;
     logic        write_valid;
     logic        write_dirty;
@@ -253,7 +255,6 @@ module lsu_pipe #(
     logic [1:0]  replay_count_next;
     op_t         replay_op_next [3];
     logic [63:0] replay_data_next [3];
-    logic [2:0]  replay_load;
     logic        h_result;
     logic        same_dst;
 
@@ -274,6 +275,7 @@ module lsu_pipe #(
     logic [63:0] store_bytes;
     logic [7:0]  byte_mask;
     logic [63:0] merged_data;
+    logic        buffer_may_write;
     logic        buffer_write;
     logic [63:0] aligned_data;
 
@@ -380,8 +382,19 @@ module lsu_pipe #(
     end
 
     // The sweep and the invalidation after a parity error leave PAR_INJ armed.
-    assign inject = par_inj & ((slot_tag_write & slot_inject) | (drain_take & drain_clean));
-    assign par_inj_used = inject;
+    // The use is registered here and lsu_ctrl clears the bit one edge later,
+    // so a second tag write is kept from it in the cycle between.
+    assign inject = par_inj & ~par_inj_used_q & ((slot_tag_write & slot_inject) | (drain_take & drain_clean));
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            par_inj_used_q <= 1'b0;
+        end else begin
+            par_inj_used_q <= inject;
+        end
+    end
+
+    assign par_inj_used = par_inj_used_q;
 
     // PRECISE FAULTS
     // Ops captured after a misaligned op are dropped at capture. Their fields
@@ -494,7 +507,6 @@ module lsu_pipe #(
         int count;
         count = 0;
         replay_count_next = replay_count_q;
-        replay_load = 3'b000;
         for (int slot = 0; slot < 3; slot++) begin
             replay_op_next[slot] = replay_op_q[slot];
             replay_data_next[slot] = replay_data_q[slot];
@@ -504,24 +516,20 @@ module lsu_pipe #(
             count = 1;
             replay_op_next[0] = h_op_q;
             replay_data_next[0] = h_data_q;
-            replay_load = 3'b001;
             if (m_inorder_q) begin
                 replay_op_next[count] = m_op_q;
                 replay_data_next[count] = m_data_q;
-                replay_load[count] = 1'b1;
                 count = count + 1;
             end
             if (a_inorder_q) begin
                 replay_op_next[count] = a_op_q;
                 replay_data_next[count] = a_data_q;
-                replay_load[count] = 1'b1;
                 count = count + 1;
             end
             for (int slot = 0; slot < 3; slot++) begin
                 if ((slot < int'(replay_count_q)) && (count < 3)) begin
                     replay_op_next[count] = replay_op_q[slot];
                     replay_data_next[count] = replay_data_q[slot];
-                    replay_load[count] = 1'b1;
                     count = count + 1;
                 end
             end
@@ -531,7 +539,6 @@ module lsu_pipe #(
             replay_op_next[1] = replay_op_q[2];
             replay_data_next[0] = replay_data_q[1];
             replay_data_next[1] = replay_data_q[2];
-            replay_load = 3'b011;
             replay_count_next = replay_count_q - 2'd1;
         end
     end
@@ -544,12 +551,17 @@ module lsu_pipe #(
         end
     end
 
+    // Every squash or replay cycle opens the gates, so that their enable
+    // comes from flops alone, as their early clock needs. replay_op_next
+    // holds each slot that the cycle does not load.
+    assign replay_clock_en = squash | replay_mode;
+
     for (genvar slot = 0; slot < 3; slot++) begin : g_replay
         logic replay_clk;
 
         lsu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (replay_load[slot]),
+            .enable    (replay_clock_en),
             .scan_en   (scan_en),
             .gated_clk (replay_clk)
         );
@@ -640,14 +652,17 @@ module lsu_pipe #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (lookup) begin
-            tag_addr_q <= lookup_index[11:6];
+            tag_addr_next = lookup_index[11:6];
         end else if (miss_slot) begin
-            tag_addr_q <= slot_set;
+            tag_addr_next = slot_set;
         end else begin
-            tag_addr_q <= drain_dword[11:6];
+            tag_addr_next = drain_dword[11:6];
         end
+    end
+
+    always_ff @(posedge clk) begin
         tag_wdata_q <= {1'b0, (^{write_dirty, write_valid, write_tag}) ^ inject, write_dirty, write_valid, write_tag};
     end
 
@@ -681,21 +696,40 @@ module lsu_pipe #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
         if (lookup) begin
-            bank_addr_q <= lookup_index[11:4];
+            bank_addr_next = lookup_index[11:4];
         end else if (miss_slot) begin
-            bank_addr_q <= {slot_set, slot_beat};
+            bank_addr_next = {slot_set, slot_beat};
         end else begin
-            bank_addr_q <= drain_dword[11:4];
+            bank_addr_next = drain_dword[11:4];
         end
     end
 
+    // ADDRESS COPIES
+    // Each way has its own bank and tag address register, placed by its
+    // column. keep stops synthesis from merging the equal copies.
+    for (genvar way = 0; way < 4; way++) begin : g_way
+        logic [7:0] bank_addr_q;
+        logic [5:0] tag_addr_q;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            bank_addr_q <= bank_addr_next;
+            tag_addr_q <= tag_addr_next;
+        end
+
+        assign bank_addr[way] = bank_addr_q;
+        assign tag_addr[way] = tag_addr_q;
+    end
+
+    // drain_valid stands in for drain_take, which arrives late from the slot
+    // arbitration. Write data loaded without a bank write is never used.
     logic write_data_clk;
 
     lsu_clock_gate u_write_data_gate (
         .clk       (clk),
-        .enable    (slot_fill | drain_take),
+        .enable    (slot_fill | drain_valid),
         .scan_en   (scan_en),
         .gated_clk (write_data_clk)
     );
@@ -712,13 +746,11 @@ module lsu_pipe #(
 
     assign tag_ce = tag_ce_q;
     assign tag_we = tag_we_q;
-    assign tag_addr = tag_addr_q;
     assign tag_wdata = tag_wdata_q;
     assign even_ce = even_ce_q;
     assign even_we = even_we_q;
     assign odd_ce = odd_ce_q;
     assign odd_we = odd_we_q;
-    assign bank_addr = bank_addr_q;
     assign even_wdata = even_wdata_q;
     assign odd_wdata = odd_wdata_q;
 
@@ -781,13 +813,15 @@ module lsu_pipe #(
         end
     end
 
-    assign buffer_write = m_inorder_q & m_op_q.store & ~m_op_q.fault & m_ok & ~squash;
+    assign buffer_may_write = m_inorder_q & m_op_q.store & ~m_op_q.fault;
+    assign buffer_write = buffer_may_write & m_ok & ~squash;
 
     lsu_store_buffer u_store_buffer (
         .clk          (clk),
         .core_rst_n   (core_rst_n),
         .scan_en      (scan_en),
         .write        (buffer_write),
+        .may_write    (buffer_may_write),
         .write_dword  (m_op_q.addr[35:3]),
         .write_way    (way_hit),
         .write_data   (merged_data),

@@ -6,6 +6,7 @@ module lsu_store_buffer (
 
     // WRITE AT H
     input  logic         write,
+    input  logic         may_write,     // from flops, a superset of write
     input  logic [35:3]  write_dword,
     input  logic [3:0]   write_way,
     input  logic [63:0]  write_data,
@@ -42,7 +43,7 @@ module lsu_store_buffer (
     logic              write_index;
     logic              drain_index;
     logic [1:0]        freed;
-    logic [1:0]        entry_write;
+    logic [1:0]        entry_open;
 
     // FORWARD
     // With two matches the younger entry wins.
@@ -94,7 +95,11 @@ module lsu_store_buffer (
     assign empty = ~|valid_q;
     assign freed = valid_q & draining_q;
     assign write_index = valid_q[0];
-    assign entry_write = {write & write_index, write & ~write_index};
+
+    // The gate of the entry that write would load opens on flops alone,
+    // because its clock leads the entry. A store that then misses writes
+    // an entry that stays invalid.
+    assign entry_open = {may_write & valid_q[0] & ~valid_q[1], may_write & ~valid_q[0]};
 
     // LINE ALREADY PENDING
     // A younger store to a line that already has an entry leaves the dirty
@@ -141,7 +146,7 @@ module lsu_store_buffer (
 
         lsu_clock_gate u_gate (
             .clk       (clk),
-            .enable    (entry_write[entry]),
+            .enable    (entry_open[entry]),
             .scan_en   (scan_en),
             .gated_clk (entry_clk)
         );

@@ -6,7 +6,7 @@ module lsu_tag_array (
     // MACRO PORTS
     input  logic [3:0]      ce,
     input  logic [3:0]      we,
-    input  logic [5:0]      addr,
+    input  logic [3:0][5:0] addr,
     input  logic [27:0]     wdata,
 
     // COMPARE
@@ -27,7 +27,7 @@ module lsu_tag_array (
         .clk   (clk),
         .ce    (ce[0]),
         .we    (we[0]),
-        .addr  (addr),
+        .addr  (addr[0]),
         .wdata (wdata),
         .rdata (rdata[0])
     );
@@ -36,7 +36,7 @@ module lsu_tag_array (
         .clk   (clk),
         .ce    (ce[1]),
         .we    (we[1]),
-        .addr  (addr),
+        .addr  (addr[1]),
         .wdata (wdata),
         .rdata (rdata[1])
     );
@@ -45,7 +45,7 @@ module lsu_tag_array (
         .clk   (clk),
         .ce    (ce[2]),
         .we    (we[2]),
-        .addr  (addr),
+        .addr  (addr[2]),
         .wdata (wdata),
         .rdata (rdata[2])
     );
@@ -54,7 +54,7 @@ module lsu_tag_array (
         .clk   (clk),
         .ce    (ce[3]),
         .we    (we[3]),
-        .addr  (addr),
+        .addr  (addr[3]),
         .wdata (wdata),
         .rdata (rdata[3])
     );

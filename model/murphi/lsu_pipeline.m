@@ -19,7 +19,7 @@ type
   Choice: 0..12;           -- none, four loads, four stores, four ALU ops
 
   Kind: enum { LOAD, STORE, ALU, DRAIN };
-  EntryState: enum { WAITING, ISSUED, DONE, FAILED };
+  EntryState: enum { WAITING, ISSUED, STALE, DONE, FAILED };   -- STALE: issued as its base was written
   MissState: enum { MISS_NONE, MISS_DRAIN, MISS_VICTIM, MISS_FILL, MISS_REPLAY };
 
   Op: record
@@ -317,7 +317,13 @@ var
   fresh: ReplayQueue;
   n: 0..REPLAY;
   k: 0..1;
+  held: array [Entry] of boolean;
 begin
+  -- only flags from earlier cycles hold an early op back
+  for x: Entry do
+    held[x] := entries[x].valid & entries[x].reg_flag;
+  end;
+
   -- register file write seen on wb_
   wb_valid := land;
   wb_reg := 0;
@@ -351,6 +357,9 @@ begin
          & entries[stage_l.entry].state = ISSUED then
         entries[stage_l.entry].state := DONE;
         entries[stage_l.entry].data := stage_l.value;
+      elsif entries[stage_l.entry].valid & entries[stage_l.entry].gen = stage_l.gen
+         & entries[stage_l.entry].state = STALE then
+        entries[stage_l.entry].state := FAILED;
       end;
     else
       stage_o := stage_l;
@@ -569,7 +578,7 @@ begin
   if !entering then
     oldest := ENTRIES;
     for x: Entry do
-      if entries[x].valid & entries[x].state = WAITING & !entries[x].reg_flag then
+      if entries[x].valid & entries[x].state = WAITING & !held[x] then
         if oldest = ENTRIES then
           oldest := x;
         elsif entries[x].seq < entries[oldest].seq then
@@ -579,7 +588,12 @@ begin
     end;
     if oldest < ENTRIES then
       e := oldest;
-      entries[e].state := ISSUED;
+      cover "early op issued as its base is written" entries[e].reg_flag;
+      if entries[e].reg_flag then
+        entries[e].state := STALE;
+      else
+        entries[e].state := ISSUED;
+      end;
       stage_a.valid := true;
       stage_a.kind := LOAD;
       stage_a.early := true;
