@@ -17,3 +17,36 @@ proc read_corner_libraries {} {
     }
   }
 }
+
+# SCAN LINK HOLD
+# Hold repair buffers a whole driver net, so a scan input whose flop output
+# also feeds a setup-critical path is left failing (RSZ-0064). Such a scan
+# input gets a delay cell of its own, beside its flop.
+set ::scan_hold_cells 0
+
+proc mend_scan_hold {margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mended 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] -group_path_count 10000 -endpoint_path_count 1] {
+      set name [get_full_name [$path_end pin]]
+      if {[string match */SI $name]} {
+        lappend pins $name
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach name $pins {
+      set pin [get_pins $name]
+      set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name scan_hold_$::scan_hold_cells -net_name scan_hold_net_$::scan_hold_cells -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+      incr mended
+      incr ::scan_hold_cells
+    }
+    estimate_parasitics -placement
+  }
+  puts "scan hold: $mended delay cells in front of scan inputs"
+}

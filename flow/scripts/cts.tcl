@@ -299,6 +299,7 @@ set_dont_use_cells
 unset_dont_use [get_lib_cells */HB*]
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+mend_scan_hold $::env(HOLD_MARGIN)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 optimize_mirroring

@@ -48,6 +48,7 @@ proc repair_round {round} {
   set_dont_use_cells
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
+  mend_scan_hold $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
   file delete -force $report_dir/5_grt_congestion_$round.rpt
