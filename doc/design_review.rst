@@ -212,5 +212,56 @@ now shows it.
        ways, then three loads in the lookup and one flush). The scoreboard
        fails any ``early_`` result whose window copy is gone
 
+Timing change at commit 109d14a
+-------------------------------
+
+The RTL change that takes the same-cycle ``wb_`` compare out of the early
+issue select (an op granted as its base is written ends STALE), registers the
+miss unit's slot strobes and the ``PAR_INJ`` use, copies the bank and tag
+address registers per way and computes the store-buffer and replay gate
+enables from flops was reviewed before layout against the requirements, the
+plan and the change. The review simulated the commit with the bench and with
+directed cases of its own, and found no fault in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Finding
+     - Cases worked through the change
+     - Result
+   * - DR-2
+     - A base write on every ``wb_`` lane at each edge from one before
+       window capture to seven after the grant, with the same and with a new
+       value, and a bypassed producer whose write lands 0 to 3 cycles after
+       the in-order capture
+     - No fault. The grant-cycle write ends STALE with no failure counted,
+       later writes count one, and no stale data reached ``early_``
+   * - DR-3
+     - Validated loads 1 to 5 slots behind a pipe load, to the same and to
+       other destinations, with STALE ops in flight, under the bench's
+       one-result-per-cycle and ordering monitors (``collide`` at 40 seeds)
+     - No fault. ``check_block`` is unchanged and the registered miss-unit
+       strobes equal the old decodes in every cycle
+   * - DR-10
+     - ``win_flush`` at each cycle of the lookup and at every cycle from a
+       STALE grant to past its result, then the tag reused and the entry
+       reallocated with the op still in flight
+     - No fault. Entries are freed once, the generation bit masks the late
+       result, a busy entry is not reused
+   * - DR-4, DR-9
+     - Stores that miss between hit stores with the new gate enables, and
+       ``PAR_INJ`` armed 60 times during clean drains against the rule in
+       doc/interface.rst
+     - No fault. 39 inversions in both, none lost or doubled
+
+A STALE op uses a pipe slot, two macro reads and a pseudo-LRU touch that a
+held-back entry did not, and a PC whose base is rewritten in the grant cycle
+is not counted as a predictor failure. The same review found that the
+testbench's own traffic can write one of x1 to x7 twice with the writes
+landing out of program order, so at some seeds other than 1 and 2 the final
+register check fails on both this commit and its parent
+(doc/verification.rst lists it).
+
 The RTL assertions are evaluated by ``scripts/run_bench.py``, which builds
 the testbench with assertions on. The sign-off bench build leaves them out.
