@@ -60,10 +60,10 @@
     "seconds": 10,
     "plusargs": [
       "+test=plain,fault_store",
-      "+test=flush_lookup,early",
+      "+test=flush_lookup,early,stale_op",
       "+test=violation",
       "+test=collide",
-      "+test=miss",
+      "+test=miss,replay_miss",
       "+test=reset_core,fill_reset",
       "+test=ahb,reset_ahb,ahb_phase",
       "+test=parity,parity_buffered",

@@ -136,8 +136,8 @@ Runs
 Each run is one ``+test`` entry of design.json, which may chain tests
 separated by commas. Sign-off takes at most twelve runs, so newer tests ride
 along with a run on the same subject. The runs are ``plain,fault_store``,
-``flush_lookup,early``, ``violation``, ``collide``, ``miss``,
-``reset_core,fill_reset``, ``ahb,reset_ahb,ahb_phase``,
+``flush_lookup,early,stale_op``, ``violation``, ``collide``,
+``miss,replay_miss``, ``reset_core,fill_reset``, ``ahb,reset_ahb,ahb_phase``,
 ``parity,parity_buffered``, ``precise``, ``mix`` with seeds 1 and 2, and
 ``workload``. A chained test starts after a drain, a core reset of six edges
 and the default settings. All runs start with both resets and check the
@@ -275,6 +275,19 @@ predictor's update latency and not its rate.
        ``+hresetn_min=1`` adds pulses of one to three edges, which the note
        does not allow
      - DR-7
+   * - ``+test=stale_op``
+     - An early op still in the pipe when its entry is freed, in every
+       entry, freed by the in-order copy and by ``win_flush``, with a window
+       load captured while the op is in the pipe and the freed tag coming
+       back on a window load after it (see Early entries)
+     - none
+   * - ``+test=replay_miss``
+     - A load or store that misses, followed at the next two edges by loads
+       and stores to a present line, to the missing line or to absent lines
+       of their own, so that replayed ops miss again. All 72 combinations,
+       each with the exact change of ``MISSES`` and every doubleword that
+       the three ops touched read back
+     - none
    * - ``+test=mix +seed=1``, ``+seed=2``
      - tests/cases/mix_1.hex and mix_2.hex: about 3,200 ops each of loads,
        stores, window copies, ALU writes, training reports, flushes with
@@ -424,6 +437,17 @@ the port and latency of every in-order copy and the exact change of
        the in-order copy runs in the pipe. At n-3 the op is ahead of the
        miss, and at n+1 it waits for the miss to end, so the copy is
        validated. ``EARLY_FAIL`` does not change
+   * - Entry outlived by its early op
+     - ``stale_op``
+     - For each entry k, k done window loads are held and window load A
+       takes entry k. At w+4 the in-order copy of A, or a ``win_flush``
+       with A on the wrong path, frees the entry while the early op of A is
+       in the pipe. Window load B is captured at w+4, or at w+5 after the
+       flush, and is validated unless every other entry is held, because an
+       entry is not allocated while its early op is in the pipe. Once that
+       op has ended, window load C brings the tag of A back at another
+       address and must be validated, so the ended op must not have written
+       entry k. ``EARLY_FAIL`` does not change
 
 The idle-slot cases rest on one reading of the note: an entry that is
 waiting takes the first pipe slot that no in-order op, miss handling or
@@ -472,3 +496,16 @@ Not covered
   note, so ``MISSES`` is only held to the requests that the L2 took.
 - The reset of the A-stage victim-read flag in ``lsu_pipe`` shows only after
   a core reset shorter than the four edges that the note requires.
+- A miss or tag parity error of a replayed op while younger ops still wait
+  in the replay queue, which the refill branch of the queue in ``lsu_pipe``
+  handles. A replayed op waits only for store-buffer room, and the ops
+  squashed from H, M and A are never three stores, because the third would
+  have waited at I. The queue therefore empties before its first op reaches
+  H again. ``replay_miss`` reaches the second misses of replayed ops but not
+  that branch.
+- Seeds other than 1 and 2. The testbench's own random traffic gives ALU
+  writes delays of 0 to 3 cycles on alternating lanes, so two writes to one
+  of x1 to x7 can land in reverse program order, and the final register
+  check then fails on the bench's expectation, not on the block's outputs
+  (seeds 3, 13, 18, 23, 31 and 34 in some runs, on the RTL of 109d14a and
+  of its parent). The sign-off bench runs seeds 1 and 2 only.

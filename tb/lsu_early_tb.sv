@@ -2490,6 +2490,97 @@ module lsu_early_tb;
   endtask
 
   // ================================================================
+  // MISSES ON REPLAYED OPS
+  // ================================================================
+  // Op X misses on its line at n, and ops Y and Z, captured at n+1 and n+2,
+  // are held behind it. Each of Y and Z is a load or a store to a present
+  // line, to the line of X, or to an absent line of its own, on which it
+  // misses again when it replays. A load Z reads the doubleword of Y when
+  // both go to one line. Each round ends by reading back every doubleword
+  // that the three touched.
+  localparam int REPLAY_PRESENT = 0;
+  localparam int REPLAY_X_LINE  = 1;
+  localparam int REPLAY_OWN     = 2;
+
+  function automatic logic [63:0] replay_target(int target, int region, int set_index, int own, int dword);
+    case (target)
+      REPLAY_PRESENT: return addr_of(region, set_index, dword);
+      REPLAY_X_LINE:  return addr_of(region + 1, set_index, dword);
+      default:        return addr_of(region + own, set_index, dword);
+    endcase
+  endfunction
+
+  function automatic string op_kind_name(bit is_store);
+    if (is_store)
+      return "store";
+    return "load";
+  endfunction
+
+  function automatic string replay_target_name(int target);
+    case (target)
+      REPLAY_PRESENT: return "a present line";
+      REPLAY_X_LINE:  return "the line of X";
+      default:        return "a line of its own";
+    endcase
+  endfunction
+
+  task automatic test_replay_miss();
+    logic [63:0] x;
+    logic [63:0] y;
+    logic [63:0] z;
+    int miss0;
+    string what;
+
+    for (int round = 0; round < 72; round++) begin
+      int s;
+      int region;
+      bit x_store;
+      bit y_store;
+      bit z_store;
+      int y_target;
+      int z_target;
+      int misses;
+
+      s = round % 64;
+      region = round < 64 ? 0 : 4;
+      x_store = round / 36;
+      y_store = round / 6 % 2;
+      y_target = round / 12 % 3;
+      z_store = round % 2;
+      z_target = round / 2 % 3;
+      what = $sformatf("replayed ops, X %s, Y %s to %s, Z %s to %s", op_kind_name(x_store),
+                       op_kind_name(y_store), replay_target_name(y_target), op_kind_name(z_store),
+                       replay_target_name(z_target));
+      x = addr_of(region + 1, s, 0);
+      y = replay_target(y_target, region, s, 2, 1);
+      z = replay_target(z_target, region, s, 3, z_store || y_target != z_target ? 2 : 1);
+
+      load(next_tag(), addr_of(region, s, 5), 2'd3, 0, 5'd8);
+      drain(3000);
+      read_counter(REG_MISSES, miss0);
+
+      for (int c = 0; c < 3; c++) begin
+        bit is_store;
+        logic [63:0] addr;
+        is_store = c == 0 ? x_store : c == 1 ? y_store : z_store;
+        addr = c == 0 ? x : c == 1 ? y : z;
+        set_issue(is_store, next_tag(), addr, is_store ? 2'(round + c) : 2'd3, 5'(9 + c), bench_random.next64());
+        step_edge(what, c);
+      end
+      drain(3000);
+      misses = 1 + int'(y_target == REPLAY_OWN) + int'(z_target == REPLAY_OWN);
+      delta_expect(REG_MISSES, miss0, misses, what);
+
+      load(next_tag(), x, 2'd3, 0, 5'd12);
+      load(next_tag(), y, 2'd3, 0, 5'd13);
+      load(next_tag(), z, 2'd3, 0, 5'd14);
+      drain(500);
+    end
+    check_counters("replay_miss");
+    check_final_registers();
+  endtask
+
+  // ================================================================
   // CORE RESET ALONE
   // ================================================================
   task automatic ahb_until_okay(logic [11:0] addr, output logic [31:0] data, input int limit);
@@ -3674,6 +3765,90 @@ module lsu_early_tb;
   endtask
 
   // ================================================================
+  // EARLY OP THAT OUTLIVES ITS ENTRY
+  // ================================================================
+  // Window load A takes entry k behind k done window loads. Its entry is
+  // freed at w+4 while its early op is still in the pipe, by the in-order
+  // copy of A or by win_flush with A on the wrong path. Window load B comes
+  // while that op is in the pipe, at w+4, or at w+5 after a flush. Once the
+  // op has ended, window load C brings the tag of A back at another address.
+  // The ended op must leave entry k free, so C takes an entry and is
+  // validated. B is validated as well, except when every entry but k is
+  // held, since an entry is not allocated while its early op is in the pipe.
+  task automatic test_stale_op();
+    logic [5:0]  held [EARLY_ENTRIES];
+    logic [5:0]  tag_a;
+    logic [5:0]  tag_b;
+    logic [63:0] addr_a;
+    logic [63:0] addr_b;
+    logic [63:0] addr_c;
+    bit          b_entry;
+    int alloc0;
+    int valid0;
+    int fail0;
+    string what;
+
+    for (int r = 0; r < 4; r++)
+      for (int s = 0; s < 8; s++)
+        load(next_tag(), addr_of(r, s, 0), 2'd3, 0, 5'd8);
+    drain(4000);
+    train_and_wait(case_pc(8));
+
+    for (int by_flush = 0; by_flush < 2; by_flush++)
+      for (int k = 0; k < EARLY_ENTRIES; k++) begin
+        if (by_flush)
+          what = $sformatf("early op outliving entry %0d, freed by win_flush", k);
+        else
+          what = $sformatf("early op outliving entry %0d, freed by its in-order copy", k);
+        addr_a = addr_of(k % 4, 5, k % 8);
+        addr_b = addr_of((k + 1) % 4, 6, k % 8);
+        addr_c = addr_of((k + 2) % 4, 7, k % 8);
+        b_entry = by_flush || k < EARLY_ENTRIES - 1;
+        read_counter(REG_EARLY_ALLOC, alloc0);
+        read_counter(REG_EARLY_VALID, valid0);
+        read_counter(REG_EARLY_FAIL, fail0);
+
+        for (int e = 0; e < k; e++) begin
+          held[e] = next_tag();
+          window(held[e], case_pc(8), 5'd1, addr_of(e % 4, e / 4, 7), 12'd0, 2'd3, 0);
+        end
+        ticks(12);
+
+        tag_a = next_tag();
+        tag_b = next_tag();
+        for (int c = 0; c <= 5; c++) begin
+          if (c == 0)
+            set_window(tag_a, case_pc(8), addr_a);
+          if (c == 4 && by_flush)
+            win_flush = 1;
+          if (c == 4 && !by_flush) begin
+            set_load(tag_a, addr_a, 5'd28, EXPECT_RES, 5);
+            set_window(tag_b, case_pc(8), addr_b);
+          end
+          if (c == 5 && by_flush)
+            set_window(tag_b, case_pc(8), addr_b);
+          step_edge(what, c);
+        end
+        ticks(14);
+        issue(0, tag_b, addr_b, 12'd0, 2'd3, 0, 5'd29, '0, b_entry ? EXPECT_EARLY : EXPECT_RES, b_entry ? 2 : 5);
+        drain(200);
+
+        window(tag_a, case_pc(8), 5'd1, addr_c, 12'd0, 2'd3, 0);
+        ticks(14);
+        issue(0, tag_a, addr_c, 12'd0, 2'd3, 0, 5'd30, '0, EXPECT_EARLY, 2);
+        if (!by_flush)
+          for (int e = 0; e < k; e++)
+            issue(0, held[e], addr_of(e % 4, e / 4, 7), 12'd0, 2'd3, 0, 5'(4 + e), '0, EXPECT_EARLY, 2);
+        drain(200);
+        delta_expect(REG_EARLY_ALLOC, alloc0, k + 2 + int'(b_entry), what);
+        delta_expect(REG_EARLY_VALID, valid0, (by_flush ? 0 : k) + 1 + int'(b_entry), what);
+        delta_expect(REG_EARLY_FAIL, fail0, 0, what);
+      end
+    check_counters("stale_op");
+    check_final_registers();
+  endtask
+
+  // ================================================================
   // FILL BEATS ACROSS A CORE RESET
   // ================================================================
   // Line X is requested and its answer held in the L2. rst_n pulses alone.
@@ -3991,6 +4166,7 @@ module lsu_early_tb;
       "violation":       test_violation();
       "collide":         test_collide();
       "miss":            test_miss();
+      "replay_miss":     test_replay_miss();
       "reset_core":      test_reset_core();
       "reset_ahb":       test_reset_ahb();
       "ahb":             test_ahb();
@@ -4001,6 +4177,7 @@ module lsu_early_tb;
       "fault_store":     test_fault_store();
       "parity_buffered": test_parity_buffered();
       "flush_lookup":    test_flush_lookup();
+      "stale_op":        test_stale_op();
       "fill_reset":      test_fill_reset();
       "ahb_phase":       test_ahb_phase();
       default:           fail($sformatf("unknown test %s", name));
@@ -4014,6 +4191,7 @@ module lsu_early_tb;
     core_reset(6);
     wait_core_ready(200);
     u_l2.defaults();
+    final_value.delete();
     win_ahead_min = 3;
     win_ahead_max = 3;
     load_wb_delay = 1;
