@@ -79,3 +79,18 @@ The endpoints left at -20 ps are the validation at A (``head_q`` through the
 36-bit address add and the compare over all entries into ``a_inorder_q``,
 ``event_valid`` and ``event_fail``), then a bank chip enable and two
 ``bank_addr`` bits within 4 ps.
+
+Detailed routing trial
+----------------------
+
+The global-routed database of this run was routed with the flow's
+``route.tcl`` at 6 threads on a shared machine, to see whether the markers
+fall faster than in run ``2026-12-20-signoff``. The trial was stopped in
+its third iteration to free the cores for the full run, so no routed
+database came of it.
+
+.. code-block:: text
+
+   iteration   2026-12-20-signoff (12 threads)   this trial (6 threads)
+   0           11,458 markers, about 27 min        9,963 markers, 39 min
+   1            1,654 markers, about 28 min        1,133 markers, 37 min
