@@ -296,15 +296,6 @@ are compared, and the entry with that tag is freed at the end of the cycle in
 every case. A validated load's index is registered, and the preload data is
 read through a mux in the next cycle into the ``early_`` register.
 
-The address compare does not wait for the adder's carry chain. When base
-plus offset equals the stored address in the bits below bit i, the carry into
-bit i follows from bit i-1 alone: it is base AND offset where the stored
-address bit is 1, and base OR offset where it is 0. The pipe sends the sum
-bits for both cases, and each entry selects between them with its own
-address bits and compares the result with its address. This gives exactly
-the result of comparing the full sum. The adder's output still drives the
-lookup index, the alignment check and the store check.
-
 Data cache
 ----------
 

@@ -52,9 +52,7 @@ module lsu_early_entries #(
     input  logic             check_valid,
     input  logic             cancel_valid,      // also set for a load dropped after a fault
     input  logic [5:0]       check_tag,
-    input  logic [35:0]      check_addr,        // assertions only
-    input  logic [35:0]      check_sum_clear,   // sum bit if the address bit below is 0
-    input  logic [35:0]      check_sum_set,     // sum bit if the address bit below is 1
+    input  logic [35:0]      check_addr,
     input  logic [1:0]       check_size,
     input  logic             check_signed,
     input  logic [4:0]       check_dst,
@@ -127,7 +125,6 @@ module lsu_early_entries #(
     logic [EARLY_ENTRIES-1:0] issue_select;
     logic [EARLY_ENTRIES-1:0] result_match;
     logic [EARLY_ENTRIES-1:0] check_match;
-    logic [EARLY_ENTRIES-1:0] address_equal;
     logic [EARLY_ENTRIES-1:0] check_pass;
     logic [EARLY_ENTRIES-1:0] check_violation;
     logic [EARLY_ENTRIES-1:0] tag_taken;
@@ -262,23 +259,13 @@ module lsu_early_entries #(
     assign issue_valid = |entry_ready;
 
     // VALIDATION
-    // The address compare does not wait for the adder's carry chain. When
-    // base + offset matches the stored address below bit i, the carry into
-    // bit i is base & offset at bit i-1 if the address bit there is 1, and
-    // base | offset if it is 0. The pipe sends the sum bits for both cases,
-    // and each entry selects with its own address bits.
     always_comb begin
         for (int entry = 0; entry < EARLY_ENTRIES; entry++) begin
-            logic [35:0] address_below;
-            logic [35:0] expected_sum;
-            logic        clean;
-            logic        equal;
-            address_below = {entry_addr[entry][34:0], 1'b0};
-            expected_sum = (check_sum_set & address_below) | (check_sum_clear & ~address_below);
-            address_equal[entry] = expected_sum == entry_addr[entry];
+            logic clean;
+            logic equal;
             clean = !entry_reg_flag[entry] && !entry_store_flag[entry] && !entry_written[entry]
                     && !entry_stored[entry];
-            equal = address_equal[entry] && entry_size[entry] == check_size
+            equal = entry_addr[entry] == check_addr && entry_size[entry] == check_size
                     && entry_signed[entry] == check_signed;
             check_match[entry] = check_valid && entry_valid[entry] && entry_tag[entry] == check_tag;
             check_pass[entry] = check_match[entry] && entry_state[entry] == DONE && clean && equal;
@@ -506,13 +493,6 @@ module lsu_early_entries #(
                     assert (!(entry_valid[entry] && entry_valid[other] && entry_tag[entry] == entry_tag[other]));
                 end
                 assert (!(result_match[entry] && entry_state[entry] != ISSUED && entry_state[entry] != STALE));
-
-                // Carry-free compare against the adder
-                // Held only while both addresses are written, to stay clear of
-                // unknowns in four-state simulation.
-                if (check_valid && entry_valid[entry]) begin
-                    assert (address_equal[entry] == (entry_addr[entry] == check_addr));
-                end
             end
         end
     end

@@ -46,8 +46,6 @@ module lsu_pipe #(
     output logic             cancel_valid,
     output logic [5:0]       check_tag,
     output logic [35:0]      check_addr,
-    output logic [35:0]      check_sum_clear,  // sum bit if the address bit below is 0
-    output logic [35:0]      check_sum_set,    // sum bit if the address bit below is 1
     output logic [1:0]       check_size,
     output logic             check_signed,
     output logic [4:0]       check_dst,
@@ -224,7 +222,6 @@ module lsu_pipe #(
     logic        iss_take;
     logic        discard_end;
     logic        discard_next;
-    logic [35:0] head_offset;
     logic [35:0] head_addr;
     logic        head_fault;
     op_t         head_op;
@@ -306,8 +303,7 @@ module lsu_pipe #(
     assign squash = h_inorder_q & (h_miss_q | h_parity_q);
 
     // ADDRESS
-    assign head_offset = {{24{head_q.offset[11]}}, head_q.offset};
-    assign head_addr = head_q.base + head_offset;
+    assign head_addr = head_q.base + {{24{head_q.offset[11]}}, head_q.offset};
     assign head_fault = misaligned(head_addr[2:0], head_q.size);
 
     always_comb begin
@@ -358,8 +354,6 @@ module lsu_pipe #(
     assign cancel_valid = (fresh_head_q & ~head_q.store) | (fresh_skid_q & ~skid_q.store);
     assign check_tag = fresh_skid_q ? skid_q.tag : head_q.tag;
     assign check_addr = head_addr;
-    assign check_sum_clear = head_q.base ^ head_offset ^ {head_q.base[34:0] | head_offset[34:0], 1'b0};
-    assign check_sum_set = head_q.base ^ head_offset ^ {head_q.base[34:0] & head_offset[34:0], 1'b0};
     assign check_size = head_q.size;
     assign check_signed = head_q.sign;
     assign check_dst = head_q.dst;
