@@ -81,3 +81,37 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 1,654 router markers, 65 LVS shorts
      - 5,377 (routed)
      - 33,598 (routed; 29,234 placed)
+   * - `2026-12-20-floorplan <2026-12-20-floorplan.rst>`_
+     - 33f2aeb (RTL), fdac978 (flow)
+     - global route and two repair rounds; detailed-routing trial stopped
+       in its third iteration
+     - -20.1 (fresh global route after repair); -85.2 before repair
+     - -51 over 8 endpoints
+     - -6.5 (global-route parasitics, FF)
+     - 0
+     - 9,963 then 1,133 router markers after iterations 0 and 1
+     - 4,727 (placed)
+     - 28,885 (placed)
+   * - 2026-12-20-rtl-grt
+     - 109d14a
+     - global route and two repair rounds, RTL with flop-started slot
+       arbitration and per-way address registers
+     - -18.3 (fresh global route after repair); -73.0 before repair
+     - -43
+     - -15.2 (scan input of ``stage2_addr[13]``, FF)
+     - 0
+     - not run
+     - 4,801 (placed)
+     - 29,507 (placed)
+   * - 2026-12-20-validation-grt
+     - de0f71a (reverted in 61d9253)
+     - global route and two repair rounds, with the carry-free validation
+       compare
+     - -45.9 (fresh global route after repair; store-buffer and H-stage
+       data paths); validation endpoints +5 to +27
+     - -1,334
+     - -8.6
+     - 0
+     - not run
+     - 5,055 (placed)
+     - 31,973 (placed)
