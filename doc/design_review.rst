@@ -22,17 +22,21 @@ test or run that covers the fix. Runs are those of the top-level testbench
        fed from an A-stage register a few microns away has about 30 ps and
        fails by about 90 ps, as do most of the 800 macro inputs
      - high
-     - Clock the bank and tag macros about 60 ps before their drivers. M
-       absorbs the offset and H gains it
+     - Clock the bank and tag macros about 60 ps before their drivers at
+       the fast corner, where their hold binds. M absorbs the offset, about
+       twice as large at the slow corner, and H gains it
      - The fast-corner hold report on every macro input pin after clock-tree
        synthesis and before hold repair, with the hold cells inserted and
-       the macro-minus-driver latency per macro: run ``2026-12-20-signoff``
-       in runs/ (the full run of the frozen RTL). The SRAMs lead their
-       drivers by 4 to 96 ps at the slow corner but by -19 to +42 ps at the
-       fast corner, where the tree is faster, and 131 of 805 SRAM inputs
-       miss hold before repair (worst -29.9 ps, in banks w2 even, w3 even
-       and w3 odd). Hold repair inserted 3,612 cells in all, most of them on
-       scan links
+       the macro-minus-driver latency per macro (``4_cts_macro_clock.rpt``).
+       In run ``2026-12-20-signoff`` the lead was set at the slow corner:
+       4 to 96 ps there, but -19 to +42 ps at the fast corner, where the
+       SRAMs' typical view keeps its 50 ps hold while the tree runs at less
+       than half its slow delay, and 131 of 805 SRAM inputs missed hold
+       before repair (worst -29.9 ps). The lead is now set at the fast
+       corner. In run ``2026-12-20-final`` (RTL 109d14a) it is 48.7 to
+       77.5 ps there, within 60 ps +18/-12, and 125 to 204 ps at the slow
+       corner; every SRAM input meets hold before repair (worst +35.7 ps),
+       and the tree stage inserts 1,906 hold cells in all, against 3,612
    * - DR-2
      - A window load's base is written on ``wb_`` during the lookup, and the
        entry is allocated afterwards with the old value. Or an in-order
