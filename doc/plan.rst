@@ -503,3 +503,14 @@ instances with 4,759 um2 of standard cells and 6,330.2 um2 of macros (LEF),
 in a core of 204.336 x 100.440 um and a die of 206.496 x 102.600 um at 53.0%
 utilization and an aspect of 2.03. Later RTL changes need a reason from a
 report, a review or a failing test, and each one names it in its commit.
+The outline stays fixed from then on.
+
+- 109d14a, from the routed timing report of that run: the slot arbitration
+  and the macro enables start at flops, only the registered register flag
+  holds an early op back, and the bank and tag address registers have one
+  copy per way. It was reviewed against DR-2, DR-3 and DR-10 before layout
+  (doc/design_review.rst). Synthesis gives 26,302 cells, 53.2% at
+  floorplan.
+- de0f71a, a carry-free validation compare, was taken back in 61d9253. It
+  met the validation paths but cost 2,335 cells and left the global route
+  at -45.9 ps, against -18.3 ps without it (runs/README.rst).
