@@ -63,10 +63,9 @@ DR_END_ITER        ?= 20
 GRT_SETUP_MARGIN   ?= 0
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
-# The ECO reroutes only what it touched, in one iteration. Its detailed route
-# passes over the whole die, which costs about half an hour, so ECO = 0 takes
-# the final views straight from the routed database.
-ECO_DR_END_ITER    ?= 0
+# The ECO reroutes only the nets that it touched, with every other net held
+# as it was routed. ECO_DR_END_ITER bounds its repair passes after the first.
+ECO_DR_END_ITER    ?= 10
 ECO                ?= 1
 FINAL_SOURCE       := $(if $(filter 1,$(ECO)),5_eco,5_route)
 # Fill comes in every flavour, since filler_placement matches each gap to the

@@ -6,105 +6,377 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 set_propagated_clock [all_clocks]
+set_dont_use_cells
 set block [ord::get_db_block]
 
-# EXTRACTED TIMING
-# Both corners read the routed database's extraction, so that the repair
-# sees the wires as routed.
+# PARASITICS
+# Nets that the repair changes are estimated from placement, and every other
+# net keeps its extracted values. Without the estimate, the repair sees the
+# changed nets without wires (EST-0027), and a swap of a cell that drives a
+# long wire then looked 140 ps better than it was after routing. Fillers go
+# first, since removing them later leaves the estimate inconsistent
+# (EST-0104). The kit has one set of extraction rules, so the routed
+# database's SPEF serves both corners.
+remove_fillers
+estimate_parasitics -placement
 read_spef -corner slow $flow_dir/5_route.spef
 read_spef -corner fast $flow_dir/5_route.spef
 
+# Sign-off holds every pin to 320 ps at both corners, as the Liberty does.
+set_max_transition 320 [current_design]
+
+# TIMING BEFORE
 set timing $report_dir/5_eco_timing.rpt
-set handle [open $timing w]
-puts $handle "Extracted parasitics of the routed database, before the ECO"
-close $handle
-report_worst_slack -max >> $timing
-report_worst_slack -min >> $timing
-report_tns -max >> $timing
-report_tns -min >> $timing
+
+proc report_corners {file title} {
+  set handle [open $file a]
+  puts $handle "$title\n"
+  puts $handle [format "%-8s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach min_max {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+    }
+    puts $handle [format "%-8s %10.1f %10.1f %10.1f %10.1f" $corner {*}$figures]
+  }
+  puts $handle "\nmax slew violations, both corners: [sta::max_slew_violation_count] pins"
+  puts $handle "max capacitance violations: [sta::max_capacitance_violation_count] pins\n"
+  close $handle
+}
+
+file delete $timing
+report_corners $timing "Extracted parasitics of the routed database, before the ECO (ps)"
 report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $timing
 report_checks -scenes fast -path_delay min -group_path_count 20 -format end >> $timing
+report_check_types -max_slew -max_capacitance -violators >> $timing
 
-# PLACEMENT BEFORE
-set before [dict create]
+# STATE BEFORE
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 # REPAIR
-# Only new and resized cells are to move, so every other cell is locked
-# around the legalisation.
-# A database read from disk holds no global routes, so the repaired nets are
-# routed globally once before the incremental router takes over.
-remove_fillers
+# The global router keeps the guides of the routed database and reroutes
+# only the nets that the repair and the legalisation touch. A whole-die
+# global route is not needed and would rewrite every guide.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 20
 global_route -start_incremental
+
+# Slew is repaired with 5% to spare for the estimate of the changed nets.
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-set_dont_use_cells
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+mend_scan_hold $::env(ECO_HOLD_MARGIN)
 
-set handle [open $timing a]
-puts $handle "\nAfter the repair (extracted wires, new nets estimated)"
-close $handle
-report_worst_slack -max >> $timing
-report_worst_slack -min >> $timing
-report_tns -max >> $timing
+report_corners $timing "After the repair, before rerouting (extracted wires, changed nets estimated from placement)"
+report_check_types -max_slew -max_capacitance -violators >> $timing
 
+# LEGALISATION
+# Only new and resized cells move, so every other cell is locked around
+# the legalisation. New cells keep a site from their neighbours, as in the
+# earlier stages. The padding is dropped right after, because
+# check_placement would apply it to every cell of the routed rows.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# REROUTE
-# A net whose pins were resized, moved or added loses its wires, and the
-# incremental routers connect it again.
+# TOUCHED NETS
+# A net is rerouted if its pins changed, if one of its cells is new, moved or
+# of another master, or if it lost its wire. The repair drops the wires of
+# some nets whose pins stay, such as those of a cell that only changed its Vt
+# flavour, so a net without a wire is rerouted too.
+proc flavourless {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+
 set touched [dict create]
-set changed 0
+set new_cells 0
+set resized_cells 0
+set swapped_cells 0
+set moved_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    incr new_cells
+  } else {
+    lassign [dict get $cells_before $name] location master_before
+    if {$location eq [$inst getLocation] && $master eq $master_before} continue
+    if {$location ne [$inst getLocation]} {
+      incr moved_cells
+    }
+    if {$master ne $master_before} {
+      if {[flavourless $master] eq [flavourless $master_before]} {
+        incr swapped_cells
+      } else {
+        incr resized_cells
+      }
+    }
   }
-  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
+set removed_cells 0
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed_cells
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [net_pins $net]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name $net
+  } elseif {[$net getWire] eq "NULL" && [llength $pins] > 1} {
+    dict set touched $name $net
+  }
+}
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
+set summary [format "cells: %d new, %d removed, %d of another size, %d of another Vt, %d moved; nets rerouted: %d" \
+  $new_cells $removed_cells $resized_cells $swapped_cells $moved_cells [dict size $touched]]
+puts "eco: $summary"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $::env(ECO_DR_END_ITER) \
-  -drc_report_iter_step 1 -verbose 1
 
+# PIN ACCESS
+# The repair leaves new cells without access points next to the routed
+# database's, and the router then crashes while it writes them back
+# (dbITerm::setAccessPoint). Every stored access point is dropped, since the
+# router computes pin access again for all cells anyway.
+set access_masters [dict create]
+set last_index -1
+foreach inst [$block getInsts] {
+  dict set access_masters [[$inst getMaster] getName] [$inst getMaster]
+  set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
+  $inst setPinAccessIdx -1
+}
+foreach master [dict values $access_masters] {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set index 0} {$index <= $last_index} {incr index} {
+        $mpin clearPinAccess $index
+      }
+    }
+  }
+}
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
+# HELD NETS
+# The detailed router's first iteration visits every gcell of the die, and
+# in a routed database it treats every existing wire as a net to check, which
+# was on course for over 40 minutes at four threads. Every net that keeps its
+# wires is therefore shown to the router as special wiring, which it only
+# avoids, and loses its guides for that time. Its own wire is detached from
+# it meanwhile, because the router drops the wires of some special nets when
+# it writes its result. Wire, guides and flag are restored after routing.
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held {}
+set held_wires [dict create]
+set held_guides [dict create]
+set held_size 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  lappend held $net
+  incr held_size [$wire length]
+  incr held_size [$wire count]
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  dict set held_guides [$net getName] $guides
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special_wire $via [$point x] [$point y] NONE
+      } else {
+        odb::dbSBox_create $special_wire [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  dict set held_wires [$net getName] $wire
+  $net setSpecial
+}
+puts "eco: [llength $held] nets held as special wiring"
+
+# DETAILED ROUTING
+# The router runs pass by pass. drt::step_dr takes a row of the router's
+# strategy: worker size in gcells, offset, maze iterations, DRC, marker and
+# fixed-shape costs, marker decay, ripup mode (0 DRC, 1 all) and whether to
+# follow the guides. Route shape cost 8 and marker cost 32 are the router's
+# own. The first pass visits the whole die, and each worker reads every cell
+# and held wire in its box, so workers of 28 gcells (the router's are 7)
+# take less time in all. With marker and fixed-shape costs from the start,
+# that pass left 50 to 65 markers where the stock one left about 300. With 100
+# markers or fewer, a repair pass only opens workers on the guides of nets
+# with markers and takes about a minute; above that, it visits the whole
+# die again. A pass on the guides that removes no marker is followed by one
+# on stubborn tiles, which tries several costs around each marker. Repair
+# stops at the second pass without gain, because on this block every pass
+# after that has left the count as it was.
+set droute_log $report_dir/5_eco_droute.log
+set droute_start [clock seconds]
+set failed [catch {
+  tee -file $droute_log [list detailed_route -output_drc $report_dir/5_eco_drc.rpt \
+    -drc_report_iter_step 1 -verbose 1 -single_step_dr]
+  tee -append -file $droute_log {drt::step_dr 28 0 8 8 32 32 0.95 1 true}
+  set previous [drt::detailed_route_num_drvs]
+  set stalled 0
+  for {set iteration 1} {$iteration <= $::env(ECO_DR_END_ITER) && $previous > 0 && $stalled < 2} {incr iteration} {
+    set offset [expr {-(($iteration - 1) % 7)}]
+    set round [expr {($iteration - 1) / 7}]
+    tee -append -file $droute_log [list drt::step_dr 7 $offset 8 [expr {8 * ($round + 1)}] 32 \
+      [expr {16 + 8 * $round}] 0.95 0 false]
+    set current [drt::detailed_route_num_drvs]
+    if {$current < $previous} {
+      set previous $current
+    } else {
+      incr stalled
+    }
+  }
+  tee -append -file $droute_log drt::step_end
+} message]
+set droute_seconds [expr {[clock seconds] - $droute_start}]
+if {$failed} {
+  error "eco: detailed routing stopped with $message, see $droute_log"
+}
+
+# RESTORE HELD NETS
+set restored_size 0
+foreach net $held {
+  foreach special_wire [$net getSWires] {
+    odb::dbSWire_destroy $special_wire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "eco: the router wired held net [$net getName]"
+  }
+  set wire [dict get $held_wires [$net getName]]
+  $wire attach $net
+  incr restored_size [$wire length]
+  incr restored_size [$wire count]
+  foreach guide [dict get $held_guides [$net getName]] {
+    lassign $guide layer via_layer box congested jumper connected
+    set new_guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new_guide setIsJumper $jumper
+    $new_guide setIsConnectedToTerm $connected
+  }
+}
+if {$restored_size != $held_size} {
+  error "eco: held wires changed in size from $held_size to $restored_size"
+}
+
+# MARKERS
+# Held wires are not checked against each other, so the router reports only
+# markers on rerouted nets. The routed database's markers on other nets stay
+# as they were, and the total after the ECO is estimated from its report.
+proc markers_on_nets {report nets} {
+  set count 0
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $nets [string map {\\ {}} $name]]} {
+        incr count
+        break
+      }
+    }
+  }
+  close $handle
+  return $count
+}
+
+set touched_names [dict create]
+foreach name [dict keys $touched] {
+  dict set touched_names [string map {\\ {}} $name] 1
+}
 set markers [drc_markers $report_dir/5_eco_drc.rpt]
-puts "eco: $markers DRC markers after detailed routing"
+set own_markers [markers_on_nets $report_dir/5_eco_drc.rpt $touched_names]
+set marker_summary "$markers DRC markers after detailed routing, $own_markers on rerouted nets"
+if {[file exists $report_dir/5_route_drc.rpt]} {
+  set route_markers [drc_markers $report_dir/5_route_drc.rpt]
+  set route_own [markers_on_nets $report_dir/5_route_drc.rpt $touched_names]
+  append marker_summary [format "; the routed database had %d, %d of them on rerouted nets, so about %d remain" \
+    $route_markers $route_own [expr {$route_markers - $route_own + $markers}]]
+}
+puts "eco: detailed routing took $droute_seconds s"
+puts "eco: $marker_summary"
 # Markers left after the last iteration do not stop the flow, so that sign-off
 # judges the layout and its DRC check lists them.
 if {$markers} {
   puts "eco: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_eco_drc.rpt"
 }
+
+set handle [open $timing a]
+puts $handle "ECO: $summary"
+puts $handle "ECO: [llength $held] nets held, detailed routing $droute_seconds s"
+puts $handle "ECO: $marker_summary"
+puts $handle "Timing after routing is judged on a new extraction of 5_eco.odb (extract.tcl)."
+close $handle
 
 # FILL
 filler_placement $::env(FILL_CELLS)
