@@ -64,11 +64,11 @@ Stages
    * - ``eco``
      - ``extract.tcl``, ``eco.tcl``
      - ``5_route.spef``, ``5_eco.odb``
-     - Extraction of the routed database in a session of its own, setup and
-       hold repair on those parasitics with every unchanged cell locked,
-       rerouting of the touched nets, fill. With ``ECO=0`` the final views
-       come from ``5_route.odb`` instead, because the ECO's detailed route
-       still passes over the whole die
+     - Extraction of the routed database in a session of its own; slew,
+       setup and hold repair on those parasitics with every unchanged cell
+       locked; detailed routing of the touched nets only, with every other
+       net held as special wiring; fill. With ``ECO=0`` the final views come
+       from ``5_route.odb`` instead
    * - ``final``
      - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``
