@@ -225,7 +225,7 @@ route: $(REPORT_DIR)/5_route_drc.png
 # setup and hold misses are repaired on those parasitics and rerouted.
 eco: $(FLOW_DIR)/5_eco.odb
 
-$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb flow/scripts/extract.tcl
+$(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl
 	$(call run_openroad,5_route_extract,extract.tcl,EXTRACT_STAGE=5_route)
 
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl

@@ -115,3 +115,16 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not run
      - 5,055 (placed)
      - 31,973 (placed)
+   * - `2026-12-20-final <2026-12-20-final.rst>`_
+     - 109d14a (RTL), 44a028d to routing, 049a0cb for the ECO and sign-off
+     - clean clone to GDS: detailed route to 0 markers in five iterations,
+       ECO on 199 nets, SIGNOFF FAIL (22 passed; open routing, DRC and TT
+       clock slew; slack, electrical and LVS only on stale pending rows)
+     - +17.2 (extracted); -15.4 on a fresh global route after repair
+     - 0
+     - +4.6 (extracted, FF)
+     - 0
+     - 0 router markers after routing; 21 corner-spacing markers after
+       the ECO, 7 deck errors
+     - 5,241 (routed)
+     - 31,984 (routed; 29,507 placed)

@@ -10,68 +10,66 @@ the east, exchanges lines with the L2 on the north and has its controls and
 counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 850 MHz.
 
-![Routed layout, signal layers M2 to M7](runs/2026-12-20-signoff.png)
+![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-20-final.png)
 
 ## Status
 
-The RTL is frozen at commit 33f2aeb (doc/plan.rst, RTL freeze). The RTL,
-the testbench, the protocol models and the flow from synthesis through
-placement, scan stitching, the clock tree, global and detailed routing, an
-ECO stage, fill and GDS are in place, and `make ci` passes from a clean
-checkout in about 31 minutes. The block is **not signed off**: the first
-full run (`2026-12-20-signoff` in runs/), `make signoff` from a clean
-checkout, ended in SIGNOFF FAIL with 22 checks passed and slack,
-electrical, routing, DRC and LVS failed, and every one of those stands in
-`signoff/pending`; with those rows the same database reads SIGNOFF OPEN.
-The project's own scripts all passed. Figures below come
-from that run (RTL 33f2aeb, flow 333f9b6, the last row of
-`runs/signoff.csv`) unless the row names another.
+The RTL was frozen at commit 33f2aeb, and changed once since for timing
+(109d14a, doc/plan.rst, RTL freeze). The block is **not signed off**. The
+last full run (`2026-12-20-final` in runs/) was built from a clean clone
+beside the project folder, so that signoff compared the lock, and ended in
+SIGNOFF FAIL with 22 checks passed: setup and hold, slew, LVS and every
+functional check now pass, and what is left is the routing and DRC of the
+nets that the ECO rerouted (21 corner-spacing markers) and the clock slew at
+the typical corner on 9 clock pins. Those three stand in `signoff/pending`.
+Slack, electrical and LVS failed in that run only because their old pending
+rows had nothing left to hold, and the rows are gone. The project's own
+scripts all passed. Figures below come from that run (flow and RTL of
+049a0cb, the last rows of `runs/signoff.csv`) unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | -170 ps routed and extracted (122 endpoints); -52 ps on global-route parasitics after repair, +2.3 ps after placement | 2026-12-20-signoff |
-| Hold, FF | 8 ps uncertainty | -37.9 ps routed and extracted (28 endpoints) | 2026-12-20-signoff |
-| Slew | 0.32 ns | 46 pins over at SS, worst 0.444 ns | 2026-12-20-signoff |
-| DRC, LVS | no error beyond a stock block's | 1,654 router markers, 38 deck errors in the windows checked, 65 shorts | 2026-12-20-signoff |
-| Power, IR drop | 2.5% drop | 57.4 mW on the workload, IR check passes | 2026-12-20-signoff |
-| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-20-signoff |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +17.2 ps routed and extracted, TNS 0; -15.4 ps on a fresh global route after repair | 2026-12-20-final |
+| Hold | 8 ps uncertainty | +4.6 ps at FF, +14.6 ps at SS, +8.4 ps at TT | 2026-12-20-final |
+| Slew | 0.32 ns | no pin over at any corner | 2026-12-20-final |
+| Clock slew, TT | 60 ps | 9 of 7,037 clock pins over, worst 89.7 ps | 2026-12-20-final |
+| DRC, LVS | no error beyond a stock block's | LVS passes; detailed route ended with 0 markers, the ECO left 21 corner-spacing markers and 7 deck errors (M2.S.6, M3.S.6) in the windows checked | 2026-12-20-final |
+| Power, IR drop | 2.5% drop | 58.0 mW on the workload, IR check passes | 2026-12-20-final |
+| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-20-final |
 | Load-to-use | at most 5 cycles | 5 | `make function` (workload) |
 | Loads per cycle | 1.0 | 1.00 | `make function` (workload) |
-| Coverage | 90% of lines and branches | 98.7% lines, 98.4% branches | `make function` |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function` |
-| Planned size | about 50,000 instances | 29,234 placed at `EARLY_ENTRIES` = 20, 33,598 after routing (5,376.7 um2) | 2026-12-20-signoff |
-| Outline | about 2:1, 53% starting utilization | core 204.336 x 100.440 um, die 206.496 x 102.600 um, 53.0% at floorplan | 2026-12-20-signoff |
-| Port registers | within 5% of the period of the mean clock arrival | 48.5 ps off the mean at the slow corner, 35.6 ps at the fast (limit 58.8) | 2026-12-20-signoff |
-| SLVT share | at most 28% | 5.8% | 2026-12-20-signoff |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-signoff |
-| Withdrawn `fakeram_256x128` | never instantiated | check passes, fails on the fixture | `make check_withdrawn` |
+| Planned size | 52,000 cells (limits) | 26,289 synthesized, 29,507 placed, 31,984 routed (5,241.1 um2) | 2026-12-20-final |
+| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 53.2% at floorplan for 109d14a | 2026-12-20-final |
+| Port registers | within 5% of the period of the mean clock arrival | 37.0 ps off the mean at the slow corner, 21.2 ps at the fast (limit 58.8) | 2026-12-20-final |
+| SLVT share | at most 28% | 6.3% | 2026-12-20-final |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-final |
+| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v and 6_final.v, fails on the fixture | 2026-12-20-final |
 
 ## Open
 
-- Setup and hold: -170 ps and -37.9 ps on the routed database, against
-  -52 ps and -15 ps on global-route parasitics. The worst paths run from the
-  `wb_` port registers through the register check and the validation into
-  the tag and bank chip enables, and into the clock-gate enables of the
-  store buffer and the replay queue, whose clocks arrive about 250 ps before
-  the flops they gate. Closing them needs an RTL change under the freeze
-  rule, with the timing report as its reason, and a working ECO.
-- The ECO stage's detailed route passes over the whole die, so the full run
-  took its final views from the routed database (`ECO=0`). An ECO that
-  reroutes only the nets it touched is open.
-- Detailed routing is bounded to two iterations (`DR_END_ITER`), because
-  each takes about half an hour and the centre band leaves thousands of
-  markers after the first. The 1,654 markers left are the routing, DRC and
-  LVS misses.
-- DR-1: the SRAMs lead their drivers by about 60 ps at the slow corner but
-  by -19 to +42 ps at the fast corner, so hold repair still adds cells at
-  SRAM inputs (131 of 805 inputs below zero before repair).
-- Two mutants survive: an enable of the replay queue's first clock gate that
-  no reachable state changes, and a reset of `a_victim_read_q` that only a
-  reset shorter than the specified four edges shows. Both are within the
-  bars.
-- The block is about 40% below the planned 50,000 instances even at the
-  largest accepted entry count (doc/plan.rst, Sizes and margins). The
-  locked limits plan 100,000 cells, which nothing fails under.
+- Routing and DRC: the ECO shows every net it keeps to the detailed router
+  as special wiring, so that it routes only the touched nets (199 in 131 s),
+  and the router does not check corner spacing against special wiring. The
+  21 corner-spacing markers and the M2.S.6 and M3.S.6 deck errors each pair
+  a rerouted net with a held one. A detailed-routing pass on the ECO's
+  result with the held nets restored, or a check of it, is the next step.
+- Clock slew at TT: no stage repairs clock pins to 60 ps at the typical
+  corner. The flow's own report lists 20 clock pins over, the worst at an
+  SRAM clock pin, which sign-off leaves out.
+- The ECO's delay cells in front of failing scan inputs re-estimate
+  parasitics from placement after each pass, which replaces the extracted
+  values for the rest of the stage. Nothing was inserted there in the run.
+- The run was built in two steps: to the routed database at 44a028d, then
+  the ECO and sign-off at 049a0cb, whose only flow change is the ECO. The
+  stamps kept every earlier stage, but the run is not one `make signoff`
+  from a single commit.
+- Two control mutants survive: the replay queue's refill branch, which no
+  port sequence reaches (doc/verification.rst), and a reset of
+  `a_victim_read_q` that only a reset shorter than four edges shows.
+- The testbench's own traffic writes x1 to x7 out of program order at some
+  seeds other than 1 and 2 (doc/verification.rst).
 
 ## Layout
 
