@@ -73,7 +73,8 @@ electrical and LVS failed only because their rows in ``signoff/pending``
 had nothing left to hold ("nothing fails under the pending row ... remove
 the row"). The rows were removed, the open items listed instead, and
 ``signoff run`` on the same database (``build/signoff/full_pending``,
-without ``--record``) was run again for the verdict with that file.
+without ``--record``) was run again for the verdict with that file: SIGNOFF
+OPEN, 26 passed, open routing, drc and clocks.
 
 .. code-block:: text
 

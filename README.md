@@ -23,7 +23,9 @@ functional check now pass, and what is left is the routing and DRC of the
 nets that the ECO rerouted (21 corner-spacing markers) and the clock slew at
 the typical corner on 9 clock pins. Those three stand in `signoff/pending`.
 Slack, electrical and LVS failed in that run only because their old pending
-rows had nothing left to hold, and the rows are gone. The project's own
+rows had nothing left to hold, and the rows are gone; `signoff run` on the
+same database with the new file reads SIGNOFF OPEN (26 passed, open
+routing, drc and clocks). The project's own
 scripts all passed. Figures below come from that run (flow and RTL of
 049a0cb, the last rows of `runs/signoff.csv`) unless the row names another.
 
