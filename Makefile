@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
@@ -19,7 +20,9 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make vectors     regenerate tests/cases from the Python model"
 	@echo "make model       Murphi models (not in CI)"
-	@echo "make signoff     everything from a clean checkout to GDS, signoff run and the own checks"
+	@echo "make signoff     everything from a clean checkout to GDS, signoff run, the own checks and the hand-off views"
+	@echo "make handoff     hand-off views of the final database in build/handoff"
+	@echo "make release     signoff run --release on the final database"
 
 # FUNCTION
 bench:
@@ -52,7 +55,7 @@ ci: vectors_check check_withdrawn_fixture bench_assert xprop_rtl function place 
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS = check_withdrawn scan_sim xprop_rtl xprop_netlist physical_checks
+OWN_CHECKS = check_withdrawn scan_sim xprop_rtl xprop_netlist physical_checks handoff check_handoff_fault
 signoff:
 	@failed=""; \
 	for target in signoff_run $(OWN_CHECKS); do \

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import struct
+import sys
+
+# VERILOG PORTS
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", re.M)
+
+# LEF
+MACRO = re.compile(r"^MACRO (\S+)$(.*?)^END \1$", re.M | re.S)
+PIN = re.compile(r"^  PIN (\S+)$(.*?)^  END \1$", re.M | re.S)
+LAYER_SHAPES = re.compile(r"LAYER (\S+) ;((?:\s*RECT[^;]*;)*)")
+RECT = re.compile(r"RECT\s+(?:MASK \d+\s+)?([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;")
+
+# LIBERTY
+LIBERTY_PIN = re.compile(r'\bpin\("([^"]+)"\)\s*\{')
+TIMING_TYPE = re.compile(r"timing_type\s*:\s*(\w+)")
+
+
+def netlist_ports(text, design):
+    module = re.search(r"^module " + re.escape(design) + r"\b(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        return None
+    ports = {}
+    for direction, msb, lsb, name in DECLARATION.findall(module.group(1)):
+        if msb:
+            step = 1 if int(lsb) >= int(msb) else -1
+            for bit in range(int(msb), int(lsb) + step, step):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    return ports
+
+
+def lef_layers(body):
+    layers = {}
+    for layer, shapes in LAYER_SHAPES.findall(body):
+        layers.setdefault(layer, []).extend(tuple(float(value) for value in rect) for rect in RECT.findall(shapes))
+    return layers
+
+
+def gds_top_cells(path):
+    defined = set()
+    referenced = set()
+    with open(path, "rb") as handle:
+        data = handle.read()
+    offset = 0
+    while offset + 4 <= len(data):
+        length, record = struct.unpack(">HH", data[offset:offset + 4])
+        if length < 4:
+            break
+        if record == 0x0606:
+            defined.add(data[offset + 4:offset + length].rstrip(b"\0").decode())
+        elif record == 0x1206:
+            referenced.add(data[offset + 4:offset + length].rstrip(b"\0").decode())
+        elif record == 0x0400:
+            return sorted(defined - referenced)
+        offset += length
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Checks the hand-off views of a block against its netlist.")
+    parser.add_argument("folder", help="hand-off folder, e.g. build/handoff")
+    parser.add_argument("--design", default="lsu_early")
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--signal-layers", nargs="+", default=[f"M{level}" for level in range(1, 8)])
+    parser.add_argument("--supply-layers", nargs="+", default=["M8", "M9"])
+    args = parser.parse_args()
+
+    folder = pathlib.Path(args.folder)
+    design = args.design
+    results = []
+
+    def record(name, passed, detail):
+        results.append((name, "PASS" if passed else "FAIL", detail))
+
+    # VIEWS
+    names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.spef"]
+    names += [f"{design}_{corner}.lib" for corner in args.corners]
+    names += [f"{design}_{mode}.sdc" for mode in args.modes]
+    texts = {}
+    for name in names:
+        path = folder / name
+        if not path.is_file():
+            record(f"view/{name}", False, "missing")
+            continue
+        size = path.stat().st_size
+        record(f"view/{name}", size > 0, f"{size} bytes")
+        if size and not name.endswith(".gds"):
+            texts[name] = path.read_text(errors="replace")
+
+    # NETLIST
+    ports = None
+    netlist = texts.get(f"{design}.v")
+    if netlist is not None:
+        ports = netlist_ports(netlist, design)
+        if ports:
+            counts = {kind: sum(1 for value in ports.values() if value == kind) for kind in ("input", "output", "inout")}
+            record("netlist", True, f"module {design}, {counts['input']} input and {counts['output']} output bits")
+        else:
+            record("netlist", False, f"no module {design} with ports")
+
+    # LAYOUT
+    gds = folder / f"{design}.gds"
+    if gds.is_file() and gds.stat().st_size:
+        tops = gds_top_cells(gds)
+        record("gds", tops == [design], f"top cells {tops}" if tops is not None else "no end of library record")
+
+    lef = texts.get(f"{design}.lef")
+    if lef is not None:
+        macro = MACRO.search(lef)
+        size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", macro.group(2), re.M) if macro else None
+        if not (macro and macro.group(1) == design and size and re.search(r"^\s*CLASS BLOCK ;", macro.group(2), re.M)):
+            record("lef_macro", False, f"no MACRO {design} of CLASS BLOCK with a SIZE")
+        else:
+            width, height = float(size.group(1)), float(size.group(2))
+            record("lef_macro", True, f"{design}, {width} x {height} um")
+            body = macro.group(2)
+            pins = {name: (text, lef_layers(text)) for name, text in PIN.findall(body)}
+
+            # Signal pins, one for every port bit, on a signal layer and the outline
+            if ports is not None:
+                missing, inside, wrong_layer = [], [], []
+                for port in ports:
+                    if port not in pins:
+                        missing.append(port)
+                        continue
+                    layers = pins[port][1]
+                    if not layers or any(layer not in args.signal_layers for layer in layers):
+                        wrong_layer.append(port)
+                    rects = [rect for shapes in layers.values() for rect in shapes]
+                    on_edge = any(rect[0] <= 0 or rect[1] <= 0 or rect[2] >= width or rect[3] >= height for rect in rects)
+                    if not on_edge:
+                        inside.append(port)
+                detail = f"{len(ports)} ports, missing {missing[:5]}, off the outline {inside[:5]}, off the signal layers {wrong_layer[:5]}"
+                record("lef_pins", not (missing or inside or wrong_layer),
+                       detail if (missing or inside or wrong_layer) else f"{len(ports)} ports on the outline and the signal layers")
+
+            # Supply pins on every supply layer
+            for use in ("POWER", "GROUND"):
+                supplies = [name for name, (text, layers) in pins.items() if re.search(rf"USE {use} ;", text)]
+                covered = {layer for name in supplies for layer, shapes in pins[name][1].items() if shapes}
+                absent = [layer for layer in args.supply_layers if layer not in covered]
+                record(f"lef_supply/{use.lower()}", bool(supplies) and not absent,
+                       f"{supplies} on {sorted(covered)}" + (f", nothing on {absent}" if absent else ""))
+
+            # Obstructions on the signal layers only
+            obstruction = re.search(r"^  OBS$(.*?)^  END$", body, re.M | re.S)
+            layers = lef_layers(obstruction.group(1)) if obstruction else {}
+            absent = [layer for layer in args.signal_layers if not layers.get(layer)]
+            blocking = [layer for layer in args.supply_layers if layers.get(layer)]
+            record("lef_obstructions", not absent and not blocking,
+                   f"signal layers without obstruction {absent}, supply layers with obstruction {blocking}"
+                   if absent or blocking else f"{', '.join(args.signal_layers)} blocked, {', '.join(args.supply_layers)} free")
+
+    # TIMING MODELS
+    for corner in args.corners:
+        liberty = texts.get(f"{design}_{corner}.lib")
+        if liberty is None:
+            continue
+        cell = re.search(r'\bcell\s*\(\s*"?' + re.escape(design) + r'"?\s*\)\s*\{', liberty)
+        record(f"liberty_cell/{corner}", bool(cell), f"cell {design}" if cell else f"no cell {design}")
+        if not cell or ports is None:
+            continue
+        starts = [(match.group(1), match.end()) for match in LIBERTY_PIN.finditer(liberty, cell.end())]
+        bodies = {}
+        for index, (name, start) in enumerate(starts):
+            end = starts[index + 1][1] if index + 1 < len(starts) else len(liberty)
+            bodies[name] = liberty[start:end]
+        missing = [port for port in ports if port not in bodies]
+        record(f"liberty_ports/{corner}", not missing,
+               f"missing {len(missing)}: {missing[:5]}" if missing else f"{len(ports)} ports")
+        # Every output comes from a register, so each must have a clock-to-output arc.
+        untimed = [port for port, direction in ports.items()
+                   if direction == "output" and port in bodies and "rising_edge" not in TIMING_TYPE.findall(bodies[port])]
+        record(f"liberty_arcs/{corner}", not untimed,
+               f"outputs without clock-to-output {untimed[:5]}" if untimed else "every output has a clock-to-output arc")
+
+    # PARASITICS AND CONSTRAINTS
+    spef = texts.get(f"{design}.spef")
+    if spef is not None:
+        named = re.search(r'^\*DESIGN\s+"?' + re.escape(design) + r'"?\s*$', spef, re.M)
+        nets = len(re.findall(r"^\*D_NET ", spef, re.M))
+        record("spef", bool(named) and nets > 0, f"design {'named' if named else 'not named'}, {nets} nets")
+    for mode in args.modes:
+        sdc = texts.get(f"{design}_{mode}.sdc")
+        if sdc is not None:
+            clocks = re.findall(r"^\s*create_clock\b.*-name (\S+)", sdc, re.M)
+            record(f"sdc/{mode}", bool(clocks), f"clocks {clocks}")
+
+    failed = [row for row in results if row[1] == "FAIL"]
+    for name, verdict, detail in results:
+        print(f"{verdict:4} {name}: {detail}")
+    print(f"check_handoff: {'FAIL' if failed else 'PASS'}, {len(results) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
