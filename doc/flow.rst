@@ -90,8 +90,10 @@ stage has a stamp in ``build/lsu_early/stamps`` that holds the SHA-256 of its
 input files and the values of its settings. The stamp file is rewritten only
 when that text differs, so a rebuilt but identical netlist or database does
 not start the stages after it. ``THREADS`` (default 8) sets the OpenROAD
-thread count. Pictures are drawn in rules of their own and are not stage
-inputs. ``make signoff`` builds every stage and then runs the whole sign-off
+thread count, and ``ROUTE_THREADS`` that of detailed routing. Results repeat
+exactly only at the same counts, so a full run names both (the runs in
+``runs/`` give theirs). Pictures are drawn in rules of their own and are not
+stage inputs. ``make signoff`` builds every stage and then runs the whole sign-off
 into ``build/signoff/full``.
 
 Constraints
@@ -402,6 +404,48 @@ KLayout module and the platform's layer map. It lists the LEF files with
 full paths, because the platform's ``.lyt`` names them relative to the DEF,
 and takes the standard cells from the kit's GDS as instances. The SRAMs have
 a LEF only and stay empty cells (black boxes).
+
+ECO on the routed database
+--------------------------
+
+The ECO works on the routed database with the parasitics that OpenRCX
+extracts from it in a session of its own. The SPEF is read into the slow,
+fast and typical corners, and nets that the ECO changes are estimated from
+placement.
+
+Sign-off holds the clock pins of the flops to 60 ps at the typical corner,
+which neither the tree builder nor ``repair_design`` looks at. Every flop
+whose clock pin is over ``ECO_CLOCK_SLEW`` (55 ps) is moved, with the other
+such flops of its leaf, to a new ``BUFx8_ASAP7_75t_R`` placed at the flop
+nearest their centre. On this block those leaves drive flops beyond a bank
+from a buffer in the centre band. Clock gates are left alone, because a
+buffer ahead of a gate delays its whole branch.
+
+``repair_design`` then holds every pin to 320 ps with 5% to spare, and
+``repair_timing`` repairs setup with ``ECO_SETUP_MARGIN`` and hold with
+``ECO_HOLD_MARGIN`` (5 ps each), with the kit's delay buffers allowed. Every
+cell that keeps its place and master is locked while the new and resized
+cells are legalised.
+
+Only the nets that changed are routed again. The global router keeps the
+stored guides and routes the touched nets incrementally. For detailed
+routing, every other net is shown to the router as special wiring, which it
+avoids but does not rip up or check, and gets its own wire back afterwards.
+The router does not check corner spacing (M2.S.6 and M3.S.6) against special
+wiring, so the ECO of run ``2026-12-20-final`` left 21 such markers between a
+rerouted net and a held one. Routing therefore runs in rounds. After each
+round, ``eco_check.tcl`` checks the whole database with ``drt::check_drc`` in
+a session of its own, in ``ECO_CHECK_STRIPS`` vertical strips to keep its
+memory under 20 GB. The rerouted nets of every marker are routed again in
+the next round, up to ``ECO_ROUTE_ROUNDS`` (4), on the guides that the global
+router gave them, because the detailed router rewrites the guides of the nets
+it routes and stops on such guides (DRT-0218). A routing blockage over each
+marker keeps the new wire clear of the held one, except within 0.2 um of a
+pin of the net, where it cut the pin off (DRT-0206). A round whose routing
+fails gives the nets their wires from the round before and ends the rounds.
+The check also reports markers on single nets and 27 corner spacings between
+held nets on the routed database, which the router and sign-off (reading the
+wires from a DEF) do not report, and those are left out. The stage ends with fill and writes ``5_eco.odb``.
 
 Placement
 ---------

@@ -6,7 +6,10 @@ LOG_DIR      ?= $(FLOW_DIR)/logs
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 KIT_DIR      ?= build/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+# Results repeat exactly only at the same thread count, so a full run pins
+# both: THREADS for every stage and ROUTE_THREADS for detailed routing.
 THREADS      ?= 8
+ROUTE_THREADS ?= $(THREADS)
 RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC     ?= flow/constraints/lsu_early_func.sdc
 SDC_SHIFT    ?= flow/constraints/lsu_early_shift.sdc
@@ -66,6 +69,14 @@ ECO_HOLD_MARGIN    ?= 5
 # The ECO reroutes only the nets that it touched, with every other net held
 # as it was routed. ECO_DR_END_ITER bounds its repair passes after the first.
 ECO_DR_END_ITER    ?= 10
+# Nets in a marker after a round, from the router or from the check against
+# the held wires, are routed again in the next round.
+ECO_ROUTE_ROUNDS   ?= 4
+ECO_CHECK_STRIPS   ?= 2
+# Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
+# buffer of their own; sign-off's limit is 60 ps.
+ECO_CLOCK_SLEW     ?= 55
+ECO_CLOCK_BUFFER   ?= BUFx8_ASAP7_75t_R
 ECO                ?= 1
 FINAL_SOURCE       := $(if $(filter 1,$(ECO)),5_eco,5_route)
 # Fill comes in every flavour, since filler_placement matches each gap to the
@@ -89,7 +100,7 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
   MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_DR_END_ITER='$(ECO_DR_END_ITER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_DR_END_ITER='$(ECO_DR_END_ITER)' ECO_ROUTE_ROUNDS='$(ECO_ROUTE_ROUNDS)' ECO_CHECK_STRIPS='$(ECO_CHECK_STRIPS)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -103,10 +114,10 @@ endef
 define run_openroad
 mkdir -p $(LOG_DIR) $(REPORT_DIR)
 $(FLOW_ENV) $(3) $(STAGE_TIME) -o $(LOG_DIR)/$(1).time \
-  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/$(1).log flow/scripts/$(2)
+  openroad -no_init -no_splash -exit -threads $(or $(4),$(THREADS)) -log $(LOG_DIR)/$(1).log flow/scripts/$(2)
 endef
 
-.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final views signoff_run congestion_picture check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
+.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final signoff_run release congestion_picture check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
 FORCE:
 
 flow: final
@@ -212,7 +223,7 @@ $(STAMP_DIR)/5_route.in: $(ROUTE_INPUTS) FORCE
 	@$(call stamp,$@,$(ROUTE_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(DR_END_ITER) $(FILL_CELLS) $(CLOCK_WIRE_LAYER) $(SYNTH_VT))
 
 $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/5_route.in
-	$(call run_openroad,5_route,route.tcl)
+	$(call run_openroad,5_route,route.tcl,,$(ROUTE_THREADS))
 
 # Markers left by detailed routing, over the floorplan
 $(REPORT_DIR)/5_route_drc.png: $(FLOW_DIR)/5_route.odb flow/scripts/markers.py flow/scripts/images.py
@@ -230,7 +241,7 @@ $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.
 
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
-	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DR_END_ITER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
+	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DR_END_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_STRIPS) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 	$(call run_openroad,5_eco,eco.tcl)
@@ -259,21 +270,16 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/scripts/stream.py
 $(REPORT_DIR)/6_final_layout.png: $(FLOW_DIR)/6_final.gds flow/scripts/render.py $(KIT_DIR)/memories.txt
 	$(FLOW_ENV) IMAGE_WIDTH=800 $(STREAM_PYTHON) flow/scripts/render.py
 
-# HAND-OFF VIEWS
-# Abstract LEF, Liberty for each corner, netlist, SPEF and SDC of the final block
-VIEW_CORNERS ?= slow fast typical
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(DESIGN)_$(corner).lib)
-
-$(FLOW_DIR)/views/$(DESIGN)_%.lib: $(FLOW_DIR)/6_final.odb flow/scripts/views.tcl
-	$(FLOW_ENV) VIEW_CORNER=$* $(STAGE_TIME) -o $(LOG_DIR)/6_views_$*.time \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/6_views_$*.log flow/scripts/views.tcl
-	cp $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/views/
-
 # SIGN-OFF
 # From a clean checkout through the final layout, then every sign-off check.
 FULL_SIGNOFF_OUT ?= build/signoff/full
 signoff_run: final
 	signoff run signoff/lsu_early.toml -j 8 --record --out $(FULL_SIGNOFF_OUT)
+
+# The release bars on the final database, with nothing open
+RELEASE_SIGNOFF_OUT ?= build/signoff/release
+release: final
+	signoff run signoff/lsu_early.toml -j 8 --release --out $(RELEASE_SIGNOFF_OUT)
 
 # CHECKS
 # Every netlist that the flow writes; the stages also run it on their own.

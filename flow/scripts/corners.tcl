@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# Slow and fast corners from the clock tree on. The SRAMs keep their typical
-# view in both, under the derate of the SDC.
-proc read_corner_libraries {} {
+# Slow and fast corners from the clock tree on, and the typical one where the
+# clock slew is repaired. The SRAMs keep their typical view in every corner,
+# under the derate of the SDC.
+proc read_corner_libraries {{corners {slow fast}}} {
   global kit
   suppress_message STA 1212
-  define_corners slow fast
-  foreach {corner tag} {slow SS fast FF} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get {slow SS fast FF typical TT} $corner]
     foreach vt $::env(SYNTH_VT) {
       foreach group {INVBUF SIMPLE AO OA SEQ} {
         read_liberty -corner $corner [liberty_file $group $vt $tag]
@@ -24,7 +26,7 @@ proc read_corner_libraries {} {
 # input gets a delay cell of its own, beside its flop.
 set ::scan_hold_cells 0
 
-proc mend_scan_hold {margin} {
+proc mend_scan_hold {margin {estimate 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set mended 0
   for {set pass 0} {$pass < 3} {incr pass} {
@@ -46,7 +48,10 @@ proc mend_scan_hold {margin} {
       incr mended
       incr ::scan_hold_cells
     }
-    estimate_parasitics -placement
+    # On extracted parasitics the new nets are estimated by the caller.
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
   puts "scan hold: $mended delay cells in front of scan inputs"
 }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $flow_dir/5_route.odb
-read_corner_libraries
+read_corner_libraries {slow fast typical}
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -16,11 +16,12 @@ set block [ord::get_db_block]
 # long wire then looked 140 ps better than it was after routing. Fillers go
 # first, since removing them later leaves the estimate inconsistent
 # (EST-0104). The kit has one set of extraction rules, so the routed
-# database's SPEF serves both corners.
+# database's SPEF serves every corner.
 remove_fillers
 estimate_parasitics -placement
-read_spef -corner slow $flow_dir/5_route.spef
-read_spef -corner fast $flow_dir/5_route.spef
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $flow_dir/5_route.spef
+}
 
 # Sign-off holds every pin to 320 ps at both corners, as the Liberty does.
 set_max_transition 320 [current_design]
@@ -75,6 +76,39 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps at the typical corner, which
+# the tree builder does not see. A leaf with flops over ECO_CLOCK_SLEW gets a
+# buffer beside them, which takes them over. Clock gates are left alone,
+# because a buffer ahead of one delays its whole branch. On this block
+# such a leaf is one whose buffer was left in the centre band while its flops
+# sit beyond a bank.
+set typical [sta::find_scene typical]
+proc typical_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $transition [list $::typical] max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+proc slow_clock_leaves {target} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    set slew [typical_slew [get_pins "[$inst getName]/CLK"]]
+    if {$slew > $target} {
+      dict lappend leaves [[$iterm getNet] getName] [list $inst $slew]
+    }
+  }
+  return $leaves
+}
+
+set clock_leaves [slow_clock_leaves $::env(ECO_CLOCK_SLEW)]
+
 # REPAIR
 # The global router keeps the guides of the routed database and reroutes
 # only the nets that the repair and the legalisation touch. A whole-die
@@ -85,12 +119,55 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 }
 global_route -start_incremental
 
+# LEAF BUFFERS
+set clock_buffers 0
+set clock_slew_before 0.0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name sinks} $clock_leaves {
+  set pins {}
+  set x 0.0
+  set y 0.0
+  set leaf_worst 0.0
+  foreach sink $sinks {
+    lassign $sink inst slew
+    set leaf_worst [expr {max($leaf_worst, $slew)}]
+    lappend pins [get_pins "[$inst getName]/CLK"]
+    set x [expr {$x + [lindex [$inst getLocation] 0]}]
+    set y [expr {$y + [lindex [$inst getLocation] 1]}]
+  }
+  set clock_slew_before [expr {max($clock_slew_before, $leaf_worst)}]
+
+  # The buffer goes to the sink nearest the centre, since the centre of a
+  # leaf can lie in a bank.
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set nearest {}
+  foreach sink $sinks {
+    lassign [[lindex $sink 0] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $sink_x $sink_y]
+    }
+  }
+  set location [list [expr {double([lindex $nearest 1]) / $dbu}] [expr {double([lindex $nearest 2]) / $dbu}]]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
+    -buffer_name clock_slew_$clock_buffers -net_name clock_slew_net_$clock_buffers
+  set leaf_net [[[lindex $sinks 0 0] findITerm CLK] getNet]
+  $leaf_net setSigType CLOCK
+  puts [format "eco: %s: %d sinks up to %.1f ps at typical moved to a leaf buffer at %.1f %.1f um" \
+    $name [llength $sinks] $leaf_worst {*}$location]
+  incr clock_buffers
+}
+set clock_summary [format "clock pins over %s ps at typical: %d on %d leaves, worst %.1f ps, %d leaf buffers added" \
+  $::env(ECO_CLOCK_SLEW) [llength [concat {*}[dict values $clock_leaves]]] [dict size $clock_leaves] $clock_slew_before $clock_buffers]
+puts "eco: $clock_summary"
+
 # Slew is repaired with 5% to spare for the estimate of the changed nets.
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
-mend_scan_hold $::env(ECO_HOLD_MARGIN)
+mend_scan_hold $::env(ECO_HOLD_MARGIN) 0
 
 report_corners $timing "After the repair, before rerouting (extracted wires, changed nets estimated from placement)"
 report_check_types -max_slew -max_capacitance -violators >> $timing
@@ -185,29 +262,63 @@ set summary [format "cells: %d new, %d removed, %d of another size, %d of anothe
 puts "eco: $summary"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
+# The detailed router rewrites the guides of the nets it routes and does not
+# take such guides back (DRT-0218), so the global router's guides are kept
+# for the later rounds.
+proc guides_of {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc set_guides {net guides} {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper connected
+    set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
+    $new_guide setIsJumper $jumper
+    $new_guide setIsConnectedToTerm $connected
+  }
+}
+
+set global_guides [dict create]
+dict for {name net} $touched {
+  dict set global_guides $name [guides_of $net]
+}
+
 # PIN ACCESS
 # The repair leaves new cells without access points next to the routed
 # database's, and the router then crashes while it writes them back
-# (dbITerm::setAccessPoint). Every stored access point is dropped, since the
-# router computes pin access again for all cells anyway.
-set access_masters [dict create]
-set last_index -1
-foreach inst [$block getInsts] {
-  dict set access_masters [[$inst getMaster] getName] [$inst getMaster]
-  set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
-  $inst setPinAccessIdx -1
-}
-foreach master [dict values $access_masters] {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set index 0} {$index <= $last_index} {incr index} {
-        $mpin clearPinAccess $index
+# (dbITerm::setAccessPoint). Every stored access point is dropped before each
+# routing round, since the router computes pin access again for all cells.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set last_index -1
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict values $masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $last_index} {incr index} {
+          $mpin clearPinAccess $index
+        }
       }
     }
   }
-}
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
 }
 
 # HELD NETS
@@ -218,50 +329,67 @@ foreach access_point [$block getAccessPoints] {
 # avoids, and loses its guides for that time. Its own wire is detached from
 # it meanwhile, because the router drops the wires of some special nets when
 # it writes its result. Wire, guides and flag are restored after routing.
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held {}
-set held_wires [dict create]
-set held_guides [dict create]
-set held_size 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  lappend held $net
-  incr held_size [$wire length]
-  incr held_size [$wire count]
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    odb::dbGuide_destroy $guide
-  }
-  dict set held_guides [$net getName] $guides
-  set special_wire [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+proc hold_nets {rerouted} {
+  set path_iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set ::held {}
+  set ::held_wires [dict create]
+  set ::held_guides [dict create]
+  set ::held_size 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    lappend ::held $net
+    incr ::held_size [$wire length]
+    incr ::held_size [$wire count]
+    dict set ::held_guides [$net getName] [guides_of $net]
+    set_guides $net {}
+    set special_wire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $special_wire $via [$point x] [$point y] NONE
+        } else {
+          odb::dbSBox_create $special_wire [$shape getTechLayer] \
+            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
-        odb::dbSBox_create $special_wire $via [$point x] [$point y] NONE
-      } else {
-        odb::dbSBox_create $special_wire [$shape getTechLayer] \
-          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
       }
     }
+    $wire detach
+    dict set ::held_wires [$net getName] $wire
+    $net setSpecial
   }
-  $wire detach
-  dict set held_wires [$net getName] $wire
-  $net setSpecial
 }
-puts "eco: [llength $held] nets held as special wiring"
+
+proc release_nets {} {
+  set restored_size 0
+  foreach net $::held {
+    foreach special_wire [$net getSWires] {
+      odb::dbSWire_destroy $special_wire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "eco: the router wired held net [$net getName]"
+    }
+    set wire [dict get $::held_wires [$net getName]]
+    $wire attach $net
+    incr restored_size [$wire length]
+    incr restored_size [$wire count]
+    set_guides $net [dict get $::held_guides [$net getName]]
+  }
+  if {$restored_size != $::held_size} {
+    error "eco: held wires changed in size from $::held_size to $restored_size"
+  }
+}
 
 # DETAILED ROUTING
 # The router runs pass by pass. drt::step_dr takes a row of the router's
@@ -278,18 +406,16 @@ puts "eco: [llength $held] nets held as special wiring"
 # on stubborn tiles, which tries several costs around each marker. Repair
 # stops at the second pass without gain, because on this block every pass
 # after that has left the count as it was.
-set droute_log $report_dir/5_eco_droute.log
-set droute_start [clock seconds]
-set failed [catch {
-  tee -file $droute_log [list detailed_route -output_drc $report_dir/5_eco_drc.rpt \
+proc route_nets {log report} {
+  tee -file $log [list detailed_route -output_drc $report \
     -drc_report_iter_step 1 -verbose 1 -single_step_dr]
-  tee -append -file $droute_log {drt::step_dr 28 0 8 8 32 32 0.95 1 true}
+  tee -append -file $log {drt::step_dr 28 0 8 8 32 32 0.95 1 true}
   set previous [drt::detailed_route_num_drvs]
   set stalled 0
   for {set iteration 1} {$iteration <= $::env(ECO_DR_END_ITER) && $previous > 0 && $stalled < 2} {incr iteration} {
     set offset [expr {-(($iteration - 1) % 7)}]
     set round [expr {($iteration - 1) / 7}]
-    tee -append -file $droute_log [list drt::step_dr 7 $offset 8 [expr {8 * ($round + 1)}] 32 \
+    tee -append -file $log [list drt::step_dr 7 $offset 8 [expr {8 * ($round + 1)}] 32 \
       [expr {16 + 8 * $round}] 0.95 0 false]
     set current [drt::detailed_route_num_drvs]
     if {$current < $previous} {
@@ -298,42 +424,183 @@ set failed [catch {
       incr stalled
     }
   }
-  tee -append -file $droute_log drt::step_end
-} message]
-set droute_seconds [expr {[clock seconds] - $droute_start}]
-if {$failed} {
-  error "eco: detailed routing stopped with $message, see $droute_log"
+  tee -append -file $log drt::step_end
+  return $previous
 }
 
-# RESTORE HELD NETS
-set restored_size 0
-foreach net $held {
-  foreach special_wire [$net getSWires] {
-    odb::dbSWire_destroy $special_wire
+# CHECK AGAINST HELD WIRES
+# The router does not check corner spacing (M2.S.6, M3.S.6) against special
+# wiring, so a rerouted net can end diagonally too close to a held one. With
+# the held nets restored, the database is checked by drt::check_drc in
+# vertical strips in a session of its own, which keeps its memory under
+# 20 GB. The check also reports markers on one net alone and some between held
+# nets (27 corner spacings on the routed database) that the router and
+# sign-off, which read the wires from a DEF, do not see. Only markers between
+# two signal nets of which one was rerouted count.
+set script_dir [file dirname [info script]]
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
   }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    error "eco: the router wired held net [$net getName]"
+  if {$net eq "NULL"} {
+    error "eco: a marker names net $name, which the database does not have"
   }
-  set wire [dict get $held_wires [$net getName]]
-  $wire attach $net
-  incr restored_size [$wire length]
-  incr restored_size [$wire count]
-  foreach guide [dict get $held_guides [$net getName]] {
-    lassign $guide layer via_layer box congested jumper connected
-    set new_guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $new_guide setIsJumper $jumper
-    $new_guide setIsConnectedToTerm $connected
-  }
+  return $net
 }
-if {$restored_size != $held_size} {
-  error "eco: held wires changed in size from $held_size to $restored_size"
+
+# Markers of a report that touch a rerouted net: their count, the rerouted
+# nets in them and their boxes.
+proc read_markers {report rerouted single} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count 0
+  set nets [dict create]
+  set boxes {}
+  set names {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+      continue
+    }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
+    if {[llength $names] < 2 && !$single} continue
+    set own {}
+    set supply 0
+    foreach name $names {
+      set net [find_net $name]
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } elseif {[dict exists $rerouted [$net getName]]} {
+        lappend own $net
+      }
+    }
+    set names {}
+    if {$supply || ![llength $own]} continue
+    incr count
+    foreach net $own {
+      dict set nets [$net getName] $net
+    }
+    lappend boxes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+  }
+  close $handle
+  return [list $count $nets $boxes]
 }
+
+proc check_rerouted {rerouted report} {
+  set check_db $::flow_dir/5_eco_check.odb
+  write_db $check_db
+  set ::env(CHECK_DB) $check_db
+  set ::env(CHECK_REPORT) $report
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report.log \
+    $::script_dir/eco_check.tcl >@ stdout 2>@ stderr
+  file delete $check_db
+  if {![file exists $report]} {
+    error "eco: the check wrote no report, see $report.log"
+  }
+  return [read_markers $report $rerouted 0]
+}
+
+# ROUTING ROUNDS
+# The first round routes the touched nets. Each later one routes again the
+# rerouted nets of every marker that the router or the check found, on their
+# global guides, with a blockage over each marker so that the router keeps
+# clear of the held wire there. A round whose routing fails gives the nets
+# their wires back and ends the rounds.
+set tech [ord::get_db_tech]
+set droute_log $report_dir/5_eco_droute.log
+set droute_start [clock seconds]
+set rerouted $touched
+set round_summaries {}
+set blockages {}
+set stashed [dict create]
+for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+  clear_pin_access
+  hold_nets $rerouted
+  puts "eco: round $round: [dict size $rerouted] nets rerouted, [llength $blockages] blockages, [llength $held] nets held as special wiring"
+  set failed [catch {route_nets $droute_log.$round $report_dir/5_eco_drc.rpt} router_markers]
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  set blockages {}
+  if {$failed} {
+    if {$round == 1} {
+      error "eco: detailed routing stopped in round 1 with $router_markers, see $droute_log.1"
+    }
+    puts "eco: WARNING: detailed routing stopped in round $round with $router_markers, see $droute_log.$round; the wires of round [expr {$round - 1}] stay"
+    foreach net [concat $held [dict values $rerouted]] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    dict for {name wire} $stashed {
+      $wire attach [$block findNet $name]
+    }
+    release_nets
+    lappend round_summaries "round $round: routing stopped ($router_markers), the wires of the round before kept"
+    break
+  }
+  dict for {name wire} $stashed {
+    odb::dbWire_destroy $wire
+  }
+  set stashed [dict create]
+  release_nets
+
+  lassign [check_rerouted $rerouted $report_dir/5_eco_check.rpt.$round] pairs next boxes
+  lassign [read_markers $report_dir/5_eco_drc.rpt $rerouted 1] router_count router_nets router_boxes
+  set last_markers [expr {$pairs + $router_markers}]
+  lappend round_summaries "round $round: [dict size $rerouted] nets, $router_markers router markers, $pairs markers against held nets"
+  puts "eco: [lindex $round_summaries end]"
+  if {$last_markers == 0 || $round == $::env(ECO_ROUTE_ROUNDS)} break
+
+  # NEXT ROUND
+  set next [dict merge $next $router_nets]
+  dict for {name net} $next {
+    if {![dict exists $global_guides $name]} {
+      error "eco: net $name has no global guides"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      dict set stashed $name $wire
+    }
+    set_guides $net [dict get $global_guides $name]
+  }
+  # A blockage within 0.2 um of a pin of a rerouted net can cut the pin off
+  # (DRT-0206), so such a marker gets none.
+  set pin_boxes {}
+  dict for {name net} $next {
+    foreach iterm [$net getITerms] {
+      set pin_box [$iterm getBBox]
+      lappend pin_boxes [list [expr {[$pin_box xMin] - 200}] [expr {[$pin_box yMin] - 200}] \
+        [expr {[$pin_box xMax] + 200}] [expr {[$pin_box yMax] + 200}]]
+    }
+  }
+  foreach box [concat $boxes $router_boxes] {
+    lassign $box layer x0 y0 x1 y1
+    set near 0
+    foreach pin_box $pin_boxes {
+      lassign $pin_box px0 py0 px1 py1
+      if {$x1 >= $px0 && $x0 <= $px1 && $y1 >= $py0 && $y0 <= $py1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} continue
+    set blockage [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x0 - 5}] [expr {$y0 - 5}] [expr {$x1 + 5}] [expr {$y1 + 5}]]
+    lappend blockages $blockage
+  }
+  set rerouted $next
+}
+set droute_seconds [expr {[clock seconds] - $droute_start}]
 
 # MARKERS
 # Held wires are not checked against each other, so the router reports only
-# markers on rerouted nets. The routed database's markers on other nets stay
-# as they were, and the total after the ECO is estimated from its report.
+# markers on rerouted nets, and the check after each round those between
+# rerouted and held nets. The routed database's markers on other nets stay as
+# they were, and the total after the ECO is estimated from its report.
 proc markers_on_nets {report nets} {
   set count 0
   set handle [open $report]
@@ -354,9 +621,8 @@ set touched_names [dict create]
 foreach name [dict keys $touched] {
   dict set touched_names [string map {\\ {}} $name] 1
 }
-set markers [drc_markers $report_dir/5_eco_drc.rpt]
-set own_markers [markers_on_nets $report_dir/5_eco_drc.rpt $touched_names]
-set marker_summary "$markers DRC markers after detailed routing, $own_markers on rerouted nets"
+set markers $last_markers
+set marker_summary "$markers markers after the last routed round"
 if {[file exists $report_dir/5_route_drc.rpt]} {
   set route_markers [drc_markers $report_dir/5_route_drc.rpt]
   set route_own [markers_on_nets $report_dir/5_route_drc.rpt $touched_names]
@@ -365,15 +631,19 @@ if {[file exists $report_dir/5_route_drc.rpt]} {
 }
 puts "eco: detailed routing took $droute_seconds s"
 puts "eco: $marker_summary"
-# Markers left after the last iteration do not stop the flow, so that sign-off
+# Markers left after the last round do not stop the flow, so that sign-off
 # judges the layout and its DRC check lists them.
 if {$markers} {
-  puts "eco: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_eco_drc.rpt"
+  puts "eco: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_eco_drc.rpt and 5_eco_check.rpt.*"
 }
 
 set handle [open $timing a]
+puts $handle "ECO: $clock_summary"
 puts $handle "ECO: $summary"
-puts $handle "ECO: [llength $held] nets held, detailed routing $droute_seconds s"
+foreach line $round_summaries {
+  puts $handle "ECO: $line"
+}
+puts $handle "ECO: detailed routing and checks $droute_seconds s"
 puts $handle "ECO: $marker_summary"
 puts $handle "Timing after routing is judged on a new extraction of 5_eco.odb (extract.tcl)."
 close $handle
