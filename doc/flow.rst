@@ -436,16 +436,19 @@ wiring, so the ECO of run ``2026-12-20-final`` left 21 such markers between a
 rerouted net and a held one. Routing therefore runs in rounds. After each
 round, ``eco_check.tcl`` checks the whole database with ``drt::check_drc`` in
 a session of its own, in ``ECO_CHECK_STRIPS`` vertical strips to keep its
-memory under 20 GB. The rerouted nets of every marker are routed again in
-the next round, up to ``ECO_ROUTE_ROUNDS`` (4), on the guides that the global
-router gave them, because the detailed router rewrites the guides of the nets
-it routes and stops on such guides (DRT-0218). A routing blockage over each
-marker keeps the new wire clear of the held one, except within 0.2 um of a
-pin of the net, where it cut the pin off (DRT-0206). A round whose routing
-fails gives the nets their wires from the round before and ends the rounds.
+memory under 20 GB. Up to ``ECO_ROUTE_ROUNDS`` rounds, both nets of every
+marker that involves a rerouted net are then routed again as signal nets,
+with their wires and guides, in a session of their own (``eco_round.tcl``).
+A second detailed route in the ECO's own session stopped on guides that it
+did not take (DRT-0218), as ``drt::check_drc`` there reported nothing. On
+the routed database of run ``2026-12-20-final`` the first round left 25
+corner-spacing markers against held nets and a second round 23, because the
+nets routed again meet other held nets, so the default is one round.
 The check also reports markers on single nets and 27 corner spacings between
 held nets on the routed database, which the router and sign-off (reading the
-wires from a DEF) do not report, and those are left out. The stage ends with fill and writes ``5_eco.odb``.
+wires from a DEF) do not report, and those are left out. The last round's
+database is filled in a session of its own (``eco_fill.tcl``) and written as
+``5_eco.odb``.
 
 Placement
 ---------

@@ -70,8 +70,10 @@ ECO_HOLD_MARGIN    ?= 5
 # as it was routed. ECO_DR_END_ITER bounds its repair passes after the first.
 ECO_DR_END_ITER    ?= 10
 # Nets in a marker after a round, from the router or from the check against
-# the held wires, are routed again in the next round.
-ECO_ROUTE_ROUNDS   ?= 4
+# the held wires, are routed again in the next round. A second round left 23
+# of the first round's 25 corner-spacing markers, so one round is run and
+# checked.
+ECO_ROUTE_ROUNDS   ?= 1
 ECO_CHECK_STRIPS   ?= 2
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
 # buffer of their own; sign-off's limit is 60 ps.
@@ -239,7 +241,8 @@ eco: $(FLOW_DIR)/5_eco.odb
 $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl
 	$(call run_openroad,5_route_extract,extract.tcl,EXTRACT_STAGE=5_route)
 
-ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/eco.tcl
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl \
+  $(foreach script,eco eco_procs eco_check eco_round eco_fill,flow/scripts/$(script).tcl)
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
 	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DR_END_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_STRIPS) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 

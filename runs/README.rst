@@ -128,3 +128,15 @@ Liberty with a 10% derate, so every slack here is an estimate.
        the ECO, 7 deck errors
      - 5,241 (routed)
      - 31,984 (routed; 29,507 placed)
+   * - `2026-12-20-eco-rounds <2026-12-20-eco-rounds.rst>`_
+     - 44a028d routed database, ECO scripts of 8c41fe5 and after
+     - ECO trials on the routed database: clock leaf buffers, check and
+       second routing round against held wires
+     - +16.7 (extracted, trial 9)
+     - 0
+     - +2.6 (extracted, FF)
+     - 0
+     - 25 corner-spacing markers against held nets after one round, 21 to
+       23 after a second
+     - not measured
+     - 111 new cells in the ECO

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 read_db $flow_dir/5_route.odb
 read_corner_libraries {slow fast typical}
@@ -262,172 +263,6 @@ set summary [format "cells: %d new, %d removed, %d of another size, %d of anothe
 puts "eco: $summary"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-# The detailed router rewrites the guides of the nets it routes and does not
-# take such guides back (DRT-0218), so the global router's guides are kept
-# for the later rounds.
-proc guides_of {net} {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  return $guides
-}
-
-proc set_guides {net guides} {
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested jumper connected
-    set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
-    $new_guide setIsJumper $jumper
-    $new_guide setIsConnectedToTerm $connected
-  }
-}
-
-set global_guides [dict create]
-dict for {name net} $touched {
-  dict set global_guides $name [guides_of $net]
-}
-
-# PIN ACCESS
-# The repair leaves new cells without access points next to the routed
-# database's, and the router then crashes while it writes them back
-# (dbITerm::setAccessPoint). Every stored access point is dropped before each
-# routing round, since the router computes pin access again for all cells.
-proc clear_pin_access {} {
-  set block [ord::get_db_block]
-  set masters [dict create]
-  set last_index -1
-  foreach inst [$block getInsts] {
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
-    $inst setPinAccessIdx -1
-  }
-  foreach master [dict values $masters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index <= $last_index} {incr index} {
-          $mpin clearPinAccess $index
-        }
-      }
-    }
-  }
-  foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-  }
-}
-
-# HELD NETS
-# The detailed router's first iteration visits every gcell of the die, and
-# in a routed database it treats every existing wire as a net to check, which
-# was on course for over 40 minutes at four threads. Every net that keeps its
-# wires is therefore shown to the router as special wiring, which it only
-# avoids, and loses its guides for that time. Its own wire is detached from
-# it meanwhile, because the router drops the wires of some special nets when
-# it writes its result. Wire, guides and flag are restored after routing.
-proc hold_nets {rerouted} {
-  set path_iterator [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set ::held {}
-  set ::held_wires [dict create]
-  set ::held_guides [dict create]
-  set ::held_size 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    lappend ::held $net
-    incr ::held_size [$wire length]
-    incr ::held_size [$wire count]
-    dict set ::held_guides [$net getName] [guides_of $net]
-    set_guides $net {}
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special_wire $via [$point x] [$point y] NONE
-        } else {
-          odb::dbSBox_create $special_wire [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    dict set ::held_wires [$net getName] $wire
-    $net setSpecial
-  }
-}
-
-proc release_nets {} {
-  set restored_size 0
-  foreach net $::held {
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "eco: the router wired held net [$net getName]"
-    }
-    set wire [dict get $::held_wires [$net getName]]
-    $wire attach $net
-    incr restored_size [$wire length]
-    incr restored_size [$wire count]
-    set_guides $net [dict get $::held_guides [$net getName]]
-  }
-  if {$restored_size != $::held_size} {
-    error "eco: held wires changed in size from $::held_size to $restored_size"
-  }
-}
-
-# DETAILED ROUTING
-# The router runs pass by pass. drt::step_dr takes a row of the router's
-# strategy: worker size in gcells, offset, maze iterations, DRC, marker and
-# fixed-shape costs, marker decay, ripup mode (0 DRC, 1 all) and whether to
-# follow the guides. Route shape cost 8 and marker cost 32 are the router's
-# own. The first pass visits the whole die, and each worker reads every cell
-# and held wire in its box, so workers of 28 gcells (the router's are 7)
-# take less time in all. With marker and fixed-shape costs from the start,
-# that pass left 50 to 65 markers where the stock one left about 300. With 100
-# markers or fewer, a repair pass only opens workers on the guides of nets
-# with markers and takes about a minute; above that, it visits the whole
-# die again. A pass on the guides that removes no marker is followed by one
-# on stubborn tiles, which tries several costs around each marker. Repair
-# stops at the second pass without gain, because on this block every pass
-# after that has left the count as it was.
-proc route_nets {log report} {
-  tee -file $log [list detailed_route -output_drc $report \
-    -drc_report_iter_step 1 -verbose 1 -single_step_dr]
-  tee -append -file $log {drt::step_dr 28 0 8 8 32 32 0.95 1 true}
-  set previous [drt::detailed_route_num_drvs]
-  set stalled 0
-  for {set iteration 1} {$iteration <= $::env(ECO_DR_END_ITER) && $previous > 0 && $stalled < 2} {incr iteration} {
-    set offset [expr {-(($iteration - 1) % 7)}]
-    set round [expr {($iteration - 1) / 7}]
-    tee -append -file $log [list drt::step_dr 7 $offset 8 [expr {8 * ($round + 1)}] 32 \
-      [expr {16 + 8 * $round}] 0.95 0 false]
-    set current [drt::detailed_route_num_drvs]
-    if {$current < $previous} {
-      set previous $current
-    } else {
-      incr stalled
-    }
-  }
-  tee -append -file $log drt::step_end
-  return $previous
-}
-
 # CHECK AGAINST HELD WIRES
 # The router does not check corner spacing (M2.S.6, M3.S.6) against special
 # wiring, so a rerouted net can end diagonally too close to a held one. With
@@ -450,8 +285,8 @@ proc find_net {name} {
   return $net
 }
 
-# Markers of a report that touch a rerouted net: their count, the rerouted
-# nets in them and their boxes.
+# Markers of a report that touch a rerouted net: their count, their nets and
+# their boxes.
 proc read_markers {report rerouted single} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
@@ -466,20 +301,22 @@ proc read_markers {report rerouted single} {
     }
     if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
     if {[llength $names] < 2 && !$single} continue
-    set own {}
+    set own 0
     set supply 0
+    set marker_nets {}
     foreach name $names {
       set net [find_net $name]
+      lappend marker_nets $net
       if {[$net getSigType] in {POWER GROUND}} {
         set supply 1
       } elseif {[dict exists $rerouted [$net getName]]} {
-        lappend own $net
+        set own 1
       }
     }
     set names {}
-    if {$supply || ![llength $own]} continue
+    if {$supply || !$own} continue
     incr count
-    foreach net $own {
+    foreach net $marker_nets {
       dict set nets [$net getName] $net
     }
     lappend boxes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
@@ -488,14 +325,11 @@ proc read_markers {report rerouted single} {
   return [list $count $nets $boxes]
 }
 
-proc check_rerouted {rerouted report} {
-  set check_db $::flow_dir/5_eco_check.odb
-  write_db $check_db
-  set ::env(CHECK_DB) $check_db
+proc check_rerouted {database rerouted report} {
+  set ::env(CHECK_DB) $database
   set ::env(CHECK_REPORT) $report
   exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report.log \
     $::script_dir/eco_check.tcl >@ stdout 2>@ stderr
-  file delete $check_db
   if {![file exists $report]} {
     error "eco: the check wrote no report, see $report.log"
   }
@@ -503,96 +337,55 @@ proc check_rerouted {rerouted report} {
 }
 
 # ROUTING ROUNDS
-# The first round routes the touched nets. Each later one routes again the
-# rerouted nets of every marker that the router or the check found, on their
-# global guides, with a blockage over each marker so that the router keeps
-# clear of the held wire there. A round whose routing fails gives the nets
-# their wires back and ends the rounds.
-set tech [ord::get_db_tech]
+# The first round routes the touched nets in this session. Each later one
+# routes both nets of every marker that the router or the check found, so
+# that the router sees the two as signal nets, in a session of its own
+# (eco_round.tcl) on the database of the round before. A second detailed
+# route in one session stopped on guides that it did not take (DRT-0218),
+# as drt::check_drc there reported nothing. A round whose routing fails
+# leaves the database of the round before, and ends the rounds.
 set droute_log $report_dir/5_eco_droute.log
 set droute_start [clock seconds]
-set rerouted $touched
 set round_summaries {}
-set blockages {}
-set stashed [dict create]
-for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
-  clear_pin_access
-  hold_nets $rerouted
-  puts "eco: round $round: [dict size $rerouted] nets rerouted, [llength $blockages] blockages, [llength $held] nets held as special wiring"
-  set failed [catch {route_nets $droute_log.$round $report_dir/5_eco_drc.rpt} router_markers]
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-  set blockages {}
-  if {$failed} {
-    if {$round == 1} {
-      error "eco: detailed routing stopped in round 1 with $router_markers, see $droute_log.1"
-    }
-    puts "eco: WARNING: detailed routing stopped in round $round with $router_markers, see $droute_log.$round; the wires of round [expr {$round - 1}] stay"
-    foreach net [concat $held [dict values $rerouted]] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    dict for {name wire} $stashed {
-      $wire attach [$block findNet $name]
-    }
-    release_nets
-    lappend round_summaries "round $round: routing stopped ($router_markers), the wires of the round before kept"
-    break
-  }
-  dict for {name wire} $stashed {
-    odb::dbWire_destroy $wire
-  }
-  set stashed [dict create]
-  release_nets
 
-  lassign [check_rerouted $rerouted $report_dir/5_eco_check.rpt.$round] pairs next boxes
-  lassign [read_markers $report_dir/5_eco_drc.rpt $rerouted 1] router_count router_nets router_boxes
+clear_pin_access
+hold_nets $touched
+puts "eco: round 1: [dict size $touched] nets rerouted, [llength $held] nets held as special wiring"
+set failed [catch {route_nets $droute_log.1 $report_dir/5_eco_drc.rpt.1} router_markers]
+if {$failed} {
+  error "eco: detailed routing stopped in round 1 with $router_markers, see $droute_log.1"
+}
+release_nets
+set database $flow_dir/5_eco_round1.odb
+write_db $database
+set rerouted $touched
+
+for {set round 1} {1} {incr round} {
+  lassign [check_rerouted $database $rerouted $report_dir/5_eco_check.rpt.$round] pairs next
+  lassign [read_markers $report_dir/5_eco_drc.rpt.$round $rerouted 1] router_markers router_nets
   set last_markers [expr {$pairs + $router_markers}]
   lappend round_summaries "round $round: [dict size $rerouted] nets, $router_markers router markers, $pairs markers against held nets"
   puts "eco: [lindex $round_summaries end]"
   if {$last_markers == 0 || $round == $::env(ECO_ROUTE_ROUNDS)} break
 
-  # NEXT ROUND
-  set next [dict merge $next $router_nets]
-  dict for {name net} $next {
-    if {![dict exists $global_guides $name]} {
-      error "eco: net $name has no global guides"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      $wire detach
-      dict set stashed $name $wire
-    }
-    set_guides $net [dict get $global_guides $name]
+  set next_round [expr {$round + 1}]
+  set rerouted [dict merge $next $router_nets]
+  set handle [open $report_dir/5_eco_nets.$next_round w]
+  puts $handle [join [dict keys $rerouted] \n]
+  close $handle
+  set ::env(ROUND_DB_IN) $database
+  set ::env(ROUND_DB_OUT) $flow_dir/5_eco_round$next_round.odb
+  set ::env(ROUND_NETS) $report_dir/5_eco_nets.$next_round
+  set ::env(ROUND_LOG) $droute_log.$next_round
+  set ::env(ROUND_DRC) $report_dir/5_eco_drc.rpt.$next_round
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $droute_log.$next_round.session \
+        $::script_dir/eco_round.tcl >@ stdout 2>@ stderr} message]} {
+    lappend round_summaries "round $next_round: [dict size $rerouted] nets, routing stopped, the database of round $round kept"
+    puts "eco: WARNING: round $next_round stopped ($message), see $droute_log.$next_round"
+    break
   }
-  # A blockage within 0.2 um of a pin of a rerouted net can cut the pin off
-  # (DRT-0206), so such a marker gets none.
-  set pin_boxes {}
-  dict for {name net} $next {
-    foreach iterm [$net getITerms] {
-      set pin_box [$iterm getBBox]
-      lappend pin_boxes [list [expr {[$pin_box xMin] - 200}] [expr {[$pin_box yMin] - 200}] \
-        [expr {[$pin_box xMax] + 200}] [expr {[$pin_box yMax] + 200}]]
-    }
-  }
-  foreach box [concat $boxes $router_boxes] {
-    lassign $box layer x0 y0 x1 y1
-    set near 0
-    foreach pin_box $pin_boxes {
-      lassign $pin_box px0 py0 px1 py1
-      if {$x1 >= $px0 && $x0 <= $px1 && $y1 >= $py0 && $y0 <= $py1} {
-        set near 1
-        break
-      }
-    }
-    if {$near} continue
-    set blockage [odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [expr {$x0 - 5}] [expr {$y0 - 5}] [expr {$x1 + 5}] [expr {$y1 + 5}]]
-    lappend blockages $blockage
-  }
-  set rerouted $next
+  set database $::env(ROUND_DB_OUT)
+  set round $round
 }
 set droute_seconds [expr {[clock seconds] - $droute_start}]
 
@@ -634,7 +427,7 @@ puts "eco: $marker_summary"
 # Markers left after the last round do not stop the flow, so that sign-off
 # judges the layout and its DRC check lists them.
 if {$markers} {
-  puts "eco: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_eco_drc.rpt and 5_eco_check.rpt.*"
+  puts "eco: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_eco_drc.rpt.* and 5_eco_check.rpt.*"
 }
 
 set handle [open $timing a]
@@ -649,8 +442,12 @@ puts $handle "Timing after routing is judged on a new extraction of 5_eco.odb (e
 close $handle
 
 # FILL
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-write_stage 5_eco
+# The last round's database is filled in a session of its own, since this
+# session holds the first round's.
+set ::env(ROUND_DB_IN) $database
+set ::env(ROUND_DB_OUT) $flow_dir/5_eco.odb
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report_dir/5_eco_fill.log \
+  $::script_dir/eco_fill.tcl >@ stdout 2>@ stderr
+foreach round_database [glob -nocomplain $flow_dir/5_eco_round*.odb] {
+  file delete $round_database
+}
