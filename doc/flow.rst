@@ -62,13 +62,15 @@ Stages
      - Global routing of the repaired database, antenna check, detailed
        routing, fill, and a picture of the markers left
    * - ``eco``
-     - ``extract.tcl``, ``eco.tcl``
+     - ``extract.tcl``, ``eco.tcl``, ``eco_procs.tcl``, ``eco_check.tcl``,
+       ``eco_round.tcl``, ``eco_fill.tcl``
      - ``5_route.spef``, ``5_eco.odb``
-     - Extraction of the routed database in a session of its own; slew,
-       setup and hold repair on those parasitics with every unchanged cell
-       locked; detailed routing of the touched nets only, with every other
-       net held as special wiring; fill. With ``ECO=0`` the final views come
-       from ``5_route.odb`` instead
+     - Extraction of the routed database in a session of its own; leaf
+       buffers for flops over the clock slew target at TT; slew, setup and
+       hold repair on those parasitics with every unchanged cell locked;
+       detailed routing of the touched nets only, with every other net held
+       as special wiring, and a check against the held wires; fill. With
+       ``ECO=0`` the final views come from ``5_route.odb`` instead
    * - ``final``
      - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``
@@ -443,12 +445,15 @@ A second detailed route in the ECO's own session stopped on guides that it
 did not take (DRT-0218), as ``drt::check_drc`` there reported nothing. On
 the routed database of run ``2026-12-20-final`` the first round left 25
 corner-spacing markers against held nets and a second round 23, because the
-nets routed again meet other held nets, so the default is one round.
-The check also reports markers on single nets and 27 corner spacings between
+nets routed again meet other held nets, so the default is one round. A
+round whose routing fails leaves the database of the round before. The
+check also reports markers on single nets and 27 corner spacings between
 held nets on the routed database, which the router and sign-off (reading the
 wires from a DEF) do not report, and those are left out. The last round's
 database is filled in a session of its own (``eco_fill.tcl``) and written as
-``5_eco.odb``.
+``5_eco.odb``. In the release run the ECO left 24 markers that sign-off
+reports (runs/2026-12-20-release.rst), so the routing and DRC checks stay
+open.
 
 Placement
 ---------

@@ -8,10 +8,11 @@ on the west and the integer cluster on the east. Each copy has its own
 behaviour is specified in doc/interface.rst and the implementation in
 doc/plan.rst.
 
-The block is not signed off yet (README). Every figure below comes from run
-``2026-12-20-final`` (RTL 109d14a, flow 049a0cb, runs/2026-12-20-final.rst)
-or from ``make handoff`` on its final database, and each table names its
-source. They will be taken again from the next full run.
+The block is not signed off: the routing and DRC checks stay open on
+corner-spacing markers that the ECO leaves (README). Every figure below
+comes from the release run ``2026-12-20-release`` (RTL 109d14a, flow
+5386b16, runs/2026-12-20-release.rst) or from ``make handoff`` on its final
+database, and each table names its source.
 
 Hand-off views
 --------------
@@ -56,7 +57,7 @@ nothing across the block below M8. M8 and M9 carry only the supply straps.
 Signal pins sit on the die edge. Every edge carries pins, so no edge can
 abut another block without a routing channel.
 
-.. list-table:: Pins by edge (``lsu_early.lef``, run 2026-12-20-final)
+.. list-table:: Pins by edge (``lsu_early.lef``, run 2026-12-20-release)
    :header-rows: 1
 
    * - Edge
@@ -139,7 +140,7 @@ straps south to north (y = 1.071 to 101.529), and all are 1.6 um wide. The
 level above joins them on M9, where the IR figures below take the supply,
 and keeps its own M8 and M9 shapes off them.
 
-.. list-table:: Supply straps (``lsu_early.lef``, run 2026-12-20-final)
+.. list-table:: Supply straps (``lsu_early.lef``, run 2026-12-20-release)
    :header-rows: 1
 
    * - Net
@@ -172,7 +173,7 @@ block goes through a two-flop synchronizer with held data. The block's own
 trees start at the pins, so the top's tree ends at each pin and must allow
 for the insertion below it.
 
-.. list-table:: Clock insertion inside the block, ps (run 2026-12-20-final)
+.. list-table:: Clock insertion inside the block, ps (run 2026-12-20-release)
    :header-rows: 1
 
    * - Clock
@@ -181,14 +182,14 @@ for the insertion below it.
      - Mean at the registers, SS
      - Mean at the registers, FF
    * - ``clk``
-     - 150 to 422
-     - 102 to 239
-     - 426.8
+     - 150 to 433
+     - 102 to 246
+     - 426.9
      - 225.3
    * - ``hclk``
      - 68 to 92
      - 38 to 48
-     - 96.2
+     - 96.1
      - 50.4
 
 The first two columns are the ``min_clock_tree_path`` and
@@ -291,7 +292,7 @@ the clock edge at the clock pin. Clock-to-output is in ps from that edge to
 the port at 4 fF, the models giving the latest arrival only. A group gives
 its worst bit.
 
-.. list-table:: Port arcs, ps (``lsu_early_arcs.rpt``, ``make handoff`` on run 2026-12-20-final)
+.. list-table:: Port arcs, ps (``lsu_early_arcs.rpt``, ``make handoff`` on run 2026-12-20-release)
    :header-rows: 1
 
    * - Port
@@ -339,10 +340,10 @@ its worst bit.
    * - ``fill_valid``
      - hold
      - ``clk``
-     - 181.7
+     - 181.8
      - 289.4
-     - 123.1
-     - 161.0
+     - 123.2
+     - 161.1
    * - ``fill_data``
      - setup
      - ``clk``
@@ -354,43 +355,43 @@ its worst bit.
      - hold
      - ``clk``
      - 278.7
-     - 361.1
+     - 361.2
      - 165.0
      - 192.5
    * - ``haddr``
      - setup
      - ``hclk``
-     - 421.4
-     - 435.3
+     - 421.5
+     - 435.4
      - 225.6
-     - 235.3
+     - 235.4
    * - ``haddr``
      - hold
      - ``hclk``
      - -4.0
-     - 22.1
+     - 22.0
      - 0.4
      - 11.8
    * - ``hwdata``
      - setup
      - ``hclk``
-     - 124.1
-     - 125.1
-     - 48.1
-     - 50.1
+     - 122.1
+     - 123.7
+     - 47.7
+     - 49.5
    * - ``hwdata``
      - hold
      - ``hclk``
-     - 30.6
-     - 55.2
+     - 30.7
+     - 55.1
      - 22.1
-     - 31.9
+     - 31.8
    * - ``early_valid``
      - clock-to-output, latest
      - ``clk``
      - 520.4
-     - 635.0
-     - 280.7
+     - 635.1
+     - 280.8
      - 321.9
    * - ``early_valid``
      - clock-to-output, earliest
@@ -461,7 +462,7 @@ for the top's clock tree.
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-20-final)
+.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-20-release)
    :header-rows: 1
 
    * - Quantity
@@ -486,7 +487,7 @@ Power and IR drop
 The workload is the testbench's sustained run, with its activity from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-20-final)
+.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-20-release)
    :header-rows: 1
 
    * - Rail

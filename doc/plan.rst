@@ -415,8 +415,9 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2:1 with its long side west to east. Its
-size follows from the synthesized netlist at a starting utilization of 53%,
-and doc/flow.rst gives the derivation. For the frozen RTL the core is
+size followed from the synthesized netlist of the frozen RTL at a starting
+utilization of 53%, and the floorplan script has held that outline since
+(doc/flow.rst gives the derivation). For the frozen RTL the core is
 204.336 x 100.440 um and the die 206.496 x 102.600 um (run
 ``2026-12-20-signoff`` in runs/).
 

@@ -140,3 +140,16 @@ Liberty with a 10% derate, so every slack here is an estimate.
        23 after a second
      - not measured
      - 111 new cells in the ECO
+   * - `2026-12-20-release <2026-12-20-release.rst>`_
+     - 109d14a (RTL), 8c41fe5 to routing, 5386b16 for the ECO, sign-off and
+       hand-off (release 1.0)
+     - clean clone to GDS and hand-off views: SIGNOFF OPEN (26 passed; open
+       routing and DRC), TT clock slew now passes
+     - +17.2 (extracted)
+     - 0
+     - +2.6 (extracted, FF)
+     - 0
+     - 0 router markers after routing; 24 corner-spacing markers after
+       the ECO, 8 deck errors
+     - 5,243 (routed)
+     - 31,995 (routed)

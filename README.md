@@ -10,68 +10,80 @@ the east, exchanges lines with the L2 on the north and has its controls and
 counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 850 MHz.
 
-![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-20-final.png)
+![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-20-release.png)
 
 ## Status
 
-The RTL was frozen at commit 33f2aeb, and changed once since for timing
-(109d14a, doc/plan.rst, RTL freeze). The block is **not signed off**. The
-last full run (`2026-12-20-final` in runs/) was built from a clean clone
-beside the project folder, so that signoff compared the lock, and ended in
-SIGNOFF FAIL with 22 checks passed: setup and hold, slew, LVS and every
-functional check now pass, and what is left is the routing and DRC of the
-nets that the ECO rerouted (21 corner-spacing markers) and the clock slew at
-the typical corner on 9 clock pins. Those three stand in `signoff/pending`.
-Slack, electrical and LVS failed in that run only because their old pending
-rows had nothing left to hold, and the rows are gone; `signoff run` on the
-same database with the new file reads SIGNOFF OPEN (26 passed, open
-routing, drc and clocks). The project's own
-scripts all passed. Figures below come from that run (flow and RTL of
-049a0cb, the last rows of `runs/signoff.csv`) unless the row names another.
+The block is **not signed off**. Release 1.0 (below) went out from the best
+routed database, that of run `2026-12-20-release` (flow 5386b16, RTL
+109d14a), whose `make signoff` ended in SIGNOFF OPEN with 26 checks passed.
+Two checks stay open, both on one cause: the ECO reroutes only the nets it
+touches and shows every other net to the detailed router as special wiring,
+against which the router does not check corner spacing. Its result has 24
+corner-spacing markers (11 on M2, 12 on M3, 1 on M4), each between a
+rerouted net and a held one, and the deck finds 8 of them as M2.S.6 and
+M3.S.6 errors. The detailed route before the ECO ended with no marker. Both
+rows stand in `signoff/pending`. Every other check, the project's own
+scripts and the hand-off check passed. Figures below come from that run
+unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | +17.2 ps routed and extracted, TNS 0; -15.4 ps on a fresh global route after repair | 2026-12-20-final |
-| Hold | 8 ps uncertainty | +4.6 ps at FF, +14.6 ps at SS, +8.4 ps at TT | 2026-12-20-final |
-| Slew | 0.32 ns | no pin over at any corner | 2026-12-20-final |
-| Clock slew, TT | 60 ps | 9 of 7,037 clock pins over, worst 89.7 ps | 2026-12-20-final |
-| DRC, LVS | no error beyond a stock block's | LVS passes; detailed route ended with 0 markers, the ECO left 21 corner-spacing markers and 7 deck errors (M2.S.6, M3.S.6) in the windows checked | 2026-12-20-final |
-| Power, IR drop | 2.5% drop | 58.0 mW on the workload, IR check passes | 2026-12-20-final |
-| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-20-final |
-| Load-to-use | at most 5 cycles | 5 | `make function` (workload) |
-| Loads per cycle | 1.0 | 1.00 | `make function` (workload) |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | `make function` |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make function` |
-| Planned size | 52,000 cells (limits) | 26,289 synthesized, 29,507 placed, 31,984 routed (5,241.1 um2) | 2026-12-20-final |
-| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 53.2% at floorplan for 109d14a | 2026-12-20-final |
-| Port registers | within 5% of the period of the mean clock arrival | 37.0 ps off the mean at the slow corner, 21.2 ps at the fast (limit 58.8) | 2026-12-20-final |
-| SLVT share | at most 28% | 6.3% | 2026-12-20-final |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-final |
-| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v and 6_final.v, fails on the fixture | 2026-12-20-final |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +17.2 ps routed and extracted, TNS 0 | 2026-12-20-release (5386b16) |
+| Hold | 8 ps uncertainty | +2.6 ps at FF, +14.6 ps at SS, +8.4 ps at TT | 2026-12-20-release (5386b16) |
+| Slew | 0.32 ns | no pin over at any corner | 2026-12-20-release (5386b16) |
+| Clock slew, TT | 60 ps | 53.0 ps at worst, 0 of 7,037 flop clock pins over | 2026-12-20-release (5386b16) |
+| DRC, LVS | no error beyond a stock block's | LVS passes; 24 corner-spacing markers after the ECO (0 after detailed routing), 8 deck errors (M2.S.6, M3.S.6) in the windows checked | 2026-12-20-release (5386b16) |
+| Power, IR drop | 2.5% drop | 58.05 mW on the workload at TT; drop 2.06% VDD, 2.03% VSS | 2026-12-20-release (5386b16) |
+| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-20-release (5386b16) |
+| Load-to-use | at most 5 cycles | 5 | 2026-12-20-release (5386b16), bench |
+| Loads per cycle | 1.0 | 1.00 | 2026-12-20-release (5386b16), bench |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-20-release (5386b16) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-20-release (5386b16) |
+| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 31,995 placed at the end (5,242.5 um2) | 2026-12-20-release (5386b16) |
+| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 53.2% at floorplan, 57.0% at the end | 2026-12-20-release (5386b16) |
+| Port registers | within 5% of the period of the mean clock arrival | 37.1 ps off the mean at the slow corner, 21.3 ps at the fast (limit 58.8) | 2026-12-20-release (5386b16) |
+| SLVT share | at most 28% | 6.3% | 2026-12-20-release (5386b16) |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-release (5386b16) |
+| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-20-release (5386b16) |
+
+## Release
+
+Version 1.0 is commit 5386b16. Its `make signoff THREADS=10
+ROUTE_THREADS=12`, from a clean clone beside the project folder, gave the
+figures above and built the hand-off views with `make handoff`: the GDS with
+fill and decap cells, an abstract LEF, Liberty models of the functional mode
+at SS and FF, the netlist, the SPEF and the SDC of both modes, all of which
+`check_handoff.py` passed. The clone was built to the detailed route at
+8c41fe5 and moved to 5386b16 for the rest. The changes between the two touch
+only the ECO's scripts, `signoff/pending` and documents, so the stamps kept
+the earlier stages, as runs/2026-12-20-release.rst records.
+`make release` (`signoff run --release`) on the same database reads
+SIGNOFF FAIL, 27 passed, failed routing and drc, because the release bars
+leave nothing open. doc/integration.rst holds what the core
+integration needs to place four copies, with the bank mapping.
 
 ## Open
 
-- Routing and DRC: the ECO shows every net it keeps to the detailed router
-  as special wiring, so that it routes only the touched nets (199 in 131 s),
-  and the router does not check corner spacing against special wiring. The
-  21 corner-spacing markers and the M2.S.6 and M3.S.6 deck errors each pair
-  a rerouted net with a held one. A detailed-routing pass on the ECO's
-  result with the held nets restored, or a check of it, is the next step.
-- Clock slew at TT: no stage repairs clock pins to 60 ps at the typical
-  corner. The flow's own report lists 20 clock pins over, the worst at an
-  SRAM clock pin, which sign-off leaves out.
-- The ECO's delay cells in front of failing scan inputs re-estimate
-  parasitics from placement after each pass, which replaces the extracted
-  values for the rest of the stage. Nothing was inserted there in the run.
-- The run was built in two steps: to the routed database at 44a028d, then
-  the ECO and sign-off at 049a0cb, whose only flow change is the ECO. The
-  stamps kept every earlier stage, but the run is not one `make signoff`
-  from a single commit.
+- Routing and DRC after the ECO, as above. The attempts so far: per-layer
+  routing adjustments, then opened bank channels, padding kept through
+  legalisation, a lower density and routing to convergence (0 markers
+  before the ECO), then an ECO that reroutes only the touched nets, and in
+  this release a check after the ECO's routing with a second round that
+  routes both nets of every marker as signal nets (21 to 23 of 25 left,
+  runs/2026-12-20-eco-rounds.rst). A full detailed route of the ECO's
+  result from its guides, which closes the route stage in about an hour, is
+  the step not yet tried.
+- The 13 SRAM clock pins read 60.7 to 99.0 ps at TT. They are not flop pins,
+  sign-off leaves them out of its clock check, and their Liberty allows
+  227 ps.
 - Two control mutants survive: the replay queue's refill branch, which no
   port sequence reaches (doc/verification.rst), and a reset of
   `a_victim_read_q` that only a reset shorter than four edges shows.
 - The testbench's own traffic writes x1 to x7 out of program order at some
   seeds other than 1 and 2 (doc/verification.rst).
+- The Liberty models name `VDD` and `VSS` as plain pins without arcs, not
+  as supply pins.
 
 ## Layout
 
@@ -82,6 +94,7 @@ scripts all passed. Figures below come from that run (flow and RTL of
 | `model/` | Python reference model and vector generator, Murphi models in `model/murphi/` |
 | `tests/cases/` | vectors generated by the model, `tests/fixtures/` a netlist with the withdrawn macro |
 | `flow/` | constraints by mode in `flow/constraints/`, Yosys and OpenROAD stage scripts, `flow/flow.mk` |
+| `mk/` | make rules of the own checks and of the hand-off views |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, models, flow, verification, integration |
@@ -104,13 +117,18 @@ make check_floorplan
 make cts            # scan stitching, clock tree, repair at both corners
 make grt            # global route and repair on its parasitics
 make route          # detailed route and fill
-make eco            # extraction, repair and reroute on the routed database
+make eco            # extraction, clock leaf buffers, repair and reroute on the routed database
 make final          # final views, GDS and the layout picture (ECO=0 takes them from 5_route)
-make signoff        # everything to GDS, signoff run and the own checks
+make signoff        # everything to GDS, signoff run, the own checks and the hand-off views
+make handoff        # hand-off views of the final database in build/handoff
+make release        # signoff run --release on the final database
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
 ```
+
+Results repeat exactly only at the same thread counts. The release run used
+`THREADS=10 ROUTE_THREADS=12`.
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for
