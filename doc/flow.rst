@@ -63,7 +63,7 @@ Stages
        routing, fill, and a picture of the markers left
    * - ``eco``
      - ``extract.tcl``, ``eco.tcl``, ``eco_procs.tcl``, ``eco_check.tcl``,
-       ``eco_round.tcl``, ``eco_fill.tcl``
+       ``eco_round.tcl``, ``eco_fill.tcl``, ``eco_route.tcl``
      - ``5_route.spef``, ``5_eco.odb``
      - Extraction of the routed database in a session of its own; leaf
        buffers for flops over the clock slew target at TT; slew, setup and
@@ -454,6 +454,14 @@ database is filled in a session of its own (``eco_fill.tcl``) and written as
 ``5_eco.odb``. In the release run the ECO left 24 markers that sign-off
 reports (runs/2026-12-20-release.rst), so the routing and DRC checks stay
 open.
+
+With ``ECO_ROUTE=full`` the ECO instead routes every signal net again from
+its guides in a session of its own (``eco_route.tcl``), as the route stage
+does, and fills the result. The same route, run by hand on the release
+run's ECO database, took 74 minutes at 10 threads, ended with no marker and
+gave the first database that sign-off passes (setup +9.2 ps, hold +3.6 ps).
+The option has not yet run through ``make signoff``, so ``held`` stays the
+default.
 
 Placement
 ---------

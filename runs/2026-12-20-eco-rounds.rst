@@ -88,9 +88,33 @@ other held neighbours, so the flow runs one round and its check
 six minutes of routing and four of checking at 10 threads; the check of the
 whole die in two strips took 200 s and up to 17 GB.
 
-Not done
---------
+Full detailed route of the ECO's result
+---------------------------------------
 
-A full detailed route of the repaired database from its guides, which the
-route stage closed at 0 markers in 62 minutes, was not tried on the ECO's
-result in this session.
+On the ECO database of the release run (``5_eco.odb`` of
+``2026-12-20-release``, 5386b16), every one of the 33,187 signal wires was
+destroyed, the stored guides were kept, and ``detailed_route`` ran as in the
+route stage (``-droute_end_iter 20``) in a session of its own at 10 threads,
+by hand and outside the flow. The final views, the TT clock report, the GDS
+and ``signoff run`` then ran on it in a scratch clone beside the project
+folder, with an empty pending file.
+
+.. code-block:: text
+
+   detailed route   9,935 / 1,239 / 595 / 13 / 1 / 0 markers, 4,457 s
+   extracted        setup +9.2 ps SS, hold +4.2 ps FF, no slew pin over
+   clock slew, TT   52.4 ps at worst on the flops, 0 over 60
+   odb check        20 corner spacings, none of them reported by the router
+   sign-off         SIGNOFF PASS lsu_early: 29 passed; not applicable: frozen,
+                    antenna, rebuilt, levels, faults
+                    setup +9.2 ps SS, hold +3.6 ps FF, routing 0, drc pass,
+                    clock slew 52.4 ps at TT, power 58.05 mW, IR 2.06%
+
+The stored guides of the routed nets are taken back here, in a session of
+its own, where a second detailed route in the ECO's session stopped on them.
+The whole route takes about as long as the route stage, and setup loses
+8.0 ps against the ECO's incremental routing (+17.2 ps). This is the first
+database of the block that sign-off passes, but it was built by hand from
+the release run's ECO database and checked in a scratch clone, not by
+``make signoff``. ``ECO_ROUTE=full`` puts the same route into the ECO
+stage; it has not yet run through ``make signoff``.

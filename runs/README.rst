@@ -153,3 +153,14 @@ Liberty with a 10% derate, so every slack here is an estimate.
        the ECO, 8 deck errors
      - 5,243 (routed)
      - 31,995 (routed)
+   * - `2026-12-20-eco-rounds <2026-12-20-eco-rounds.rst>`_, full route
+     - 5386b16 ECO database, routed again by hand
+     - full detailed route of the ECO's result from its guides, final views
+       and sign-off in a scratch clone: SIGNOFF PASS (29 passed)
+     - +9.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router markers, sign-off routing and DRC pass
+     - 5,243 (routed)
+     - 31,995 (routed)

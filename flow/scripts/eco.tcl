@@ -336,6 +336,30 @@ proc check_rerouted {database rerouted report} {
   return [read_markers $report $rerouted 0]
 }
 
+# FULL ROUTE
+# With ECO_ROUTE=full every signal net is routed again from its guides in a
+# session of its own (eco_route.tcl), as in the route stage, since routing
+# against held wires leaves corner-spacing markers.
+if {$::env(ECO_ROUTE) eq "full"} {
+  clear_pin_access
+  set ::env(ROUND_DB_IN) $flow_dir/5_eco_repaired.odb
+  set ::env(ROUND_DB_OUT) $flow_dir/5_eco.odb
+  set ::env(ROUND_DRC) $report_dir/5_eco_drc.rpt
+  write_db $::env(ROUND_DB_IN)
+  set droute_start [clock seconds]
+  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report_dir/5_eco_route.log \
+    $script_dir/eco_route.tcl >@ stdout 2>@ stderr
+  file delete $::env(ROUND_DB_IN)
+  set handle [open $timing a]
+  puts $handle "ECO: $clock_summary"
+  puts $handle "ECO: $summary"
+  puts $handle [format "ECO: every signal net routed again in %d s, %d DRC markers" \
+    [expr {[clock seconds] - $droute_start}] [drc_markers $report_dir/5_eco_drc.rpt]]
+  puts $handle "Timing after routing is judged on a new extraction of 5_eco.odb (extract.tcl)."
+  close $handle
+  exit
+}
+
 # ROUTING ROUNDS
 # The first round routes the touched nets in this session. Each later one
 # routes both nets of every marker that the router or the check found, so
