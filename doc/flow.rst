@@ -455,13 +455,13 @@ database is filled in a session of its own (``eco_fill.tcl``) and written as
 reports (runs/2026-12-20-release.rst), so the routing and DRC checks stay
 open.
 
-With ``ECO_ROUTE=full`` the ECO instead routes every signal net again from
-its guides in a session of its own (``eco_route.tcl``), as the route stage
-does, and fills the result. The same route, run by hand on the release
-run's ECO database, took 74 minutes at 10 threads, ended with no marker and
-gave the first database that sign-off passes (setup +9.2 ps, hold +3.6 ps).
-The option has not yet run through ``make signoff``, so ``held`` stays the
-default.
+With ``ECO_ROUTE=full``, the default, the ECO instead routes every signal
+net again from its guides in a session of its own at ``ROUTE_THREADS``
+(``eco_route.tcl``), as the route stage does, and fills the result; the
+rounds above then do not run, and ``ECO_ROUTE=held`` selects them. The same
+route, run by hand on the release run's ECO database, took 74 minutes at 10
+threads, ended with no marker and gave the first database that sign-off
+passes (setup +9.2 ps, hold +3.6 ps).
 
 Placement
 ---------

@@ -75,10 +75,10 @@ ECO_DR_END_ITER    ?= 10
 # checked.
 ECO_ROUTE_ROUNDS   ?= 1
 ECO_CHECK_STRIPS   ?= 2
-# held routes only the touched nets against the others held as special
-# wiring; full routes every signal net again from its guides, which gave the
-# first database that sign-off passes but has not run through make signoff.
-ECO_ROUTE          ?= held
+# full routes every signal net again from its guides, in a session of its own
+# at ROUTE_THREADS; held routes only the touched nets against the others held
+# as special wiring, which left corner-spacing markers between the two.
+ECO_ROUTE          ?= full
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
 # buffer of their own; sign-off's limit is 60 ps.
 ECO_CLOCK_SLEW     ?= 55
@@ -93,7 +93,7 @@ FILL_CELLS         ?= $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx
 SCAN_STITCHED ?= 1
 
 FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' \
-  KIT_DIR='$(KIT_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' \
+  KIT_DIR='$(KIT_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' ROUTE_THREADS='$(ROUTE_THREADS)' \
   RTL_FILES='$(RTL_FILES)' SDC_FUNC='$(SDC_FUNC)' SDC_SHIFT='$(SDC_SHIFT)' SRAMS='$(SRAMS)' \
   CLOCK_PERIOD='$(CLOCK_PERIOD)' SYNTH_VT='$(SYNTH_VT)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   ABC_DRIVER_CELL='$(ABC_DRIVER_CELL)' ABC_LOAD_IN_FF='$(ABC_LOAD_IN_FF)' \
@@ -248,7 +248,7 @@ $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl \
   $(foreach script,eco eco_procs eco_check eco_round eco_fill eco_route,flow/scripts/$(script).tcl)
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
-	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DR_END_ITER) $(ECO_ROUTE) $(DR_END_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_STRIPS) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
+	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DR_END_ITER) $(ECO_ROUTE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_STRIPS) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 	$(call run_openroad,5_eco,eco.tcl)

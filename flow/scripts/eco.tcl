@@ -347,7 +347,7 @@ if {$::env(ECO_ROUTE) eq "full"} {
   set ::env(ROUND_DRC) $report_dir/5_eco_drc.rpt
   write_db $::env(ROUND_DB_IN)
   set droute_start [clock seconds]
-  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report_dir/5_eco_route.log \
+  exec openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) -log $report_dir/5_eco_route.log \
     $script_dir/eco_route.tcl >@ stdout 2>@ stderr
   file delete $::env(ROUND_DB_IN)
   set handle [open $timing a]

@@ -76,9 +76,9 @@ integration needs to place four copies, with the bank mapping.
   (74 minutes, 0 markers), reads **SIGNOFF PASS** (29 passed; setup
   +9.2 ps, hold +3.6 ps, clock slew 52.4 ps at TT). It was built by hand and
   checked in a scratch clone, not by `make signoff`
-  (runs/2026-12-20-eco-rounds.rst). `make signoff ECO_ROUTE=full` runs the
-  same route inside the ECO stage and has not been run yet; it is the next
-  step, and its pass would make `full` the default.
+  (runs/2026-12-20-eco-rounds.rst). `ECO_ROUTE=full`, now the default, runs the
+  same route inside the ECO stage; `make signoff` has not yet been run with
+  it.
 - The 13 SRAM clock pins read 60.7 to 99.0 ps at TT. They are not flop pins,
   sign-off leaves them out of its clock check, and their Liberty allows
   227 ps.
@@ -127,7 +127,7 @@ make final          # final views, GDS and the layout picture (ECO=0 takes them 
 make signoff        # everything to GDS, signoff run, the own checks and the hand-off views
 make handoff        # hand-off views of the final database in build/handoff
 make release        # signoff run --release on the final database
-make signoff ECO_ROUTE=full  # the ECO routes every signal net again (not yet run this way)
+make signoff ECO_ROUTE=held  # the ECO reroutes only the touched nets against held wires
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
