@@ -22,8 +22,10 @@ touches and shows every other net to the detailed router as special wiring,
 against which the router does not check corner spacing. Its result has 24
 corner-spacing markers (11 on M2, 12 on M3, 1 on M4), each between a
 rerouted net and a held one, and the deck finds 8 of them as M2.S.6 and
-M3.S.6 errors. The detailed route before the ECO ended with no marker. Both
-rows stand in `signoff/pending`. Every other check, the project's own
+M3.S.6 errors. The detailed route before the ECO ended with no marker.
+`ECO_ROUTE=full`, the default since the release, routes every signal net
+again after the ECO, and `signoff/pending` is empty for it; `make signoff`
+has not yet run at that default. Every other check, the project's own
 scripts and the hand-off check passed. Figures below come from that run
 unless the row names another.
 
