@@ -33,8 +33,8 @@ test or run that covers the fix. Runs are those of the top-level testbench
        SRAMs' typical view keeps its 50 ps hold while the tree runs at less
        than half its slow delay, and 131 of 805 SRAM inputs missed hold
        before repair (worst -29.9 ps). The lead is now set at the fast
-       corner. In runs ``2026-12-20-final`` and ``2026-12-20-release`` (RTL
-       109d14a, the same tree) it is 48.7 to
+       corner. In runs ``2026-12-20-final``, ``2026-12-20-release`` and
+       ``2026-12-21-signoff`` (RTL 109d14a, the same report) it is 48.7 to
        77.5 ps there, within 60 ps +18/-12, and 125 to 204 ps at the slow
        corner; every SRAM input meets hold before repair (worst +35.7 ps),
        and the tree stage inserts 1,906 hold cells in all, against 3,612

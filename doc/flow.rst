@@ -451,9 +451,8 @@ check also reports markers on single nets and 27 corner spacings between
 held nets on the routed database, which the router and sign-off (reading the
 wires from a DEF) do not report, and those are left out. The last round's
 database is filled in a session of its own (``eco_fill.tcl``) and written as
-``5_eco.odb``. In the release run the ECO left 24 markers that sign-off
-reports (runs/2026-12-20-release.rst), so the routing and DRC checks stay
-open.
+``5_eco.odb``. In the release run of version 1.0 the ECO left 24 markers
+that sign-off reports (runs/2026-12-20-release.rst).
 
 With ``ECO_ROUTE=full``, the default, the ECO instead routes every signal
 net again from its guides in a session of its own at ``ROUTE_THREADS``
@@ -461,7 +460,10 @@ net again from its guides in a session of its own at ``ROUTE_THREADS``
 rounds above then do not run, and ``ECO_ROUTE=held`` selects them. The same
 route, run by hand on the release run's ECO database, took 74 minutes at 10
 threads, ended with no marker and gave the first database that sign-off
-passes (setup +9.2 ps, hold +3.6 ps).
+passes (setup +9.2 ps, hold +3.6 ps). In run ``2026-12-21-signoff`` it
+removed 32,987 wires and ended with no marker after six passes
+(10,220 / 1,296 / 737 / 6 / 4 / 0) in 66 minutes at 12 threads, and
+``make signoff`` read SIGNOFF PASS (runs/2026-12-21-signoff.rst).
 
 Placement
 ---------

@@ -8,11 +8,11 @@ on the west and the integer cluster on the east. Each copy has its own
 behaviour is specified in doc/interface.rst and the implementation in
 doc/plan.rst.
 
-The block is not signed off: the routing and DRC checks stay open on
-corner-spacing markers that the ECO leaves (README). Every figure below
-comes from the release run ``2026-12-20-release`` (RTL 109d14a, flow
-5386b16, runs/2026-12-20-release.rst) or from ``make handoff`` on its final
-database, and each table names its source.
+The block is signed off. Every figure below comes from run
+``2026-12-21-signoff`` (RTL 109d14a, flow 1a5344c,
+runs/2026-12-21-signoff.rst) or from ``make handoff`` on its final database,
+and each table names its source. That run ended in SIGNOFF PASS with 28
+checks passed, and the project's own scripts passed with it.
 
 Hand-off views
 --------------
@@ -57,7 +57,7 @@ nothing across the block below M8. M8 and M9 carry only the supply straps.
 Signal pins sit on the die edge. Every edge carries pins, so no edge can
 abut another block without a routing channel.
 
-.. list-table:: Pins by edge (``lsu_early.lef``, run 2026-12-20-release)
+.. list-table:: Pins by edge (``lsu_early.lef``, run 2026-12-21-signoff)
    :header-rows: 1
 
    * - Edge
@@ -140,7 +140,7 @@ straps south to north (y = 1.071 to 101.529), and all are 1.6 um wide. The
 level above joins them on M9, where the IR figures below take the supply,
 and keeps its own M8 and M9 shapes off them.
 
-.. list-table:: Supply straps (``lsu_early.lef``, run 2026-12-20-release)
+.. list-table:: Supply straps (``lsu_early.lef``, run 2026-12-21-signoff)
    :header-rows: 1
 
    * - Net
@@ -173,7 +173,7 @@ block goes through a two-flop synchronizer with held data. The block's own
 trees start at the pins, so the top's tree ends at each pin and must allow
 for the insertion below it.
 
-.. list-table:: Clock insertion inside the block, ps (run 2026-12-20-release)
+.. list-table:: Clock insertion inside the block, ps (run 2026-12-21-signoff)
    :header-rows: 1
 
    * - Clock
@@ -182,15 +182,15 @@ for the insertion below it.
      - Mean at the registers, SS
      - Mean at the registers, FF
    * - ``clk``
-     - 150 to 433
-     - 102 to 246
-     - 426.9
-     - 225.3
+     - 144 to 439
+     - 97 to 254
+     - 424.0
+     - 223.8
    * - ``hclk``
      - 68 to 92
      - 38 to 48
-     - 96.1
-     - 50.4
+     - 95.7
+     - 50.3
 
 The first two columns are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the models, for an ideal edge at the pin.
@@ -292,7 +292,7 @@ the clock edge at the clock pin. Clock-to-output is in ps from that edge to
 the port at 4 fF, the models giving the latest arrival only. A group gives
 its worst bit.
 
-.. list-table:: Port arcs, ps (``lsu_early_arcs.rpt``, ``make handoff`` on run 2026-12-20-release)
+.. list-table:: Port arcs, ps (``lsu_early_arcs.rpt``, ``make handoff`` on run 2026-12-21-signoff)
    :header-rows: 1
 
    * - Port
@@ -305,154 +305,156 @@ its worst bit.
    * - ``win_valid``
      - setup
      - ``clk``
-     - 29.5
-     - -21.6
-     - -11.1
-     - -22.1
+     - 33.9
+     - -17.7
+     - -8.2
+     - -20.0
    * - ``win_valid``
      - hold
      - ``clk``
-     - 166.7
-     - 277.8
-     - 116.9
-     - 156.0
+     - 162.0
+     - 273.6
+     - 113.5
+     - 153.2
    * - ``win_base``
      - setup
      - ``clk``
-     - -149.3
-     - -190.1
-     - -103.7
-     - -109.8
+     - -145.7
+     - -187.5
+     - -100.9
+     - -107.8
    * - ``win_base``
      - hold
      - ``clk``
-     - 236.2
-     - 337.3
-     - 141.7
-     - 178.4
+     - 231.8
+     - 332.9
+     - 138.2
+     - 175.2
    * - ``fill_valid``
      - setup
      - ``clk``
-     - 44.7
-     - -4.4
-     - -9.5
-     - -19.4
+     - 51.0
+     - 1.8
+     - -6.9
+     - -17.3
    * - ``fill_valid``
      - hold
      - ``clk``
-     - 181.8
-     - 289.4
+     - 178.0
+     - 285.9
+     - 120.5
+     - 158.8
+   * - ``fill_data``
+     - setup
+     - ``clk``
+     - -91.9
+     - -131.0
+     - -80.7
+     - -86.1
+   * - ``fill_data``
+     - hold
+     - ``clk``
+     - 278.5
+     - 364.5
+     - 164.7
+     - 194.8
+   * - ``haddr``
+     - setup
+     - ``hclk``
+     - 413.9
+     - 427.6
+     - 221.6
+     - 231.2
+   * - ``haddr``
+     - hold
+     - ``hclk``
+     - -4.5
+     - 21.1
+     - 0.2
+     - 11.4
+   * - ``hwdata``
+     - setup
+     - ``hclk``
      - 123.2
-     - 161.1
-   * - ``fill_data``
-     - setup
-     - ``clk``
-     - -92.8
-     - -129.8
-     - -80.3
-     - -84.2
-   * - ``fill_data``
-     - hold
-     - ``clk``
-     - 278.7
-     - 361.2
-     - 165.0
-     - 192.5
-   * - ``haddr``
-     - setup
-     - ``hclk``
-     - 421.5
-     - 435.4
-     - 225.6
-     - 235.4
-   * - ``haddr``
-     - hold
-     - ``hclk``
-     - -4.0
-     - 22.0
-     - 0.4
-     - 11.8
-   * - ``hwdata``
-     - setup
-     - ``hclk``
-     - 122.1
-     - 123.7
-     - 47.7
-     - 49.5
+     - 123.4
+     - 48.3
+     - 50.1
    * - ``hwdata``
      - hold
      - ``hclk``
-     - 30.7
-     - 55.1
-     - 22.1
-     - 31.8
+     - 30.1
+     - 54.1
+     - 21.5
+     - 31.2
    * - ``early_valid``
      - clock-to-output, latest
      - ``clk``
-     - 520.4
-     - 635.1
-     - 280.8
-     - 321.9
+     - 518.5
+     - 633.6
+     - 278.6
+     - 320.4
    * - ``early_valid``
      - clock-to-output, earliest
      - ``clk``
      -
-     - 552.0
+     - 551.0
      -
-     - 280.7
+     - 279.5
    * - ``early_data``
      - clock-to-output, latest
      - ``clk``
-     - 537.9
-     - 650.3
-     - 288.7
-     - 330.0
+     - 540.0
+     - 653.8
+     - 289.7
+     - 331.6
    * - ``early_data``
      - clock-to-output, earliest
      - ``clk``
      -
-     - 510.1
+     - 510.8
      -
-     - 262.3
+     - 263.6
    * - ``res_valid``
      - clock-to-output, latest
      - ``clk``
-     - 536.8
-     - 652.8
-     - 287.2
-     - 329.0
+     - 531.1
+     - 647.4
+     - 283.5
+     - 325.7
    * - ``res_valid``
      - clock-to-output, earliest
      - ``clk``
      -
-     - 567.1
+     - 561.7
      -
-     - 287.0
+     - 284.2
    * - ``res_data``
      - clock-to-output, latest
      - ``clk``
-     - 574.2
-     - 688.7
-     - 311.5
-     - 354.2
+     - 569.6
+     - 684.2
+     - 309.2
+     - 352.2
    * - ``res_data``
      - clock-to-output, earliest
      - ``clk``
      -
-     - 537.9
+     - 533.4
      -
-     - 281.5
+     - 280.0
 
-We checked the models once by timing the same database with neither
-derate nor input drivers. The block's figures then equal the models' within
-1.1 ps at both corners. With the 5% OCV alone the block reads 7 to 30 ps above the
-models at SS and 4 to 16 ps at FF. The rest of the difference is the
-``BUFx2_ASAP7_75t_R`` at ``clk``, which adds about 86 ps of insertion at SS
-and 27 ps at FF. The later clock lowers the setup figures and raises the
+We checked the models once, on the database and models of run
+2026-12-20-release, by timing that database with neither derate nor input
+drivers. The block's figures then equalled the models' within 1.1 ps at
+both corners. With the 5% OCV alone the block read 7 to 30 ps above the
+models at SS and 4 to 16 ps at FF. The rest of the difference was the
+``BUFx2_ASAP7_75t_R`` at ``clk``, which added about 86 ps of insertion at SS
+and 27 ps at FF. This check has not been repeated on run
+2026-12-21-signoff. The later clock lowers the setup figures and raises the
 hold and clock-to-output figures.
 
 Against the block as it was closed, the models are therefore optimistic for
-hold at the inputs by up to 111 ps at SS and 39 ps at FF, and for
+hold at the inputs by up to 112 ps at SS and 40 ps at FF, and for
 clock-to-output by up to 116 and 43 ps. Their arcs are scalars and do not
 follow the slew at the clock pin, so the top must cover it with margin.
 Hold across the block's edges should therefore be closed by flat timing on
@@ -462,7 +464,7 @@ for the top's clock tree.
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-20-release)
+.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-21-signoff)
    :header-rows: 1
 
    * - Quantity
@@ -480,14 +482,14 @@ Power and IR drop
    * - Leakage, part of the above
      - 1.7 mW
    * - Workload
-     - 27,745 ns at 1.176 ns, 1,610.6 nJ
+     - 27,745 ns at 1.176 ns, 1,610.4 nJ
    * - Four copies
      - 232 mW
 
 The workload is the testbench's sustained run, with its activity from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-20-release)
+.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-21-signoff)
    :header-rows: 1
 
    * - Rail

@@ -164,3 +164,14 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 0 router markers, sign-off routing and DRC pass
      - 5,243 (routed)
      - 31,995 (routed)
+   * - `2026-12-21-signoff <2026-12-21-signoff.rst>`_
+     - 109d14a (RTL), 1a5344c (release 1.1)
+     - clean clone to GDS and hand-off views with the ECO's full route:
+       SIGNOFF PASS (28 passed), every own script passed
+     - +8.0 (extracted)
+     - 0
+     - +2.8 (extracted, FF)
+     - 0
+     - 0 router markers after routing and after the ECO, 0 deck errors
+     - 5,240 (routed)
+     - 31,988 (routed)
