@@ -130,6 +130,17 @@ fail. The hand-off LEF equals that of the release run apart from its
 comments. doc/integration.rst takes its arc, clock, power and IR figures
 from this run.
 
+Release bars
+------------
+
+``make release`` (``signoff run --release``, nothing may be open) on the
+same database, into a folder of its own, reads:
+
+.. code-block:: text
+
+   SIGNOFF PASS lsu_early: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
+
 Not checked
 -----------
 

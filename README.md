@@ -10,80 +10,72 @@ the east, exchanges lines with the L2 on the north and has its controls and
 counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 850 MHz.
 
-![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-20-release.png)
+![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-21-signoff.png)
 
 ## Status
 
-The block is **not signed off**. Release 1.0 (below) went out from the best
-routed database, that of run `2026-12-20-release` (flow 5386b16, RTL
-109d14a), whose `make signoff` ended in SIGNOFF OPEN with 26 checks passed.
-Two checks stay open, both on one cause: the ECO reroutes only the nets it
-touches and shows every other net to the detailed router as special wiring,
-against which the router does not check corner spacing. Its result has 24
-corner-spacing markers (11 on M2, 12 on M3, 1 on M4), each between a
-rerouted net and a held one, and the deck finds 8 of them as M2.S.6 and
-M3.S.6 errors. The detailed route before the ECO ended with no marker.
-`ECO_ROUTE=full`, the default since the release, routes every signal net
-again after the ECO, and `signoff/pending` is empty for it; `make signoff`
-has not yet run at that default. Every other check, the project's own
-scripts and the hand-off check passed. Figures below come from that run
-unless the row names another.
+The block is **signed off**. `make signoff THREADS=10 ROUTE_THREADS=12`,
+run from a clean clone of commit 1a5344c beside the project folder, ended in
+**SIGNOFF PASS** with 28 checks passed and every own script and the hand-off
+check passing (run `2026-12-21-signoff`, RTL 109d14a,
+runs/2026-12-21-signoff.rst). `signoff/pending` is empty. The ECO of that
+commit routes every signal net again after its repair, which removed the 24
+corner-spacing markers that rerouting against held wires had left in
+release 1.0. Later commits change only README.md, doc/ and runs/. Figures
+below come from that run unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | +17.2 ps routed and extracted, TNS 0 | 2026-12-20-release (5386b16) |
-| Hold | 8 ps uncertainty | +2.6 ps at FF, +14.6 ps at SS, +8.4 ps at TT | 2026-12-20-release (5386b16) |
-| Slew | 0.32 ns | no pin over at any corner | 2026-12-20-release (5386b16) |
-| Clock slew, TT | 60 ps | 53.0 ps at worst, 0 of 7,037 flop clock pins over | 2026-12-20-release (5386b16) |
-| DRC, LVS | no error beyond a stock block's | LVS passes; 24 corner-spacing markers after the ECO (0 after detailed routing), 8 deck errors (M2.S.6, M3.S.6) in the windows checked | 2026-12-20-release (5386b16) |
-| Power, IR drop | 2.5% drop | 58.05 mW on the workload at TT; drop 2.06% VDD, 2.03% VSS | 2026-12-20-release (5386b16) |
-| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-20-release (5386b16) |
-| Load-to-use | at most 5 cycles | 5 | 2026-12-20-release (5386b16), bench |
-| Loads per cycle | 1.0 | 1.00 | 2026-12-20-release (5386b16), bench |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-20-release (5386b16) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-20-release (5386b16) |
-| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 31,995 placed at the end (5,242.5 um2) | 2026-12-20-release (5386b16) |
-| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 53.2% at floorplan, 57.0% at the end | 2026-12-20-release (5386b16) |
-| Port registers | within 5% of the period of the mean clock arrival | 37.1 ps off the mean at the slow corner, 21.3 ps at the fast (limit 58.8) | 2026-12-20-release (5386b16) |
-| SLVT share | at most 28% | 6.3% | 2026-12-20-release (5386b16) |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-20-release (5386b16) |
-| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-20-release (5386b16) |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +8.0 ps routed and extracted, TNS 0 | 2026-12-21-signoff (1a5344c) |
+| Hold | 8 ps uncertainty | +2.8 ps at FF, +9.0 ps at SS, +8.4 ps at TT | 2026-12-21-signoff (1a5344c) |
+| Slew | 0.32 ns | no pin over at any corner | 2026-12-21-signoff (1a5344c) |
+| Clock slew, TT | 60 ps | 58.0 ps at worst, 0 of 7,037 flop clock pins over | 2026-12-21-signoff (1a5344c) |
+| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes | 2026-12-21-signoff (1a5344c) |
+| Power, IR drop | 2.5% drop | 58.04 mW on the workload at TT; drop 2.06% VDD, 2.03% VSS | 2026-12-21-signoff (1a5344c) |
+| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-21-signoff (1a5344c) |
+| Load-to-use | at most 5 cycles | 5 | 2026-12-21-signoff (1a5344c), bench |
+| Loads per cycle | 1.0 | 1.00 | 2026-12-21-signoff (1a5344c), bench |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-21-signoff (1a5344c) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-21-signoff (1a5344c) |
+| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 31,988 placed at the end (5,240.2 um2) | 2026-12-21-signoff (1a5344c) |
+| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 53.2% at floorplan, 57.0% at the end | 2026-12-21-signoff (1a5344c) |
+| Port registers | within 5% of the period of the mean clock arrival | 38.1 ps off the mean at the slow corner, 20.2 ps at the fast (limit 58.8) | 2026-12-21-signoff (1a5344c) |
+| SLVT share | at most 28% | 6.2% | 2026-12-21-signoff (1a5344c) |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-21-signoff (1a5344c) |
+| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-21-signoff (1a5344c) |
 
 ## Release
 
-Version 1.0 is commit 5386b16. Its `make signoff THREADS=10
-ROUTE_THREADS=12`, from a clean clone beside the project folder, gave the
-figures above and built the hand-off views with `make handoff`: the GDS with
-fill and decap cells, an abstract LEF, Liberty models of the functional mode
-at SS and FF, the netlist, the SPEF and the SDC of both modes, all of which
-`check_handoff.py` passed. The clone was built to the detailed route at
-8c41fe5 and moved to 5386b16 for the rest. The changes between the two touch
-only the ECO's scripts, `signoff/pending` and documents, so the stamps kept
-the earlier stages, as runs/2026-12-20-release.rst records.
-`make release` (`signoff run --release`) on the same database reads
-SIGNOFF FAIL, 27 passed, failed routing and drc, because the release bars
-leave nothing open. doc/integration.rst holds what the core
+Version 1.1 is commit 1a5344c, the database of run `2026-12-21-signoff`.
+Its `make signoff THREADS=10 ROUTE_THREADS=12`, from a clean clone beside
+the project folder, gave the figures above and built the hand-off views with
+`make handoff`: the GDS with fill and decap cells, an abstract LEF, Liberty
+models of the functional mode at SS and FF, the netlist, the SPEF and the
+SDC of both modes, all of which `check_handoff.py` passed (24 of 24).
+`make release` (`signoff run --release`, nothing may be open) on the same
+database reads SIGNOFF PASS with 29 checks passed. doc/integration.rst holds what the core
 integration needs to place four copies, with the bank mapping.
+
+Version 1.0 (5386b16, run `2026-12-20-release`) was not signed off. Its ECO
+rerouted only the nets it touched, and 24 corner-spacing markers stayed
+(runs/2026-12-20-release.rst).
 
 ## Open
 
-- Routing and DRC after the ECO, as above. The attempts so far: per-layer
-  routing adjustments, then opened bank channels, padding kept through
-  legalisation, a lower density and routing to convergence (0 markers
-  before the ECO), then an ECO that reroutes only the touched nets, and in
-  this release a check after the ECO's routing with a second round that
-  routes both nets of every marker as signal nets (21 to 23 of 25 left).
-  A fifth attempt closes the class: the release run's ECO database, with
-  every signal net routed again from its guides in a session of its own
-  (74 minutes, 0 markers), reads **SIGNOFF PASS** (29 passed; setup
-  +9.2 ps, hold +3.6 ps, clock slew 52.4 ps at TT). It was built by hand and
-  checked in a scratch clone, not by `make signoff`
-  (runs/2026-12-20-eco-rounds.rst). `ECO_ROUTE=full`, now the default, runs the
-  same route inside the ECO stage; `make signoff` has not yet been run with
-  it.
-- The 13 SRAM clock pins read 60.7 to 99.0 ps at TT. They are not flop pins,
-  sign-off leaves them out of its clock check, and their Liberty allows
-  227 ps.
+- Setup closes with 8.0 ps at SS and hold with 2.8 ps at FF. The ECO
+  repairs to 12.6 ps and 5.0 ps on the first route's parasitics, and the
+  full route after it gives every net a new path, which the ECO does not
+  see.
+- The flop clock pins reach 58.0 ps at TT against the 60 ps limit, because
+  the ECO places its leaf buffers on the first route's parasitics and the
+  full route then changes every clock wire.
+- Run `2026-12-21-signoff` differs from run `2026-12-20-release` from the
+  clock tree on (HPWL after `optimize_mirroring` 281,625.1 against
+  281,624.9 um), with the same inputs and thread counts, and the cause was
+  not found. Results have repeated exactly up to placement.
+- The 13 SRAM clock pins read up to 96.9 ps at TT, 11 of them over 60 ps.
+  They are not flop pins, sign-off leaves them out of its clock check, and
+  their Liberty allows 227 ps.
 - Two control mutants survive: the replay queue's refill branch, which no
   port sequence reaches (doc/verification.rst), and a reset of
   `a_victim_read_q` that only a reset shorter than four edges shows.
@@ -135,7 +127,8 @@ make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
 ```
 
-Results repeat exactly only at the same thread counts. The release run used
+Results repeat only at the same thread counts, and run `2026-12-21-signoff`
+did not repeat run `2026-12-20-release` past placement (see Open). Both used
 `THREADS=10 ROUTE_THREADS=12`.
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
