@@ -38,9 +38,11 @@ Stages
 of run ``2026-12-20-release``. The clock-tree database is not. The last
 ``optimize_mirroring`` of ``cts.tcl`` ended at 281,625.1 um of HPWL against
 281,624.9 um in the release run, with the same inputs and thread count, and
-every later stage differs from there. The cause was not found. The two runs
-are therefore not exact repeats, and the flow's claim of repeatable results
-holds only up to placement for this pair.
+every later stage differs from there. A rerun of ``cts.tcl`` by hand on
+the same ``3_scan.odb`` at 10 threads, beside a CI run, gave the release
+run's ``4_cts.odb`` byte for byte (281,624.9 um), so the difference did not
+recur and its cause was not found. The two runs are therefore not exact
+repeats past placement.
 
 Sign-off
 --------

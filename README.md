@@ -71,8 +71,11 @@ rerouted only the nets it touched, and 24 corner-spacing markers stayed
   full route then changes every clock wire.
 - Run `2026-12-21-signoff` differs from run `2026-12-20-release` from the
   clock tree on (HPWL after `optimize_mirroring` 281,625.1 against
-  281,624.9 um), with the same inputs and thread counts, and the cause was
-  not found. Results have repeated exactly up to placement.
+  281,624.9 um), with the same inputs and thread counts. A rerun of
+  `cts.tcl` on the same `3_scan.odb` at 10 threads gave the release run's
+  `4_cts.odb` byte for byte, so the difference did not recur and its cause
+  was not found. Earlier pairs of runs repeated exactly through the
+  detailed route.
 - The 13 SRAM clock pins read up to 96.9 ps at TT, 11 of them over 60 ps.
   They are not flop pins, sign-off leaves them out of its clock check, and
   their Liberty allows 227 ps.
