@@ -342,10 +342,24 @@ hung on it afterwards, so that the SRAMs are clocked ``MACRO_CLOCK_EARLY``
 their hold binds. Each SRAM
 gets a ``BUFx12_ASAP7_75t_R`` of its own, set beside a buffer of the ungated
 ``clk`` tree and fed from that buffer's input net, so that the tree sees one
-small pin and the new buffer drives the 25 fF clock pin. For each SRAM the
-eight candidate taps whose estimated fast latency lies closest to the
-target are tried in turn, and the one whose measured latency came closest is
-kept.
+small pin and the new buffer drives the wire towards the SRAM. That wire is
+up to 80 um long, because the tree's buffers sit in the centre band, and
+with the 25 fF clock pin at its end the SRAM clock pins reached 60.7 to
+96.9 ps at the typical corner (11 of 13 over 60 ps in run
+``2026-12-21-signoff``). A ``MACRO_CLOCK_PIN_BUFFER``
+(``BUFx8_ASAP7_75t_R``) beside each SRAM clock pin, just outside the halo on
+the pin's side, therefore drives the pin, and the long wire ends at its
+input. For each SRAM the eight candidate taps whose estimated fast latency,
+through both buffers, lies closest to the target are tried in turn, and the
+one whose measured latency came closest is kept. The target of each SRAM is
+``MACRO_CLOCK_EARLY`` before the mean fast latency of the flops that launch
+into it, as DR-1 measures the lead, and not before the mean of all flops.
+The second buffer adds about 20 ps, so the taps move up the tree, most of
+them to the first two levels. On the scan database of commit ef46569 the
+pin buffers brought the estimated typical slew at the SRAM clock pins from
+74 to 141 ps down to 29 ps, and the fast-corner lead came out at 48.0 to
+73.7 ps, within the band of DR-1 (60 ps, +18/-12). The taps are few, so a
+lead cannot be set finer than the latency step between two tree levels.
 
 The SDC is then read again with ``::clock_tree_built`` set, and
 ``4_cts_macro_clock.rpt`` records the fast-corner hold slack at every SRAM

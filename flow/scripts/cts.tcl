@@ -114,13 +114,15 @@ report_worst_slack -max
 # MACRO CLOCK TAPS
 # Each SRAM gets a buffer of its own, set beside a clock buffer of the clk
 # tree and fed from that buffer's input net, so that the tree sees one small
-# pin and the new buffer drives the wire to the SRAM. The lead is set at the
-# fast corner, where the SRAMs' 50 ps hold binds, since their typical view
-# keeps that hold while the tree's delays shrink to less than half. The tap
-# is the one whose fast arrival, plus the buffer and the wire, lies closest
-# to MACRO_CLOCK_EARLY before the flops' fast mean. The estimate takes about
-# 20 ps through the buffer and 0.25 ps per um of M5 into the 25 fF clock pin;
-# the best few candidates are then tried and measured.
+# pin and the new buffer drives the wire towards the SRAM. A second buffer
+# beside the SRAM's clock pin takes the 25 fF pin off that wire, which
+# otherwise reached 97 ps of slew at the typical corner over up to 80 um.
+# The lead is set at the fast corner, where the SRAMs' 50 ps hold binds,
+# since their typical view keeps that hold while the tree's delays shrink to
+# less than half. The tap is the one whose fast arrival, plus the two
+# buffers and the wire, lies closest to MACRO_CLOCK_EARLY before the flops'
+# fast mean. The estimate takes about 20 ps through each buffer and 0.25 ps
+# per um of M5; the best few candidates are then tried and measured.
 set taps {}
 foreach inst [$block getInsts] {
   if {![regexp {^BUF} [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]] || [behind_gate $inst]} continue
@@ -139,7 +141,7 @@ proc candidate_taps {inst goal count} {
     lassign $tap net arrival x y
     set distance [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]
     if {$distance > 80.0} continue
-    lappend ranked [list [expr {abs($arrival + 20.0 + 0.25 * $distance - $goal)}] {*}$tap]
+    lappend ranked [list [expr {abs($arrival + 40.0 + 0.25 * $distance - $goal)}] {*}$tap]
   }
   set chosen {}
   foreach tap [lsort -real -index 0 $ranked] {
@@ -150,15 +152,40 @@ proc candidate_taps {inst goal count} {
   return [lrange $chosen 0 [expr {$count - 1}]]
 }
 
-# The SRAM clock pin is 25 fF, so its buffer is the strongest of the tree.
+# The tap buffer is the strongest of the tree, since it drives the long
+# wire. The pin buffer goes just outside the halo on the pin's side, and the
+# legaliser takes it to the nearest free site.
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+set pin_buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_PIN_BUFFER)]
+set pin_buffer_width [$pin_buffer_master getWidth]
+set pin_buffer_offset [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
+set core [$block getCoreArea]
 set macro_buffers {}
 foreach inst $macros {
-  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_[llength $macro_buffers]"]
-  set net [odb::dbNet_create $block "macro_clock_[llength $macro_buffers]"]
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "macro_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
+
+  set pin_buffer [odb::dbInst_create $block $pin_buffer_master "macro_clock_pin_buffer_$index"]
+  [$pin_buffer findITerm A] connect $net
+  set pin_net [odb::dbNet_create $block "macro_clock_pin_$index"]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm Y] connect $pin_net
+  [$inst findITerm clk] connect $pin_net
+  set pin_box [[$inst findITerm clk] getBBox]
+  set macro_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $pin_buffer_offset - $pin_buffer_width}]
+  } else {
+    set x [expr {[$macro_box xMax] + $pin_buffer_offset}]
+  }
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$pin_buffer_master getHeight])}]
+  $pin_buffer setLocation $x $y
+  $pin_buffer setPlacementStatus PLACED
   lappend macro_buffers $buffer
 }
 
@@ -186,7 +213,34 @@ proc hang {buffer tap} {
   }
   $input connect $net
 }
+
+# The lead is held against the flops that launch into each SRAM, as DR-1
+# reads it, and the flops' mean only ranks the candidates. The launching
+# flops are found once the SRAMs are clocked, in the first trial.
+proc driver_latency {inst} {
+  set name [$inst getName]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set latencies {}
+  foreach path_end [find_timing_paths -to $pins -path_delay min -group_path_count [llength $pins] \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set launch [launch_latency $path_end min]
+    if {$launch ne ""} {
+      lappend latencies $launch
+    }
+  }
+  if {![llength $latencies]} {
+    return ""
+  }
+  return [mean $latencies]
+}
+
 set best {}
+set targets {}
 for {set trial 0} {$trial < $trials} {incr trial} {
   foreach buffer $macro_buffers inst $macros {
     set list [dict get $candidates $inst]
@@ -194,11 +248,17 @@ for {set trial 0} {$trial < $trials} {incr trial} {
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  if {$trial == 0} {
+    foreach inst $macros {
+      set drivers [driver_latency $inst]
+      dict set targets $inst [expr {$drivers eq "" ? $target : $drivers - $::env(MACRO_CLOCK_EARLY)}]
+    }
+  }
   foreach buffer $macro_buffers inst $macros {
     set list [dict get $candidates $inst]
     set tap [lindex $list [expr {min($trial, [llength $list] - 1)}]]
     set latency [clock_latency [get_pins "[$inst getName]/clk"] min]
-    set error [expr {abs($latency - $target)}]
+    set error [expr {abs($latency - [dict get $targets $inst])}]
     if {![dict exists $best $inst] || $error < [lindex [dict get $best $inst] 0]} {
       dict set best $inst [list $error $tap $latency]
     }
@@ -208,7 +268,7 @@ foreach buffer $macro_buffers inst $macros {
   lassign [dict get $best $inst] error tap latency
   hang $buffer $tap
   puts [format "cts: %s from %s, %.1f ps fast in trial against a target of %.1f ps" \
-    [$inst getName] [[lindex $tap 0] getName] $latency $target]
+    [$inst getName] [[lindex $tap 0] getName] $latency [dict get $targets $inst]]
 }
 detailed_placement
 estimate_parasitics -placement

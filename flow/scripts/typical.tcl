@@ -14,9 +14,11 @@ foreach sram $::env(SRAMS) {
 set ::clock_tree_built 1
 read_constraints
 read_spef $flow_dir/6_final.spef
-report_worst_slack -max
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# Sign-off judges the flops' clock pins. Clock gates and SRAMs are listed apart.
+# Sign-off judges the flops' clock pins, and the flow holds the SRAMs' to the
+# same limit. Clock gates are listed apart.
 set limit 60.0
 set groups [dict create flops {0 0.0 {} {}} gates {0 0.0 {} {}} srams {0 0.0 {} {}}]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,6 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set groups $group [list $count $worst $worst_pin $over]
 }
 set handle [open $report_dir/6_final_clock_slew.rpt w]
+puts $handle [format "typical corner: setup WNS %.1f ps, hold WNS %.1f ps" $setup_slack $hold_slack]
 foreach group {flops gates srams} {
   lassign [dict get $groups $group] count worst worst_pin over
   puts $handle [format "typical corner, %s: %d clock pins, worst slew %.1f ps at %s, %d above %.0f ps" \
