@@ -8,13 +8,21 @@ include mk/handoff.mk
 CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_J   ?= 8
+BENCH_DIR   ?= build/bench_assert
+SEEDS       ?= 3 13 18 23 31 33 34 36 46 47
+SEEDS_DIR   ?= $(BENCH_DIR)
+SWEEP_SEEDS ?= $(shell seq 1 100)
+SWEEP_DIR   ?= build/seed_sweep
+SIM_JOBS    ?= 4
 
-.PHONY: help ci bench bench_assert function early vectors vectors_check model signoff
+.PHONY: help ci bench bench_assert bench_seeds seed_sweep function early vectors vectors_check model signoff
 
 help:
 	@echo "make ci          what CI runs: bench, flow through placement, early sign-off, checks"
 	@echo "make bench       signoff lock, design and bench checks on the RTL"
 	@echo "make bench_assert testbench with RTL assertions on"
+	@echo "make bench_seeds every bench run at each of SEEDS (default $(SEEDS)), on the bench_assert build"
+	@echo "make seed_sweep  every bench run at seeds 1 to 100 in build/seed_sweep (not in CI)"
 	@echo "make function    bench, coverage and mutants"
 	@echo "make place       flow through global placement and placement repair"
 	@echo "make early       signoff --early on the placed database"
@@ -29,7 +37,15 @@ bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 bench_assert:
-	python3 scripts/run_bench.py --out build/bench_assert
+	python3 scripts/run_bench.py --out $(BENCH_DIR)
+
+# A build in SEEDS_DIR is reused while it is newer than every source.
+bench_seeds:
+	python3 scripts/run_bench.py --out $(SEEDS_DIR) --reuse --parallel $(SIM_JOBS) --seeds $(SEEDS) \
+	  $(if $(BENCH_PLUSARGS),--plusargs "$(BENCH_PLUSARGS)")
+
+seed_sweep:
+	$(MAKE) --no-print-directory bench_seeds SEEDS="$(SWEEP_SEEDS)" SEEDS_DIR=$(SWEEP_DIR)
 
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
@@ -51,7 +67,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture bench_assert xprop_rtl function place check_withdrawn early check_floorplan
+ci: vectors_check check_withdrawn_fixture bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.

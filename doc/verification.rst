@@ -83,8 +83,15 @@ The sign-off bench must not reach into the design, so "at most one valid
 entry per tag" itself is held by the assertion in ``lsu_early_entries``.
 
 The register file is written when a write is reported on ``wb_``. ALU writes
-use lanes 0 and 1 with a delay of zero to three cycles, and every load result
-is reported on lane 2 one cycle after it leaves (two in the violation run).
+use lanes 0 and 1 in turn with a delay of zero to three cycles, and every load
+result is reported on lane 2 one cycle after it leaves (two in the violation
+run). The writes to one register land in program order, as they do in the
+register file of an in-order core. An ALU write whose delay would put it at or
+before an older write to the same register that is still queued therefore
+lands one edge after that write, on its own lane. In the random traffic and in
+the case files the loads write x8 to x31 and the ALU ops x1 to x7, so a load
+and an ALU op never write the same register there. ``+alu_wb_reorder`` drops
+the ordering on purpose and is not in design.json (see Seeds).
 
 Port monitors
 ~~~~~~~~~~~~~
@@ -475,6 +482,79 @@ with ``aux`` 1, which the bench presents only once the fault has left on
 ``python3 model/lsu_model.py --check CASE LOG`` compares the ``RESULT`` lines
 of a run made with ``+trace`` against a case file.
 
+Seeds
+-----
+
+``+seed`` drives the bench's own random traffic, the window distances of the
+program engine and the L2 timing. The sign-off runs use seed 1, except the two
+mixes, whose seed 1 or 2 also names the case file. ``+case`` names the case
+file on its own, so that a mix can run at any seed.
+
+``make bench_seeds SEEDS="..."`` runs every run of design.json at each of the
+seeds on the ``bench_assert`` build, four simulations at a time. A run that
+names its own seed keeps it as ``+case``. The target prints every failing run
+with its seed and first error, then the list of failing seeds, and fails if any
+run failed, crashed, timed out or did not end in ``BENCH PASS``. ``make
+seed_sweep`` does the same for seeds 1 to 100 in build/seed_sweep, with a build
+of its own that is reused while it is newer than every source. The sweep is
+not part of CI.
+
+Before the write-order rule above, the traffic wrote x1 to x7 out of program
+order at some seeds, and the final register check failed on the bench's own
+expectation. The scoreboard found no other error in those runs. We ran the
+ten runs other than the mixes at seeds 1 to 50 on the bench of ef46569 (the
+mixes could not run at other seeds then), and 11 runs failed at ten seeds, each
+with a line such as::
+
+  BENCH FAIL cycle 15470: register x3 holds 75e8470040002800, program order gives 0032dc4040002800
+
+With the rule, every run passes at seeds 1 to 400. All runs are on the RTL of
+ef46569, which is that of 109d14a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Seeds
+     - Runs passed
+     - Failing seeds
+     - Elapsed, four runs at a time
+   * - ef46569, without the mixes
+     - 1 to 50
+     - 489 of 500
+     - 3, 13, 18, 23, 31, 33, 34, 36, 46, 47
+     - not measured
+   * - write order kept, ``make seed_sweep``
+     - 1 to 100
+     - 1,200 of 1,200
+     - none
+     - 557 s build, 151 s of runs
+   * - write order kept, ``make bench_seeds``
+     - 101 to 400
+     - 3,600 of 3,600
+     - none
+     - 641 s of runs
+   * - ``+alu_wb_reorder``, ``make bench_seeds``
+     - 1, 2, 3, 13, 18, 23
+     - 67 of 72
+     - 3, 13, 18, 23
+     - 11 s of runs
+
+The last row shows that the target names the failing seeds and fails (make
+exit 2). It gives the same five failures, at the same cycles and values, as
+the bench of ef46569.
+
+``make ci`` runs ``bench_seeds`` at seeds 3, 13, 18, 23, 31, 33, 34, 36, 46
+and 47, the seeds that failed before, on the build that ``bench_assert`` has
+just made. That adds 120 runs and took 20 to 21 s. The seeds are not in
+design.json, because sign-off takes at most twelve runs and all twelve are in
+use, and a chained run carries only one seed.
+
+The write-order rule leaves the sign-off figures as they were. ``signoff run
+--only lock,design,bench,coverage,mutants`` with this bench passed every run,
+with 98.8% of lines and 98.4% of branches covered and 30 of 30 and 18 of 20
+mutants caught, in 6 min at four jobs.
+
 Not covered
 -----------
 
@@ -503,9 +583,3 @@ Not covered
   have waited at I. The queue therefore empties before its first op reaches
   H again. ``replay_miss`` reaches the second misses of replayed ops but not
   that branch.
-- Seeds other than 1 and 2. The testbench's own random traffic gives ALU
-  writes delays of 0 to 3 cycles on alternating lanes, so two writes to one
-  of x1 to x7 can land in reverse program order, and the final register
-  check then fails on the bench's expectation, not on the block's outputs
-  (seeds 3, 13, 18, 23, 31 and 34 in some runs, on the RTL of 109d14a and
-  of its parent). The sign-off bench runs seeds 1 and 2 only.

@@ -2,8 +2,10 @@
 """Build the testbench with RTL assertions enabled and run every run of design.json."""
 
 import argparse
+import concurrent.futures
 import json
 import pathlib
+import re
 import shlex
 import subprocess
 import sys
@@ -12,8 +14,12 @@ import time
 parser = argparse.ArgumentParser()
 parser.add_argument("--out", default="build/bench_assert")
 parser.add_argument("--rtl", default="rtl", help="folder that replaces rtl/ in the file list")
-parser.add_argument("--jobs", default="4")
+parser.add_argument("--jobs", default="4", help="build threads")
 parser.add_argument("--timeout", type=float, default=120.0)
+parser.add_argument("--seeds", nargs="+", type=int, help="run every run at each of these seeds instead")
+parser.add_argument("--plusargs", default="", help="added to every run")
+parser.add_argument("--parallel", type=int, default=1, help="simulations at a time")
+parser.add_argument("--reuse", action="store_true", help="keep a build that is newer than every source")
 arguments = parser.parse_args()
 
 design = json.loads(pathlib.Path("design.json").read_text())
@@ -23,32 +29,55 @@ out.mkdir(parents=True, exist_ok=True)
 
 rtl = [name.replace("rtl/", f"{arguments.rtl}/", 1) for name in design["files"]]
 models = sorted(str(path) for path in pathlib.Path("tb/models").glob("*.sv"))
+binary = out / "obj" / "bench"
 
 # BUILD
 # signoff's own bench build leaves immediate assertions out, so this build
 # turns them on to hold the RTL's DR-4, DR-9 and DR-10 assertions.
-command = ["verilator", "--binary", "--timing", "--assert", "-j", arguments.jobs,
-           "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
-           "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"],
-           "--x-initial", "unique", "--x-assign", "unique",
-           "-Mdir", str(out / "obj"), "-o", "bench",
-           *models, *rtl, *bench["files"]]
-built = subprocess.run(command, capture_output=True, text=True)
-(out / "build.log").write_text(built.stdout + built.stderr)
-if built.returncode:
-    print(f"BUILD FAILED, see {out / 'build.log'}")
-    sys.exit(1)
+sources = [*models, *rtl, *bench["files"], "design.json", __file__]
+newest = max(pathlib.Path(name).stat().st_mtime for name in sources)
+if arguments.reuse and binary.exists() and binary.stat().st_mtime > newest:
+    print(f"build {binary} is newer than its sources, reused")
+else:
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", arguments.jobs,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ZERODLY",
+               "--timescale", bench.get("timescale", "1ns/1ps"), "--top-module", bench["top"],
+               "--x-initial", "unique", "--x-assign", "unique",
+               "-Mdir", str(out / "obj"), "-o", "bench",
+               *models, *rtl, *bench["files"]]
+    start = time.monotonic()
+    built = subprocess.run(command, capture_output=True, text=True)
+    (out / "build.log").write_text(built.stdout + built.stderr)
+    if built.returncode or not binary.exists():
+        print(f"BUILD FAILED, see {out / 'build.log'}")
+        sys.exit(1)
+    print(f"built in {time.monotonic() - start:.0f} s")
 
-# RUNS
+# RUN LIST
+# At a swept seed a run that names its own seed keeps it as +case, which
+# picks the case file of the mix, and takes the swept seed for the bench's
+# own random numbers and the L2 timing.
 period = design["clocks"][0]["period_ns"]
-failed = []
-total = 0.0
-for plusargs in bench["plusargs"]:
-    name = plusargs.replace("+", "").replace(" ", ",")
-    log = out / f"run.{name}.log"
+seeds = list(dict.fromkeys(arguments.seeds)) if arguments.seeds else None
+jobs = []
+for seed in seeds or [None]:
+    for plusargs in bench["plusargs"]:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        folder = out
+        if seed is not None:
+            plusargs = re.sub(r"\+seed=(\d+)", r"+case=\1", plusargs)
+            name = plusargs.replace("+", "").replace(" ", ",")
+            plusargs += f" +seed={seed}"
+            folder = out / f"seed_{seed}"
+        jobs.append((seed, name, plusargs + " " + arguments.plusargs, folder / f"run.{name}.log"))
+
+
+def run(job):
+    seed, name, plusargs, log = job
+    log.parent.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
     try:
-        done = subprocess.run([str(out / "obj" / "bench"), *shlex.split(plusargs), f"+period_ns={period}"],
+        done = subprocess.run([str(binary), *shlex.split(plusargs), f"+period_ns={period}"],
                               capture_output=True, text=True, timeout=arguments.timeout)
         text = done.stdout + done.stderr
         code = done.returncode
@@ -56,14 +85,36 @@ for plusargs in bench["plusargs"]:
         text = (expired.stdout or b"").decode(errors="replace") + "\nTIMEOUT\n"
         code = -1
     seconds = time.monotonic() - start
-    total += seconds
     log.write_text(text)
     lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
     passed = code == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in text \
         and "Assertion failed" not in text and "%Error" not in text
-    print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {seconds:6.2f} s")
-    if not passed:
-        failed.append(name)
+    first_error = next((line for line in lines if "BENCH FAIL" in line or "%Error" in line
+                        or "Assertion failed" in line or line == "TIMEOUT"),
+                       lines[-1] if lines else "no output")
+    return seed, name, bool(passed), seconds, first_error
 
-print(f"{len(bench['plusargs']) - len(failed)} of {len(bench['plusargs'])} runs passed in {total:.1f} s")
+
+# RUNS
+start = time.monotonic()
+with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.parallel)) as pool:
+    results = list(pool.map(run, jobs))
+elapsed = time.monotonic() - start
+simulated = sum(seconds for _, _, _, seconds, _ in results)
+failed = [(seed, name, error) for seed, name, passed, _, error in results if not passed]
+
+if seeds is None:
+    for _, name, passed, seconds, _ in results:
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<22} {seconds:6.2f} s")
+    print(f"{len(results) - len(failed)} of {len(results)} runs passed in {simulated:.1f} s")
+    sys.exit(1 if failed else 0)
+
+# SEED SUMMARY
+for seed, name, error in failed:
+    print(f"FAIL  seed {seed:<4} {name:<34} {error}")
+failed_seeds = sorted({seed for seed, _, _ in failed})
+print(f"{len(seeds) - len(failed_seeds)} of {len(seeds)} seeds passed, "
+      f"{len(results) - len(failed)} of {len(results)} runs, {simulated:.0f} s of runs in {elapsed:.0f} s")
+if failed_seeds:
+    print("failing seeds: " + " ".join(str(seed) for seed in failed_seeds))
 sys.exit(1 if failed else 0)

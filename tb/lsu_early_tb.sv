@@ -16,6 +16,7 @@ module lsu_early_tb;
   logic  hclk;
   string test;
   int    seed;
+  int    case_number;    // mix case file, the seed unless +case is given
 
   initial begin
     clk = 0;
@@ -432,6 +433,16 @@ module lsu_early_tb;
     wb_queue.push_back('{edge_number: edge_number, lane: lane, register: register, value: value});
   endfunction
 
+  // The register file takes the writes to one register in program order, so
+  // an ALU write that its delay would put on or before an older queued write
+  // to the same register lands one edge after it instead.
+  function automatic longint after_queued_writes(logic [4:0] register, longint edge_number);
+    foreach (wb_queue[i])
+      if (wb_queue[i].register == register && wb_queue[i].edge_number >= edge_number)
+        edge_number = wb_queue[i].edge_number + 1;
+    return edge_number;
+  endfunction
+
   // Value of every register once the queued writes have landed
   function automatic void settle_expect();
     for (int r = 0; r < 32; r++)
@@ -825,6 +836,7 @@ module lsu_early_tb;
   int     win_ahead_max;
   int     win_ahead;
   int     alu_lane;
+  bit     alu_wb_reorder;        // breaks the write order on purpose, to show what the bench then finds
   logic [63:0] final_value [logic [4:0]];
 
   function automatic void engine_abort();
@@ -881,6 +893,7 @@ module lsu_early_tb;
     int alu_budget;
     bit train_used;
     int low;
+    longint alu_edge;
 
     if (iss_busy && iss_captured) begin
       iss_busy = 0;
@@ -917,7 +930,10 @@ module lsu_early_tb;
         alu_budget--;
         reg_arch[op.dst] = op.data;
         rf_expect[op.dst] = op.data;
-        schedule_wb(alu_lane, op.dst, op.data, cycle + 1 + op.aux);
+        alu_edge = cycle + 1 + op.aux;
+        if (!alu_wb_reorder)
+          alu_edge = after_queued_writes(op.dst, alu_edge);
+        schedule_wb(alu_lane, op.dst, op.data, alu_edge);
         alu_lane = 1 - alu_lane;
         ip++;
       end else if (op.kind == OP_TRAIN) begin
@@ -4129,6 +4145,9 @@ module lsu_early_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("case=%d", case_number))
+      case_number = seed;
+    alu_wb_reorder = $test$plusargs("alu_wb_reorder");
     bench_random = new(64'(seed) * 64'h1000_0001 + 64'd77);
     tag_counter = 0;
     background_on = 0;
@@ -4171,7 +4190,7 @@ module lsu_early_tb;
       "reset_ahb":       test_reset_ahb();
       "ahb":             test_ahb();
       "parity":          test_parity();
-      "mix":             test_case($sformatf("mix_%0d", seed), 200000);
+      "mix":             test_case($sformatf("mix_%0d", case_number), 200000);
       "workload":        test_workload();
       "precise":         test_precise();
       "fault_store":     test_fault_store();
