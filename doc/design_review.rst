@@ -263,10 +263,11 @@ directed cases of its own, and found no fault in the change.
 A STALE op uses a pipe slot, two macro reads and a pseudo-LRU touch that a
 held-back entry did not, and a PC whose base is rewritten in the grant cycle
 is not counted as a predictor failure. The same review found that the
-testbench's own traffic can write one of x1 to x7 twice with the writes
+testbench's own traffic could write one of x1 to x7 twice with the writes
 landing out of program order, so at some seeds other than 1 and 2 the final
-register check fails on both this commit and its parent
-(doc/verification.rst lists it).
+register check failed on both this commit and its parent. The bench now
+keeps those writes in program order, and every run passes at seeds 1 to 400
+(doc/verification.rst, Seeds).
 
 The RTL assertions are evaluated by ``scripts/run_bench.py``, which builds
 the testbench with assertions on. The sign-off bench build leaves them out.
