@@ -47,7 +47,7 @@ Stages
      - ``3_scan.odb``, ``3_scan.v``
      - Scan chains stitched by placement, legalization and electrical repair
    * - ``cts``
-     - ``cts.tcl``
+     - ``cts.tcl``, ``cts_mirror.tcl``
      - ``4_cts.odb``
      - Clock trees, SRAM clock taps, setup repair at the slow corner and
        hold repair at the fast corner
@@ -62,15 +62,14 @@ Stages
      - Global routing of the repaired database, antenna check, detailed
        routing, fill, and a picture of the markers left
    * - ``eco``
-     - ``extract.tcl``, ``eco.tcl``, ``eco_procs.tcl``, ``eco_check.tcl``,
-       ``eco_round.tcl``, ``eco_fill.tcl``, ``eco_route.tcl``
+     - ``extract.tcl``, ``eco.tcl``, ``eco_procs.tcl``, ``eco_route.tcl``
      - ``5_route.spef``, ``5_eco.odb``
-     - Extraction of the routed database in a session of its own; leaf
-       buffers for flops over the clock slew target at TT; slew, setup and
-       hold repair on those parasitics with every unchanged cell locked;
-       detailed routing of the touched nets only, with every other net held
-       as special wiring, and a check against the held wires; fill. With
-       ``ECO=0`` the final views come from ``5_route.odb`` instead
+     - Rounds of extraction in a session of their own, then leaf buffers
+       for flops over the clock slew target at TT, slew, setup and hold
+       repair on those parasitics with every unchanged cell locked, and
+       detailed routing of the touched nets among the routed ones, until
+       the margins hold. With ``ECO=0`` the final views come from
+       ``5_route.odb`` instead
    * - ``final``
      - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``
@@ -380,6 +379,21 @@ needs a hold cell at the fast corner. The report
 ``4_cts_clock.rpt`` gives the latency spread of the flops of each clock and
 that of the registers on port paths against the mean.
 
+The stage ends with ``optimize_mirroring`` in a session of its own
+(``cts_mirror.tcl``), which reads the tree's database and writes
+``4_cts.odb``, so the stage's reports show the placement before mirroring.
+The command visits its nets in an order that follows their addresses, ties
+in wire length kept as they come. At the end of the tree's session its
+result followed the session's allocation history. Of three clean runs of
+the same content, two ended at 281,624.9 um of HPWL and one at 281,625.1 um,
+and every later stage differed. Runs of ``cts.tcl`` on one scan database
+split the same way by clone folder and environment, while the input to the
+mirroring was the same byte for byte. Turning off address-space
+randomisation (``setarch -R``) changed nothing, since a shift of the whole
+heap keeps the order, and a fixed environment moved the split to other
+folders without removing it. The mirroring alone, in a fresh session on the
+database written before it, gave one result in every folder tried.
+
 Routing and final views
 -----------------------
 
@@ -424,60 +438,54 @@ a LEF only and stay empty cells (black boxes).
 ECO on the routed database
 --------------------------
 
-The ECO works on the routed database with the parasitics that OpenRCX
-extracts from it in a session of its own. The SPEF is read into the slow,
-fast and typical corners, and nets that the ECO changes are estimated from
-placement.
+The ECO holds the extraction of the wires that sign-off reads to the flow's
+margins: setup and hold slack of at least ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN`` (5 ps each) at every corner, flop clock pins at most
+``ECO_CLOCK_SLEW`` (55 ps) at the typical corner, against sign-off's 60 ps,
+and no pin over 320 ps. It runs in rounds. Each round reads a routed
+database with the parasitics that OpenRCX extracted from it in a session of
+its own, into the slow, fast and typical corners. If the margins hold, the
+round ends and that database becomes ``5_eco.odb``. Otherwise it repairs
+and routes again, and the next round starts from the new extraction. The
+first round reads ``5_route.odb``. After ``ECO_ROUNDS`` (3) repairs, a last
+extraction is reported, and a miss is written to ``5_eco.missed`` and
+printed, while the stage goes on so that sign-off judges the layout.
 
 Sign-off holds the clock pins of the flops to 60 ps at the typical corner,
 which neither the tree builder nor ``repair_design`` looks at. Every flop
-whose clock pin is over ``ECO_CLOCK_SLEW`` (55 ps) is moved, with the other
-such flops of its leaf, to a new ``BUFx8_ASAP7_75t_R`` placed at the flop
-nearest their centre. On this block those leaves drive flops beyond a bank
-from a buffer in the centre band. Clock gates are left alone, because a
-buffer ahead of a gate delays its whole branch.
+whose clock pin is over ``ECO_CLOCK_SLEW`` is moved, with the other such
+flops of its leaf, to a new ``BUFx8_ASAP7_75t_R`` placed at the flop nearest
+their centre. On this block those leaves drive flops beyond a bank from a
+buffer in the centre band. Clock gates are left alone, because a buffer
+ahead of a gate delays its whole branch.
 
 ``repair_design`` then holds every pin to 320 ps with 5% to spare, and
 ``repair_timing`` repairs setup with ``ECO_SETUP_MARGIN`` and hold with
-``ECO_HOLD_MARGIN`` (5 ps each), with the kit's delay buffers allowed. Every
-cell that keeps its place and master is locked while the new and resized
-cells are legalised.
+``ECO_HOLD_MARGIN``, with the kit's delay buffers allowed. Nets that the
+repair changes are estimated from placement and every other net keeps its
+extracted values. Every cell that keeps its place and master is locked
+while the new and resized cells are legalised.
 
-Only the nets that changed are routed again. The global router keeps the
-stored guides and routes the touched nets incrementally. For detailed
-routing, every other net is shown to the router as special wiring, which it
-avoids but does not rip up or check, and gets its own wire back afterwards.
-The router does not check corner spacing (M2.S.6 and M3.S.6) against special
-wiring, so the ECO of run ``2026-12-20-final`` left 21 such markers between a
-rerouted net and a held one. Routing therefore runs in rounds. After each
-round, ``eco_check.tcl`` checks the whole database with ``drt::check_drc`` in
-a session of its own, in ``ECO_CHECK_STRIPS`` vertical strips to keep its
-memory under 20 GB. Up to ``ECO_ROUTE_ROUNDS`` rounds, both nets of every
-marker that involves a rerouted net are then routed again as signal nets,
-with their wires and guides, in a session of their own (``eco_round.tcl``).
-A second detailed route in the ECO's own session stopped on guides that it
-did not take (DRT-0218), as ``drt::check_drc`` there reported nothing. On
-the routed database of run ``2026-12-20-final`` the first round left 25
-corner-spacing markers against held nets and a second round 23, because the
-nets routed again meet other held nets, so the default is one round. A
-round whose routing fails leaves the database of the round before. The
-check also reports markers on single nets and 27 corner spacings between
-held nets on the routed database, which the router and sign-off (reading the
-wires from a DEF) do not report, and those are left out. The last round's
-database is filled in a session of its own (``eco_fill.tcl``) and written as
-``5_eco.odb``. In the release run of version 1.0 the ECO left 24 markers
-that sign-off reports (runs/2026-12-20-release.rst).
+Only the nets that changed lose their wires. The global router keeps the
+stored guides and routes the touched nets incrementally. The detailed
+router then runs in a session of its own (``eco_route.tcl``), where every
+other net is read with its wire as an ordinary routed net. Its first three
+passes route only the nets without a wire, and the passes after them repair
+markers with every net as a signal net, so that a neighbour of a touched
+net may be routed again and every spacing rule, corner spacing included, is
+checked between old and new wires. ``ECO_ROUTE=full`` instead removes every
+signal wire and routes the whole database again after each repair.
 
-With ``ECO_ROUTE=full``, the default, the ECO instead routes every signal
-net again from its guides in a session of its own at ``ROUTE_THREADS``
-(``eco_route.tcl``), as the route stage does, and fills the result; the
-rounds above then do not run, and ``ECO_ROUTE=held`` selects them. The same
-route, run by hand on the release run's ECO database, took 74 minutes at 10
-threads, ended with no marker and gave the first database that sign-off
-passes (setup +9.2 ps, hold +3.6 ps). In run ``2026-12-21-signoff`` it
-removed 32,987 wires and ended with no marker after six passes
-(10,220 / 1,296 / 737 / 6 / 4 / 0) in 66 minutes at 12 threads, and
-``make signoff`` read SIGNOFF PASS (runs/2026-12-21-signoff.rst).
+The rounds replace two earlier schemes. Showing the untouched nets to the
+router as special wiring left corner-spacing markers (M2.S.6 and M3.S.6)
+between rerouted and held nets, 24 of them in the release run of version
+1.0 (runs/2026-12-20-release.rst), because the router does not check that
+rule against special wiring. Routing the whole database again after a
+single repair on the first route's parasitics gave a clean layout, but the
+margins were then whatever the second route happened to give: the repair
+reached +12.6 ps of setup and +5.0 ps of hold on the first route, and the
+full route left +8.0 ps, +2.8 ps at FF and 58.0 ps of clock slew
+(runs/2026-12-21-signoff.rst).
 
 Placement
 ---------

@@ -66,21 +66,15 @@ ROUTING_ADJUSTMENT ?= M2 0.50 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10
 # only stops a run whose markers no longer fall.
 DR_END_ITER        ?= 20
 GRT_SETUP_MARGIN   ?= 0
+# The ECO holds the extraction of the final wires to these margins. A round
+# repairs what misses them and routes again only the nets that it touched,
+# and the next round starts from the new extraction.
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
-# The ECO reroutes only the nets that it touched, with every other net held
-# as it was routed. ECO_DR_END_ITER bounds its repair passes after the first.
-ECO_DR_END_ITER    ?= 10
-# Nets in a marker after a round, from the router or from the check against
-# the held wires, are routed again in the next round. A second round left 23
-# of the first round's 25 corner-spacing markers, so one round is run and
-# checked.
-ECO_ROUTE_ROUNDS   ?= 1
-ECO_CHECK_STRIPS   ?= 2
-# full routes every signal net again from its guides, in a session of its own
-# at ROUTE_THREADS; held routes only the touched nets against the others held
-# as special wiring, which left corner-spacing markers between the two.
-ECO_ROUTE          ?= full
+ECO_ROUNDS         ?= 3
+# incremental keeps every untouched wire; full routes every signal net again
+# from its guides after each repair.
+ECO_ROUTE          ?= incremental
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
 # buffer of their own; sign-off's limit is 60 ps.
 ECO_CLOCK_SLEW     ?= 55
@@ -108,7 +102,7 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
   MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' MACRO_CLOCK_PIN_BUFFER='$(MACRO_CLOCK_PIN_BUFFER)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_DR_END_ITER='$(ECO_DR_END_ITER)' ECO_ROUTE='$(ECO_ROUTE)' ECO_ROUTE_ROUNDS='$(ECO_ROUTE_ROUNDS)' ECO_CHECK_STRIPS='$(ECO_CHECK_STRIPS)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_ROUNDS='$(ECO_ROUNDS)' ECO_ROUTE='$(ECO_ROUTE)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -202,12 +196,13 @@ $(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/3_scan.in
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_DIR)/4_cts.odb
 
-CTS_INPUTS = $(FLOW_DIR)/3_scan.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl
+CTS_INPUTS = $(FLOW_DIR)/3_scan.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/scripts/cts_mirror.tcl
 $(STAMP_DIR)/4_cts.in: $(CTS_INPUTS) FORCE
 	@$(call stamp,$@,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_PIN_BUFFER) $(MACRO_HALO) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.in
 	$(call run_openroad,4_cts,cts.tcl)
+	$(call run_openroad,4_cts_mirror,cts_mirror.tcl)
 
 # GLOBAL ROUTING AND REPAIR
 grt: $(FLOW_DIR)/5_grt.odb
@@ -240,20 +235,33 @@ $(REPORT_DIR)/5_route_drc.png: $(FLOW_DIR)/5_route.odb flow/scripts/markers.py f
 route: $(REPORT_DIR)/5_route_drc.png
 
 # ECO ON THE ROUTED DATABASE
-# The routed database is extracted in a session of its own, and the last
-# setup and hold misses are repaired on those parasitics and rerouted.
+# Each round is repaired on the extraction of the round before, made in a
+# session of its own, and routed again where it changed. The rounds stop
+# when the margins hold, and after ECO_ROUNDS the last one is reported.
 eco: $(FLOW_DIR)/5_eco.odb
 
 $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl
 	$(call run_openroad,5_route_extract,extract.tcl,EXTRACT_STAGE=5_route)
 
-ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl \
-  $(foreach script,eco eco_procs eco_check eco_round eco_fill eco_route,flow/scripts/$(script).tcl)
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) \
+  $(foreach script,load corners extract eco eco_procs eco_route,flow/scripts/$(script).tcl)
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
-	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_DR_END_ITER) $(ECO_ROUTE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_STRIPS) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
+	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_ROUTE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
-	$(call run_openroad,5_eco,eco.tcl)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/5_eco.met $(REPORT_DIR)/5_eco.missed $(FLOW_DIR)/5_eco_round*
+	source=5_route; \
+	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  $(FLOW_ENV) ECO_SOURCE=$$source ECO_ROUND=$$round $(STAGE_TIME) -o $(LOG_DIR)/5_eco_round$$round.time \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/5_eco_round$$round.log flow/scripts/eco.tcl || exit 1; \
+	  if [ -e $(REPORT_DIR)/5_eco.met ] || [ -e $(REPORT_DIR)/5_eco.missed ]; then break; fi; \
+	  source=5_eco_round$$round; \
+	  $(FLOW_ENV) EXTRACT_STAGE=$$source $(STAGE_TIME) -o $(LOG_DIR)/$${source}_extract.time \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/$${source}_extract.log flow/scripts/extract.tcl || exit 1; \
+	done; \
+	if [ -e $(REPORT_DIR)/5_eco.missed ]; then echo "eco: WARNING: margins missed, $$(cat $(REPORT_DIR)/5_eco.missed)"; fi; \
+	cp $(FLOW_DIR)/$$source.odb $@
 
 # FINAL DATABASE, NETLIST AND LAYOUT
 # The layout is streamed by the KLayout Python module.

@@ -23,7 +23,8 @@ proc read_corner_libraries {{corners {slow fast}}} {
 # SCAN LINK HOLD
 # Hold repair buffers a whole driver net, so a scan input whose flop output
 # also feeds a setup-critical path is left failing (RSZ-0064). Such a scan
-# input gets a delay cell of its own, beside its flop.
+# input gets a delay cell of its own, beside its flop. Names already taken
+# by an earlier stage are skipped.
 set ::scan_hold_cells 0
 
 proc mend_scan_hold {margin {estimate 1}} {
@@ -41,6 +42,9 @@ proc mend_scan_hold {margin {estimate 1}} {
       break
     }
     foreach name $pins {
+      while {[[ord::get_db_block] findInst scan_hold_$::scan_hold_cells] ne "NULL"} {
+        incr ::scan_hold_cells
+      }
       set pin [get_pins $name]
       set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
       insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \

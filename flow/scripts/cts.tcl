@@ -362,11 +362,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 50
 mend_scan_hold $::env(HOLD_MARGIN)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
 # REPORTS
+# The reports show the placement before cts_mirror.tcl mirrors cells.
 estimate_parasitics -placement
 set timing $report_dir/4_cts_timing.rpt
 set handle [open $timing w]
@@ -423,4 +423,4 @@ report_cts -out_file $report_dir/4_cts_tree.rpt
 close $handle
 report_cell_usage -verbose -file $report_dir/4_cts_cell_usage.rpt
 
-write_stage 4_cts
+write_stage 4_cts_unmirrored

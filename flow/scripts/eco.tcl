@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 
-read_db $flow_dir/5_route.odb
+set round $::env(ECO_ROUND)
+set source_stage $::env(ECO_SOURCE)
+read_db $flow_dir/$source_stage.odb
 read_corner_libraries {slow fast typical}
 set ::clock_tree_built 1
 read_constraints
@@ -21,7 +23,7 @@ set block [ord::get_db_block]
 remove_fillers
 estimate_parasitics -placement
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $flow_dir/5_route.spef
+  read_spef -corner $corner $flow_dir/$source_stage.spef
 }
 
 # Sign-off holds every pin to 320 ps at both corners, as the Liberty does.
@@ -48,8 +50,10 @@ proc report_corners {file title} {
   close $handle
 }
 
-file delete $timing
-report_corners $timing "Extracted parasitics of the routed database, before the ECO (ps)"
+if {$round == 1} {
+  file delete $timing
+}
+report_corners $timing "Round $round: extracted parasitics of $source_stage.odb, before the repair (ps)"
 report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $timing
 report_checks -scenes fast -path_delay min -group_path_count 20 -format end >> $timing
 report_check_types -max_slew -max_capacitance -violators >> $timing
@@ -110,6 +114,37 @@ proc slow_clock_leaves {target} {
 
 set clock_leaves [slow_clock_leaves $::env(ECO_CLOCK_SLEW)]
 
+# MARGINS
+# A round starts only where the extraction of the wires that sign-off will
+# read misses one of the flow's margins. Hold is taken at every corner.
+set flop_clock_slew 0.0
+set macro_clock_slew 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_clock_slew [expr {max($macro_clock_slew, [typical_slew [get_pins "[$inst getName]/clk"]])}]
+  } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
+    set flop_clock_slew [expr {max($flop_clock_slew, [typical_slew [get_pins "[$inst getName]/CLK"]])}]
+  }
+}
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_pins [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set margins [format "setup %.1f ps (margin %s), hold %.1f ps (margin %s), flop clock slew at typical %.1f ps (at most %s), SRAM clock slew %.1f ps, %d slew or capacitance violations" \
+  $setup_slack $::env(ECO_SETUP_MARGIN) $hold_slack $::env(ECO_HOLD_MARGIN) $flop_clock_slew $::env(ECO_CLOCK_SLEW) $macro_clock_slew $slew_pins]
+set met [expr {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
+  && $flop_clock_slew <= $::env(ECO_CLOCK_SLEW) && $slew_pins == 0}]
+puts "eco: round $round on $source_stage: $margins"
+if {$met || $round > $::env(ECO_ROUNDS)} {
+  set verdict [expr {$met ? "met" : "missed"}]
+  set handle [open $timing a]
+  puts $handle "ECO: $source_stage.odb, margins $verdict: $margins"
+  close $handle
+  set handle [open $report_dir/5_eco.$verdict w]
+  puts $handle "$source_stage $margins"
+  close $handle
+  exit
+}
+
 # REPAIR
 # The global router keeps the guides of the routed database and reroutes
 # only the nets that the repair and the legalisation touch. A whole-die
@@ -152,7 +187,7 @@ dict for {name sinks} $clock_leaves {
   }
   set location [list [expr {double([lindex $nearest 1]) / $dbu}] [expr {double([lindex $nearest 2]) / $dbu}]]
   insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
-    -buffer_name clock_slew_$clock_buffers -net_name clock_slew_net_$clock_buffers
+    -buffer_name clock_slew_${round}_$clock_buffers -net_name clock_slew_net_${round}_$clock_buffers
   set leaf_net [[[lindex $sinks 0 0] findITerm CLK] getNet]
   $leaf_net setSigType CLOCK
   puts [format "eco: %s: %d sinks up to %.1f ps at typical moved to a leaf buffer at %.1f %.1f um" \
@@ -263,215 +298,24 @@ set summary [format "cells: %d new, %d removed, %d of another size, %d of anothe
 puts "eco: $summary"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
 
-# CHECK AGAINST HELD WIRES
-# The router does not check corner spacing (M2.S.6, M3.S.6) against special
-# wiring, so a rerouted net can end diagonally too close to a held one. With
-# the held nets restored, the database is checked by drt::check_drc in
-# vertical strips in a session of its own, which keeps its memory under
-# 20 GB. The check also reports markers on one net alone and some between held
-# nets (27 corner spacings on the routed database) that the router and
-# sign-off, which read the wires from a DEF, do not see. Only markers between
-# two signal nets of which one was rerouted count.
-set script_dir [file dirname [info script]]
-proc find_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  if {$net eq "NULL"} {
-    error "eco: a marker names net $name, which the database does not have"
-  }
-  return $net
-}
-
-# Markers of a report that touch a rerouted net: their count, their nets and
-# their boxes.
-proc read_markers {report rerouted single} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  set nets [dict create]
-  set boxes {}
-  set names {}
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
-      continue
-    }
-    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} continue
-    if {[llength $names] < 2 && !$single} continue
-    set own 0
-    set supply 0
-    set marker_nets {}
-    foreach name $names {
-      set net [find_net $name]
-      lappend marker_nets $net
-      if {[$net getSigType] in {POWER GROUND}} {
-        set supply 1
-      } elseif {[dict exists $rerouted [$net getName]]} {
-        set own 1
-      }
-    }
-    set names {}
-    if {$supply || !$own} continue
-    incr count
-    foreach net $marker_nets {
-      dict set nets [$net getName] $net
-    }
-    lappend boxes [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
-  }
-  close $handle
-  return [list $count $nets $boxes]
-}
-
-proc check_rerouted {database rerouted report} {
-  set ::env(CHECK_DB) $database
-  set ::env(CHECK_REPORT) $report
-  exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report.log \
-    $::script_dir/eco_check.tcl >@ stdout 2>@ stderr
-  if {![file exists $report]} {
-    error "eco: the check wrote no report, see $report.log"
-  }
-  return [read_markers $report $rerouted 0]
-}
-
-# FULL ROUTE
-# With ECO_ROUTE=full every signal net is routed again from its guides in a
-# session of its own (eco_route.tcl), as in the route stage, since routing
-# against held wires leaves corner-spacing markers.
-if {$::env(ECO_ROUTE) eq "full"} {
-  clear_pin_access
-  set ::env(ROUND_DB_IN) $flow_dir/5_eco_repaired.odb
-  set ::env(ROUND_DB_OUT) $flow_dir/5_eco.odb
-  set ::env(ROUND_DRC) $report_dir/5_eco_drc.rpt
-  write_db $::env(ROUND_DB_IN)
-  set droute_start [clock seconds]
-  exec openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) -log $report_dir/5_eco_route.log \
-    $script_dir/eco_route.tcl >@ stdout 2>@ stderr
-  file delete $::env(ROUND_DB_IN)
-  set handle [open $timing a]
-  puts $handle "ECO: $clock_summary"
-  puts $handle "ECO: $summary"
-  puts $handle [format "ECO: every signal net routed again in %d s, %d DRC markers" \
-    [expr {[clock seconds] - $droute_start}] [drc_markers $report_dir/5_eco_drc.rpt]]
-  puts $handle "Timing after routing is judged on a new extraction of 5_eco.odb (extract.tcl)."
-  close $handle
-  exit
-}
-
-# ROUTING ROUNDS
-# The first round routes the touched nets in this session. Each later one
-# routes both nets of every marker that the router or the check found, so
-# that the router sees the two as signal nets, in a session of its own
-# (eco_round.tcl) on the database of the round before. A second detailed
-# route in one session stopped on guides that it did not take (DRT-0218),
-# as drt::check_drc there reported nothing. A round whose routing fails
-# leaves the database of the round before, and ends the rounds.
-set droute_log $report_dir/5_eco_droute.log
-set droute_start [clock seconds]
-set round_summaries {}
-
+# ROUTING
+# The touched nets have lost their wires and every other net keeps its own.
+# The router, in a session of its own, routes the unwired nets first and
+# then repairs its markers with every net as an ordinary signal net, which
+# may reroute neighbours of the touched nets. With ECO_ROUTE=full every
+# signal wire is removed and the whole database routed again.
 clear_pin_access
-hold_nets $touched
-puts "eco: round 1: [dict size $touched] nets rerouted, [llength $held] nets held as special wiring"
-set failed [catch {route_nets $droute_log.1 $report_dir/5_eco_drc.rpt.1} router_markers]
-if {$failed} {
-  error "eco: detailed routing stopped in round 1 with $router_markers, see $droute_log.1"
-}
-release_nets
-set database $flow_dir/5_eco_round1.odb
-write_db $database
-set rerouted $touched
-
-for {set round 1} {1} {incr round} {
-  lassign [check_rerouted $database $rerouted $report_dir/5_eco_check.rpt.$round] pairs next
-  lassign [read_markers $report_dir/5_eco_drc.rpt.$round $rerouted 1] router_markers router_nets
-  set last_markers [expr {$pairs + $router_markers}]
-  lappend round_summaries "round $round: [dict size $rerouted] nets, $router_markers router markers, $pairs markers against held nets"
-  puts "eco: [lindex $round_summaries end]"
-  if {$last_markers == 0 || $round == $::env(ECO_ROUTE_ROUNDS)} break
-
-  set next_round [expr {$round + 1}]
-  set rerouted [dict merge $next $router_nets]
-  set handle [open $report_dir/5_eco_nets.$next_round w]
-  puts $handle [join [dict keys $rerouted] \n]
-  close $handle
-  set ::env(ROUND_DB_IN) $database
-  set ::env(ROUND_DB_OUT) $flow_dir/5_eco_round$next_round.odb
-  set ::env(ROUND_NETS) $report_dir/5_eco_nets.$next_round
-  set ::env(ROUND_LOG) $droute_log.$next_round
-  set ::env(ROUND_DRC) $report_dir/5_eco_drc.rpt.$next_round
-  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $droute_log.$next_round.session \
-        $::script_dir/eco_round.tcl >@ stdout 2>@ stderr} message]} {
-    lappend round_summaries "round $next_round: [dict size $rerouted] nets, routing stopped, the database of round $round kept"
-    puts "eco: WARNING: round $next_round stopped ($message), see $droute_log.$next_round"
-    break
-  }
-  set database $::env(ROUND_DB_OUT)
-  set round $round
-}
-set droute_seconds [expr {[clock seconds] - $droute_start}]
-
-# MARKERS
-# Held wires are not checked against each other, so the router reports only
-# markers on rerouted nets, and the check after each round those between
-# rerouted and held nets. The routed database's markers on other nets stay as
-# they were, and the total after the ECO is estimated from its report.
-proc markers_on_nets {report nets} {
-  set count 0
-  set handle [open $report]
-  foreach line [split [read $handle] \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {[dict exists $nets [string map {\\ {}} $name]]} {
-        incr count
-        break
-      }
-    }
-  }
-  close $handle
-  return $count
-}
-
-set touched_names [dict create]
-foreach name [dict keys $touched] {
-  dict set touched_names [string map {\\ {}} $name] 1
-}
-set markers $last_markers
-set marker_summary "$markers markers after the last routed round"
-if {[file exists $report_dir/5_route_drc.rpt]} {
-  set route_markers [drc_markers $report_dir/5_route_drc.rpt]
-  set route_own [markers_on_nets $report_dir/5_route_drc.rpt $touched_names]
-  append marker_summary [format "; the routed database had %d, %d of them on rerouted nets, so about %d remain" \
-    $route_markers $route_own [expr {$route_markers - $route_own + $markers}]]
-}
-puts "eco: detailed routing took $droute_seconds s"
-puts "eco: $marker_summary"
-# Markers left after the last round do not stop the flow, so that sign-off
-# judges the layout and its DRC check lists them.
-if {$markers} {
-  puts "eco: WARNING: detailed routing left $markers DRC markers, see $report_dir/5_eco_drc.rpt.* and 5_eco_check.rpt.*"
-}
-
+set ::env(ROUND_DB_IN) $flow_dir/5_eco_round${round}_repaired.odb
+set ::env(ROUND_DB_OUT) $flow_dir/5_eco_round$round.odb
+set ::env(ROUND_DRC) $report_dir/5_eco_round${round}_drc.rpt
+write_db $::env(ROUND_DB_IN)
+set droute_start [clock seconds]
+exec openroad -no_init -no_splash -exit -threads $::env(ROUTE_THREADS) -log $report_dir/5_eco_round${round}_route.log \
+  [file dirname [info script]]/eco_route.tcl >@ stdout 2>@ stderr
+file delete $::env(ROUND_DB_IN)
 set handle [open $timing a]
-puts $handle "ECO: $clock_summary"
-puts $handle "ECO: $summary"
-foreach line $round_summaries {
-  puts $handle "ECO: $line"
-}
-puts $handle "ECO: detailed routing and checks $droute_seconds s"
-puts $handle "ECO: $marker_summary"
-puts $handle "Timing after routing is judged on a new extraction of 5_eco.odb (extract.tcl)."
+puts $handle "ECO round $round: $clock_summary"
+puts $handle "ECO round $round: $summary"
+puts $handle [format "ECO round %d: %s routing in %d s, %d DRC markers" $round $::env(ECO_ROUTE) \
+  [expr {[clock seconds] - $droute_start}] [drc_markers $::env(ROUND_DRC)]]
 close $handle
-
-# FILL
-# The last round's database is filled in a session of its own, since this
-# session holds the first round's.
-set ::env(ROUND_DB_IN) $database
-set ::env(ROUND_DB_OUT) $flow_dir/5_eco.odb
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $report_dir/5_eco_fill.log \
-  $::script_dir/eco_fill.tcl >@ stdout 2>@ stderr
-foreach round_database [glob -nocomplain $flow_dir/5_eco_round*.odb] {
-  file delete $round_database
-}

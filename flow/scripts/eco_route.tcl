@@ -1,16 +1,19 @@
 source [file join [file dirname [info script]] load.tcl]
 
-# The repaired database routed again as a whole, in a session of its own,
-# from the guides of the touched nets and the stored guides of the others.
+# One ECO round's detailed route, in a session of its own. Nets that keep
+# their wires are read as routed, and the router's first passes route only
+# the nets without one.
 read_db $::env(ROUND_DB_IN)
 set block [ord::get_db_block]
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr destroyed
+if {$::env(ECO_ROUTE) eq "full"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  puts "eco route: $destroyed wires removed"
 }
-puts "eco route: $destroyed wires removed"
 
 detailed_route -output_drc $::env(ROUND_DRC) -droute_end_iter $::env(DR_END_ITER) \
   -drc_report_iter_step 1 -verbose 1

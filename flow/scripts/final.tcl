@@ -66,7 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match SDF* $name]} { dict incr counts flops }
   if {[string match ICG* $name]} { dict incr counts clock_gates }
   if {[regexp {^(BUF|INV|HB)} $name]} { dict incr counts buffers }
-  if {[regexp {^(clkbuf|clkload|delaybuf|macro_clock)} [$inst getName]]} { dict incr counts clock_buffers }
+  if {[regexp {^(clkbuf|clkload|delaybuf|macro_clock|clock_slew)} [$inst getName]]} { dict incr counts clock_buffers }
   if {[string match hold* [$inst getName]]} { dict incr counts hold_buffers }
   regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour
   dict incr counts $flavour

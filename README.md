@@ -113,18 +113,20 @@ runs `signoff run --early` on the placed database and the floorplan check.
 ```
 make bench          # signoff lock, design and bench on the RTL
 make bench_assert   # the testbench with RTL assertions on
+make bench_seeds SEEDS="3 13"  # every bench run at each seed (CI runs ten)
+make seed_sweep     # every bench run at seeds 1 to 100, outside CI
 make place          # synthesis, floorplan, power grid, placement
 make early          # signoff --early on the placed database
 make check_floorplan
 make cts            # scan stitching, clock tree, repair at both corners
 make grt            # global route and repair on its parasitics
 make route          # detailed route and fill
-make eco            # extraction, clock leaf buffers, repair and reroute on the routed database
+make eco            # rounds of extraction, repair and rerouting of the touched nets until the margins hold
 make final          # final views, GDS and the layout picture (ECO=0 takes them from 5_route)
 make signoff        # everything to GDS, signoff run, the own checks and the hand-off views
 make handoff        # hand-off views of the final database in build/handoff
 make release        # signoff run --release on the final database
-make signoff ECO_ROUTE=held  # the ECO reroutes only the touched nets against held wires
+make signoff ECO_ROUTE=full  # each ECO round routes every signal net again
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
