@@ -38,16 +38,16 @@ Stages
      - ``2_pdn.odb``
      - Power grid and its connectivity check
    * - ``place``
-     - ``place.tcl``, ``images.py``
+     - ``place.tcl``, ``mirror.tcl``, ``images.py``
      - ``3_place.odb``
      - Timing-driven global placement, tie cells, port buffers, electrical
        and setup repair, detailed placement, reports and pictures
    * - ``scan``
-     - ``scan.tcl``, ``scripts/scan_stitch.tcl``
+     - ``scan.tcl``, ``mirror.tcl``, ``scripts/scan_stitch.tcl``
      - ``3_scan.odb``, ``3_scan.v``
      - Scan chains stitched by placement, legalization and electrical repair
    * - ``cts``
-     - ``cts.tcl``, ``cts_mirror.tcl``
+     - ``cts.tcl``, ``mirror.tcl``
      - ``4_cts.odb``
      - Clock trees, SRAM clock taps, setup repair at the slow corner and
        hold repair at the fast corner
@@ -380,8 +380,10 @@ needs a hold cell at the fast corner. The report
 that of the registers on port paths against the mean.
 
 The stage ends with ``optimize_mirroring`` in a session of its own
-(``cts_mirror.tcl``), which reads the tree's database and writes
+(``mirror.tcl``), which reads the tree's database and writes
 ``4_cts.odb``, so the stage's reports show the placement before mirroring.
+The placement and scan stages end the same way, since they too create nets
+before they mirror.
 The command visits its nets in an order that follows their addresses, ties
 in wire length kept as they come. At the end of the tree's session its
 result followed the session's allocation history. Of three clean runs of

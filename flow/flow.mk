@@ -169,12 +169,13 @@ $(FLOW_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.in
 # PLACEMENT
 place: $(FLOW_DIR)/3_place.odb
 
-PLACE_INPUTS = $(FLOW_DIR)/2_pdn.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/place.tcl
+PLACE_INPUTS = $(FLOW_DIR)/2_pdn.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/place.tcl flow/scripts/mirror.tcl
 $(STAMP_DIR)/3_place.in: $(PLACE_INPUTS) FORCE
 	@$(call stamp,$@,$(PLACE_INPUTS),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(SYNTH_VT) $(DONT_USE_CELLS) $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
 
 $(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/3_place.in
 	$(call run_openroad,3_place,place.tcl)
+	$(call run_openroad,3_place_mirror,mirror.tcl,MIRROR_STAGE=3_place)
 
 # Pictures are drawn from a database and change nothing in it.
 $(REPORT_DIR)/%_placement.png: $(FLOW_DIR)/%.odb flow/scripts/images.py
@@ -185,24 +186,25 @@ place: $(REPORT_DIR)/3_place_placement.png
 # SCAN CHAINS
 scan: $(FLOW_DIR)/3_scan.odb
 
-SCAN_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/scan.tcl scripts/scan_stitch.tcl
+SCAN_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/mirror.tcl scripts/scan_stitch.tcl
 $(STAMP_DIR)/3_scan.in: $(SCAN_INPUTS) FORCE
 	@$(call stamp,$@,$(SCAN_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
 
 $(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/3_scan.in
 	$(call run_openroad,3_scan,scan.tcl)
+	$(call run_openroad,3_scan_mirror,mirror.tcl,MIRROR_STAGE=3_scan)
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/3_scan.v || { rm -f $@; exit 1; }
 
 # CLOCK TREE AND TIMING REPAIR
 cts: $(FLOW_DIR)/4_cts.odb
 
-CTS_INPUTS = $(FLOW_DIR)/3_scan.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/scripts/cts_mirror.tcl
+CTS_INPUTS = $(FLOW_DIR)/3_scan.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/scripts/mirror.tcl
 $(STAMP_DIR)/4_cts.in: $(CTS_INPUTS) FORCE
 	@$(call stamp,$@,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_PIN_BUFFER) $(MACRO_HALO) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.in
 	$(call run_openroad,4_cts,cts.tcl)
-	$(call run_openroad,4_cts_mirror,cts_mirror.tcl)
+	$(call run_openroad,4_cts_mirror,mirror.tcl,MIRROR_STAGE=4_cts)
 
 # GLOBAL ROUTING AND REPAIR
 grt: $(FLOW_DIR)/5_grt.odb

@@ -36,7 +36,6 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Supply pins of the cells added above
@@ -84,4 +83,4 @@ foreach flavour {R L SL} {
 }
 close $handle
 
-write_stage 3_place
+write_stage 3_place_unmirrored

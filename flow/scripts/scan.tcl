@@ -18,7 +18,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 
@@ -45,5 +44,5 @@ dict for {chain order} $chains {
 }
 close $handle
 
-write_stage 3_scan
+write_stage 3_scan_unmirrored
 write_verilog $flow_dir/3_scan.v
