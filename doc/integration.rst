@@ -12,7 +12,9 @@ The block is signed off. Every figure below comes from run
 ``2026-12-21-signoff`` (RTL 109d14a, flow 1a5344c,
 runs/2026-12-21-signoff.rst) or from ``make handoff`` on its final database,
 and each table names its source. That run ended in SIGNOFF PASS with 28
-checks passed, and the project's own scripts passed with it.
+checks passed, and the project's own scripts passed with it. The port-arc
+tables under Timing models are the exception, from a development build of
+commit ef46569.
 
 Hand-off views
 --------------
@@ -20,8 +22,9 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database, and fails if any of them is missing or empty, if the LEF lacks a
 pin of the netlist or a supply pin on M8 or M9, if a Liberty file lacks the
-cell or a port, or if the netlist instantiates the withdrawn
-``fakeram_256x128``.
+cell, a port or its supply pins, if a min library differs from its model in
+more than earlier clock-to-output tables, or if the netlist instantiates the
+withdrawn ``fakeram_256x128``.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +39,9 @@ cell or a port, or if the netlist instantiates the withdrawn
        ``VDD`` and ``VSS`` on M8 and M9, obstructions on M1 to M7
    * - ``lsu_early_slow.lib``, ``lsu_early_fast.lib``
      - Timing models of the functional mode at SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C)
+       (0.77 V, 0 C), with ``VDD`` and ``VSS`` as supply pins
+   * - ``lsu_early_slow_min.lib``, ``lsu_early_fast_min.lib``
+     - Min libraries of the two models, with the earliest clock-to-output
    * - ``lsu_early.v``
      - Gate-level netlist without fill, decap and tap cells
    * - ``lsu_early.spef``
@@ -275,191 +280,146 @@ check.
 Timing models
 -------------
 
-Each model was written by ``write_timing_model`` in a session with its
-corner alone, from the routed database with its SPEF and a copy of the
-functional SDC without ``set_driving_cell``. With a driving cell in the SDC
-the tool counts the driver of ``clk`` into every arc, and a later
-``set_drive 0`` does not remove it. The models carry no derate, assume an
-ideal edge at the clock pins and no driver at the inputs. Setup and hold
-are scalars against the clock pin, and clock-to-output is a table over the
-load. ``win_base[63:36]``, ``iss_base[63:36]`` and ``htrans[0]`` are unused,
-and ``scan_en`` is held at 0, so these inputs have no arc. ``VDD`` and
-``VSS`` appear as pins without arcs.
+Each corner has a timing model and a min library. ``write_timing_model``
+writes the model in a session with that corner alone, from the routed
+database with its SPEF and a copy of the functional SDC without
+``set_driving_cell``. With a driving cell in the SDC the tool counts the
+driver of ``clk`` into every arc, and a later ``set_drive 0`` does not
+remove it. The model carries no derate and assumes an ideal edge at the
+clock pins and no driver at the inputs. Setup and hold are scalars against
+the clock pin, and clock-to-output is a table over the load.
+``win_base[63:36]``, ``iss_base[63:36]`` and ``htrans[0]`` are unused, and
+``scan_en`` is held at 0, so these inputs have no arc.
 
-The table sets the models against the routed database, timed with the SDC
-as closed, for a few port groups. Setup and hold are in ps before and after
-the clock edge at the clock pin. Clock-to-output is in ps from that edge to
-the port at 4 fF, the models giving the latest arrival only. A group gives
-its worst bit.
+The tool gives every output its latest arrival only. Min analysis takes the
+low end of each pin's capacitance range and the fastest of a cell's
+conditional arcs, so the earliest arrival is up to 32.4 ps sooner at SS and
+16.9 ps at FF, and a model alone would be optimistic by as much for hold at
+the receivers. ``views.tcl`` therefore
+measures the earliest arrival at every output on the model's own terms, and
+``lsu_early_<corner>_min.lib`` is the model with its clock-to-output tables
+moved to that arrival. The top must read it as the corner's min library
+(``read_liberty -min`` in OpenSTA, ``set_min_library`` in PrimeTime).
 
-.. list-table:: Port arcs, ps (``lsu_early_arcs.rpt``, ``make handoff`` on run 2026-12-21-signoff)
-   :header-rows: 1
+``scripts/liberty_model.py`` declares the supplies in both files. Each
+library has a ``voltage_map`` for ``VDD`` at the corner's nominal voltage
+(0.63 V at SS, 0.77 V at FF) and for ``VSS`` at 0 V. The cell has
+``pg_pin`` groups for ``VDD`` (``primary_power``) and ``VSS``
+(``primary_ground``), and every signal pin and bus names them as
+``related_power_pin`` and ``related_ground_pin``. The script also adds the
+semicolon that the writer leaves out after the cell's ``area``.
+``make handoff`` fails unless sta times every port of the finished model
+exactly as it times the file that ``write_timing_model`` wrote, reads every
+figure but the earliest clock-to-output from the pair as from the model
+alone, and OpenROAD reads both files.
 
-   * - Port
-     - Arc
-     - Clock
-     - SS model
-     - SS block
-     - FF model
-     - FF block
-   * - ``win_valid``
-     - setup
-     - ``clk``
-     - 33.9
-     - -17.7
-     - -8.2
-     - -20.0
-   * - ``win_valid``
-     - hold
-     - ``clk``
-     - 162.0
-     - 273.6
-     - 113.5
-     - 153.2
-   * - ``win_base``
-     - setup
-     - ``clk``
-     - -145.7
-     - -187.5
-     - -100.9
-     - -107.8
-   * - ``win_base``
-     - hold
-     - ``clk``
-     - 231.8
-     - 332.9
-     - 138.2
-     - 175.2
-   * - ``fill_valid``
-     - setup
-     - ``clk``
-     - 51.0
-     - 1.8
-     - -6.9
-     - -17.3
-   * - ``fill_valid``
-     - hold
-     - ``clk``
-     - 178.0
-     - 285.9
-     - 120.5
-     - 158.8
-   * - ``fill_data``
-     - setup
-     - ``clk``
-     - -91.9
-     - -131.0
-     - -80.7
-     - -86.1
-   * - ``fill_data``
-     - hold
-     - ``clk``
-     - 278.5
-     - 364.5
-     - 164.7
-     - 194.8
-   * - ``haddr``
-     - setup
-     - ``hclk``
-     - 413.9
-     - 427.6
-     - 221.6
-     - 231.2
-   * - ``haddr``
-     - hold
-     - ``hclk``
-     - -4.5
-     - 21.1
-     - 0.2
-     - 11.4
-   * - ``hwdata``
-     - setup
-     - ``hclk``
-     - 123.2
-     - 123.4
-     - 48.3
-     - 50.1
-   * - ``hwdata``
-     - hold
-     - ``hclk``
-     - 30.1
-     - 54.1
-     - 21.5
-     - 31.2
-   * - ``early_valid``
-     - clock-to-output, latest
-     - ``clk``
-     - 518.5
-     - 633.6
-     - 278.6
-     - 320.4
-   * - ``early_valid``
-     - clock-to-output, earliest
-     - ``clk``
-     -
-     - 551.0
-     -
-     - 279.5
-   * - ``early_data``
-     - clock-to-output, latest
-     - ``clk``
-     - 540.0
-     - 653.8
-     - 289.7
-     - 331.6
-   * - ``early_data``
-     - clock-to-output, earliest
-     - ``clk``
-     -
-     - 510.8
-     -
-     - 263.6
-   * - ``res_valid``
-     - clock-to-output, latest
-     - ``clk``
-     - 531.1
-     - 647.4
-     - 283.5
-     - 325.7
-   * - ``res_valid``
-     - clock-to-output, earliest
-     - ``clk``
-     -
-     - 561.7
-     -
-     - 284.2
-   * - ``res_data``
-     - clock-to-output, latest
-     - ``clk``
-     - 569.6
-     - 684.2
-     - 309.2
-     - 352.2
-   * - ``res_data``
-     - clock-to-output, earliest
-     - ``clk``
-     -
-     - 533.4
-     -
-     - 280.0
+Port arcs
+~~~~~~~~~
 
-We checked the models once, on the database and models of run
-2026-12-20-release, by timing that database with neither derate nor input
-drivers. The block's figures then equalled the models' within 1.1 ps at
-both corners. With the 5% OCV alone the block read 7 to 30 ps above the
-models at SS and 4 to 16 ps at FF. The rest of the difference was the
-``BUFx2_ASAP7_75t_R`` at ``clk``, which added about 86 ps of insertion at SS
-and 27 ps at FF. This check has not been repeated on run
-2026-12-21-signoff. The later clock lowers the setup figures and raises the
-hold and clock-to-output figures.
+We set each model against the block on the same terms, and then measure
+what the terms of the closed block add. Setup and hold are in ps before and
+after the clock edge at the clock pin, and clock-to-output is in ps from
+that edge to the port at 4 fF. Each figure is that of the group's worst bit,
+the worst of its rise and fall. The columns are:
 
-Against the block as it was closed, the models are therefore optimistic for
-hold at the inputs by up to 112 ps at SS and 40 ps at FF, and for
-clock-to-output by up to 116 and 43 ps. Their arcs are scalars and do not
-follow the slew at the clock pin, so the top must cover it with margin.
-Hold across the block's edges should therefore be closed by flat timing on
-``lsu_early.v`` and ``lsu_early.spef``, and the models serve for planning and
-for the top's clock tree.
+- Model: the model and its min library, timed in sta through a netlist
+  with one instance.
+- Block: the database and its SPEF on the model's terms, that is the
+  model's copy of the SDC, no driver at any input (``clk`` included), 4 fF
+  at every output and no derate.
+- Error: Block less Model, the largest difference over the group's bits.
+- OCV: what the 5% derate alone adds to Block, the largest over the bits.
+- Driver: what a ``BUFx2_ASAP7_75t_R`` at every input alone adds, the
+  largest over the bits. It gives the edge at ``clk`` a slew of 195 ps
+  rising at SS and 85 ps at FF, and the edge at ``hclk`` 41 ps and 19 ps.
+- Closed: the block under the SDC as closed, with the driver and the
+  derate, for its worst bit, with that bit's slack against the port budget.
+
+The figures come from ``make handoff`` on a development build of commit
+ef46569, not from a release run. That build ended during detailed routing,
+so the database is its global-routed ``5_grt.odb`` before the ECO, with
+parasitics estimated from the global routes. The tables are
+``lsu_early_arcs.rpt`` as written, so a later run replaces them by copying.
+
+.. table:: Port arcs at SS, ps (``lsu_early_arcs.rpt``, development build of ef46569, global-routed)
+
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
+   Port         Arc                        Clock  Model   Block   Error  OCV    Driver  Closed  Slack  Worst bit
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
+   win_valid    setup                      clk    15.2    15.2    +0.0   +19.0  -98.9   -59.2   203.1  win_valid
+   win_valid    hold                       clk    197.3   197.3   -0.0   +28.9  +105.5  337.5   110.4  win_valid
+   win_base     setup                      clk    -173.5  -173.5  +0.0   +25.2  -98.8   -238.9  382.8  win_base[8]
+   win_base     hold                       clk    261.4   261.4   +0.0   +24.6  +100.4  390.3   57.5   win_base[0]
+   fill_valid   setup                      clk    38.0    38.0    -0.0   +19.4  -98.1   -35.0   8.9    fill_valid
+   fill_valid   hold                       clk    205.6   205.6   +0.0   +26.8  +104.4  342.8   105.0  fill_valid
+   fill_data    setup                      clk    -111.3  -111.3  -0.0   +25.3  -99.2   -173.7  147.6  fill_data[121]
+   fill_data    hold                       clk    303.0   303.0   +0.0   +25.1  +100.8  415.7   32.1   fill_data[126]
+   haddr        setup                      hclk   427.7   427.7   +0.0   +27.6  -23.7   435.6   662.5  haddr[1]
+   haddr        hold                       hclk   -4.2    -4.2    -0.0   +10.7  +25.2   31.1    60.5   haddr[0]
+   hwdata       setup                      hclk   118.4   118.4   -0.0   +12.6  -23.7   109.9   988.2  hwdata[1]
+   hwdata       hold                       hclk   35.8    35.8    +0.0   +10.9  +25.2   66.8    24.8   hwdata[25]
+   early_valid  clock-to-output, latest    clk    558.2   558.5   +0.2   +27.9  +110.2  702.2   436.0  early_valid
+   early_valid  clock-to-output, earliest  clk    537.1   537.4   +0.2   -26.9  +108.3  613.3   149.5  early_valid
+   early_data   clock-to-output, latest    clk    572.7   573.0   +0.4   +28.7  +106.8  713.8   424.3  early_data[61]
+   early_data   clock-to-output, earliest  clk    483.8   484.1   +0.4   -27.1  +105.0  559.6   95.7   early_data[51]
+   res_valid    clock-to-output, latest    clk    576.6   576.8   +0.3   +28.8  +110.2  721.4   416.7  res_valid
+   res_valid    clock-to-output, earliest  clk    555.6   555.9   +0.3   -27.8  +108.3  630.9   167.1  res_valid
+   res_data     clock-to-output, latest    clk    611.0   611.3   +0.4   +30.6  +106.8  754.1   384.1  res_data[9]
+   res_data     clock-to-output, earliest  clk    511.0   511.2   +0.3   -29.0  +105.0  585.4   121.5  res_data[42]
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
+
+.. table:: Port arcs at FF, ps (``lsu_early_arcs.rpt``, development build of ef46569, global-routed)
+
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
+   Port         Arc                        Clock  Model   Block   Error  OCV    Driver  Closed  Slack   Worst bit
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
+   win_valid    setup                      clk    -21.5   -21.5   -0.0   +9.8   -29.7   -39.6   436.1   win_valid
+   win_valid    hold                       clk    135.5   135.5   -0.0   +15.5  +31.5   184.3   45.5    win_valid
+   win_base     setup                      clk    -119.8  -119.8  -0.0   +13.5  -30.1   -133.5  530.1   win_base[8]
+   win_base     hold                       clk    156.4   156.4   -0.0   +13.8  +31.2   202.5   27.4    win_base[22]
+   fill_valid   setup                      clk    -15.8   -15.8   -0.0   +10.6  -29.7   -33.1   259.7   fill_valid
+   fill_valid   hold                       clk    139.0   139.0   +0.0   +14.7  +31.1   186.6   43.3    fill_valid
+   fill_data    setup                      clk    -92.1   -92.1   +0.0   +13.7  -30.2   -104.3  330.8   fill_data[121]
+   fill_data    hold                       clk    179.2   179.2   -0.0   +14.1  +31.3   217.0   12.8    fill_data[126]
+   haddr        setup                      hclk   228.1   228.1   -0.0   +14.7  -8.9    235.2   920.3   haddr[1]
+   haddr        hold                       hclk   1.3     1.3     -0.0   +5.6   +9.7    16.3    26.8    haddr[0]
+   hwdata       setup                      hclk   46.0    46.0    -0.0   +6.1   -8.9    44.3    1111.2  hwdata[1]
+   hwdata       hold                       hclk   25.1    25.1    -0.0   +5.6   +9.8    37.6    5.5     hwdata[25]
+   early_valid  clock-to-output, latest    clk    302.6   302.8   +0.2   +15.1  +33.9   353.5   531.9   early_valid
+   early_valid  clock-to-output, earliest  clk    291.9   292.1   +0.2   -14.6  +33.4   309.2   63.4    early_valid
+   early_data   clock-to-output, latest    clk    307.3   307.6   +0.4   +15.4  +33.7   358.4   527.1   early_data[0]
+   early_data   clock-to-output, earliest  clk    266.4   266.7   +0.4   -14.7  +33.2   284.9   39.0    early_data[51]
+   res_valid    clock-to-output, latest    clk    310.0   310.3   +0.3   +15.5  +33.9   361.4   524.0   res_valid
+   res_valid    clock-to-output, earliest  clk    299.2   299.5   +0.2   -15.0  +33.4   316.2   70.4    res_valid
+   res_data     clock-to-output, latest    clk    330.0   330.3   +0.4   +16.5  +33.7   382.2   503.2   res_data[9]
+   res_data     clock-to-output, earliest  clk    285.3   285.5   +0.3   -15.8  +33.2   302.8   57.0    res_data[42]
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
+
+- On their own terms the models match the block within 0.4 ps at every
+  bit of these groups, at both corners. In themselves they are not
+  optimistic, and the differences against the closed block come from its
+  terms.
+- The derate adds 6 to 29 ps to the setup and hold figures at SS and 3 to
+  16 ps at FF. A top-level ``set_timing_derate -cell_delay`` of 5% scales
+  the models' clock-to-output arcs, which gives the OCV column within
+  0.1 ps, but it leaves their setup and hold constraints as they are. The
+  top must add the OCV column to those as margin.
+- The driver slows the edge at ``clk``, and the block's tree then runs up
+  to 110 ps later at SS and 34 ps at FF. Setup figures fall by about as
+  much, and hold and clock-to-output figures rise. On ``hclk`` the shift
+  is up to 25 ps at SS and 10 ps at FF. The models follow no slew at the
+  clock pins, so the top must add the shift for its own edge to the hold
+  arcs and to the latest clock-to-output, or drive the pins with a sharp
+  edge. Leaving it out is safe for setup at the inputs and for hold at the
+  receivers.
+
+Hold across the block's edges can therefore be closed on the models. At the
+inputs the hold arcs take the OCV column and the edge shift as margin, up
+to 29 ps and 106 ps at SS and 16 ps and 32 ps at FF with a
+``BUFx2_ASAP7_75t_R`` edge at ``clk``. At the receivers of the outputs
+the min library gives the earliest clock-to-output within 0.4 ps, and the
+top's own derate covers the OCV. Flat timing on ``lsu_early.v`` and
+``lsu_early.spef`` remains a cross-check, but hold does not depend on it.
 
 Power and IR drop
 -----------------

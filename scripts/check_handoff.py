@@ -17,6 +17,7 @@ RECT = re.compile(r"RECT\s+(?:MASK \d+\s+)?([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]
 # LIBERTY
 LIBERTY_PIN = re.compile(r'\bpin\("([^"]+)"\)\s*\{')
 TIMING_TYPE = re.compile(r"timing_type\s*:\s*(\w+)")
+LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"[^"]*"|[{}();:,]|[^\s{}();:,"]+', re.S)
 
 
 def netlist_ports(text, design):
@@ -39,6 +40,161 @@ def lef_layers(body):
     for layer, shapes in LAYER_SHAPES.findall(body):
         layers.setdefault(layer, []).extend(tuple(float(value) for value in rect) for rect in RECT.findall(shapes))
     return layers
+
+
+class LibertyGroup:
+    def __init__(self, kind, names, parent):
+        self.kind = kind
+        self.name = names[0] if names else ""
+        self.simple = {}
+        self.complex = []
+        self.children = []
+        self.parent = parent
+
+    def attribute(self, name):
+        """A simple attribute of the group, or else of the groups around it"""
+        group = self
+        while group is not None:
+            if name in group.simple:
+                return group.simple[name]
+            group = group.parent
+        return None
+
+
+def liberty_tree(text):
+    tokens = [token.strip('"') if token.startswith('"') else token
+              for token in LIBERTY_TOKEN.findall(text) if not token.startswith("/*")]
+    root = LibertyGroup("file", [], None)
+    current = root
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "}":
+            if current is root:
+                raise ValueError("unbalanced '}'")
+            current = current.parent
+            index += 1
+        elif token == ";":
+            index += 1
+        elif index + 1 < len(tokens) and tokens[index + 1] == ":":
+            current.simple[token] = tokens[index + 2] if index + 2 < len(tokens) else ""
+            index += 3
+        elif index + 1 < len(tokens) and tokens[index + 1] == "(":
+            close = tokens.index(")", index)
+            arguments = [item for item in tokens[index + 2:close] if item != ","]
+            if close + 1 < len(tokens) and tokens[close + 1] == "{":
+                group = LibertyGroup(token, arguments, current)
+                current.children.append(group)
+                current = group
+                index = close + 2
+            else:
+                current.complex.append((token, arguments))
+                index = close + 1
+        else:
+            raise ValueError(f"unexpected {token!r} in {current.kind}({current.name})")
+    if current is not root:
+        raise ValueError(f"{current.kind}({current.name}) is not closed")
+    return root
+
+
+def liberty_supply(text, design, power, ground):
+    """Problems with the supply pins of a model, and the count of related signal pins"""
+    root = liberty_tree(text)
+    libraries = [group for group in root.children if group.kind == "library"]
+    if len(libraries) != 1:
+        return [f"{len(libraries)} library groups"], 0
+    library = libraries[0]
+    cells = [group for group in library.children if group.kind == "cell" and group.name == design]
+    if len(cells) != 1:
+        return [f"{len(cells)} cells {design}"], 0
+    cell = cells[0]
+    problems = []
+
+    maps = {}
+    for name, arguments in library.complex:
+        if name == "voltage_map" and len(arguments) == 2:
+            maps[arguments[0]] = float(arguments[1])
+    nominal = library.simple.get("nom_voltage")
+    expected = {power: float(nominal) if nominal else None, ground: 0.0}
+    for name, voltage in expected.items():
+        if name not in maps:
+            problems.append(f"no voltage_map for {name}")
+        elif voltage is not None and abs(maps[name] - voltage) > 1e-6:
+            problems.append(f"voltage_map {name} is {maps[name]} V, not {voltage} V")
+    if nominal is None:
+        problems.append("no nom_voltage")
+
+    supplies = {group.name: group for group in cell.children if group.kind == "pg_pin"}
+    for name, kind in ((power, "primary_power"), (ground, "primary_ground")):
+        group = supplies.get(name)
+        if group is None:
+            problems.append(f"no pg_pin {name}")
+            continue
+        if group.simple.get("pg_type") != kind:
+            problems.append(f"pg_pin {name} has pg_type {group.simple.get('pg_type')}, not {kind}")
+        if group.simple.get("voltage_name") not in maps:
+            problems.append(f"pg_pin {name} names voltage {group.simple.get('voltage_name')}, which has no voltage_map")
+
+    signals = []
+    for group in cell.children:
+        if group.kind == "pin":
+            signals.append(group)
+        elif group.kind in ("bus", "bundle"):
+            signals.extend(child for child in group.children if child.kind == "pin")
+    plain = [group.name for group in signals if group.name in (power, ground)]
+    if plain:
+        problems.append(f"{plain} are signal pins")
+    related = [group.name for group in signals if group.name not in (power, ground)
+               and group.attribute("related_power_pin") == power and group.attribute("related_ground_pin") == ground]
+    unrelated = [group.name for group in signals if group.name not in related]
+    if unrelated:
+        problems.append(f"{len(unrelated)} pins not related to {power} and {ground}: {unrelated[:5]}")
+    return problems, len(related)
+
+
+def liberty_tables(text, design):
+    """{(pin, related pin, timing type, table): values} of the design's cell"""
+    libraries = [group for group in liberty_tree(text).children if group.kind == "library"]
+    cells = [group for library in libraries for group in library.children if group.kind == "cell" and group.name == design]
+    if len(cells) != 1:
+        raise ValueError(f"{len(cells)} cells {design}")
+    tables = {}
+    pins = [group for group in cells[0].children if group.kind == "pin"]
+    pins += [child for group in cells[0].children if group.kind in ("bus", "bundle") for child in group.children if child.kind == "pin"]
+    for pin in pins:
+        for timing in (group for group in pin.children if group.kind == "timing"):
+            for table in timing.children:
+                values = [arguments for name, arguments in table.complex if name == "values"]
+                key = (pin.name, timing.attribute("related_pin"), timing.simple.get("timing_type"), table.kind)
+                if key in tables:
+                    raise ValueError(f"two {' '.join(map(str, key))} tables")
+                tables[key] = [float(value) for row in values for item in row for value in item.split(",")]
+    return tables
+
+
+def liberty_min_pair(model, minimum, design):
+    """Problems of a min library against its model, and the count of earlier tables"""
+    latest = liberty_tables(model, design)
+    earliest = liberty_tables(minimum, design)
+    problems = []
+    if set(latest) != set(earliest):
+        problems.append(f"tables only in the model {sorted(set(latest) - set(earliest))[:3]}, "
+                        f"only in the min library {sorted(set(earliest) - set(latest))[:3]}")
+    earlier = 0
+    for key in sorted(set(latest) & set(earliest)):
+        pin, related, kind, table = key
+        if kind in ("rising_edge", "falling_edge") and table in ("cell_rise", "cell_fall"):
+            if len(latest[key]) != len(earliest[key]) or any(low > high for low, high in zip(earliest[key], latest[key])):
+                problems.append(f"{pin} {table} from {related} later than the model's")
+            else:
+                earlier += 1
+        elif latest[key] != earliest[key]:
+            problems.append(f"{pin} {kind} {table} differs from the model's")
+        if len(problems) > 5:
+            break
+    if not earlier:
+        problems.append("no clock-to-output tables")
+    return problems, earlier
 
 
 def gds_top_cells(path):
@@ -69,6 +225,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--signal-layers", nargs="+", default=[f"M{level}" for level in range(1, 8)])
     parser.add_argument("--supply-layers", nargs="+", default=["M8", "M9"])
+    parser.add_argument("--power-pin", default="VDD")
+    parser.add_argument("--ground-pin", default="VSS")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
@@ -80,7 +238,11 @@ def main():
 
     # VIEWS
     names = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.spef"]
-    names += [f"{design}_{corner}.lib" for corner in args.corners]
+    models = {}
+    for corner in args.corners:
+        models[corner] = f"{design}_{corner}.lib"
+        models[f"{corner}_min"] = f"{design}_{corner}_min.lib"
+    names += list(models.values())
     names += [f"{design}_{mode}.sdc" for mode in args.modes]
     texts = {}
     for name in names:
@@ -158,8 +320,8 @@ def main():
                    if absent or blocking else f"{', '.join(args.signal_layers)} blocked, {', '.join(args.supply_layers)} free")
 
     # TIMING MODELS
-    for corner in args.corners:
-        liberty = texts.get(f"{design}_{corner}.lib")
+    for corner, name in models.items():
+        liberty = texts.get(name)
         if liberty is None:
             continue
         cell = re.search(r'\bcell\s*\(\s*"?' + re.escape(design) + r'"?\s*\)\s*\{', liberty)
@@ -179,6 +341,27 @@ def main():
                    if direction == "output" and port in bodies and "rising_edge" not in TIMING_TYPE.findall(bodies[port])]
         record(f"liberty_arcs/{corner}", not untimed,
                f"outputs without clock-to-output {untimed[:5]}" if untimed else "every output has a clock-to-output arc")
+
+        # Supply pins for a power-aware flow above
+        try:
+            problems, related = liberty_supply(liberty, design, args.power_pin, args.ground_pin)
+        except ValueError as error:
+            problems, related = [f"unreadable: {error}"], 0
+        record(f"liberty_supply/{corner}", not problems,
+               "; ".join(problems) if problems else
+               f"pg_pin {args.power_pin} and {args.ground_pin} with voltage_map, {related} signal pins related to them")
+
+    # The min library must differ from the model only in earlier clock-to-output tables.
+    for corner in args.corners:
+        pair = [texts.get(models[label]) for label in (corner, f"{corner}_min")]
+        if None in pair:
+            continue
+        try:
+            problems, earlier = liberty_min_pair(*pair, design)
+        except ValueError as error:
+            problems, earlier = [f"unreadable: {error}"], 0
+        record(f"liberty_min/{corner}", not problems,
+               "; ".join(problems) if problems else f"{earlier} clock-to-output tables no later than the model's, every other table equal")
 
     # PARASITICS AND CONSTRAINTS
     spef = texts.get(f"{design}.spef")
