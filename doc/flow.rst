@@ -67,9 +67,8 @@ Stages
      - Rounds of extraction in a session of their own, then leaf buffers
        for flops over the clock slew target at TT, slew, setup and hold
        repair on those parasitics with every unchanged cell locked, and
-       detailed routing of the touched nets among the routed ones, until
-       the margins hold. With ``ECO=0`` the final views come from
-       ``5_route.odb`` instead
+       detailed routing again, until the margins hold. With ``ECO=0`` the
+       final views come from ``5_route.odb`` instead
    * - ``final``
      - ``final.tcl``, ``typical.tcl``, ``stream.py``, ``render.py``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef``, ``.sdc``, ``.gds``
@@ -444,50 +443,77 @@ The ECO holds the extraction of the wires that sign-off reads to the flow's
 margins: setup and hold slack of at least ``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN`` (5 ps each) at every corner, flop clock pins at most
 ``ECO_CLOCK_SLEW`` (55 ps) at the typical corner, against sign-off's 60 ps,
-and no pin over 320 ps. It runs in rounds. Each round reads a routed
-database with the parasitics that OpenRCX extracted from it in a session of
-its own, into the slow, fast and typical corners. If the margins hold, the
-round ends and that database becomes ``5_eco.odb``. Otherwise it repairs
-and routes again, and the next round starts from the new extraction. The
-first round reads ``5_route.odb``. After ``ECO_ROUNDS`` (3) repairs, a last
-extraction is reported, and a miss is written to ``5_eco.missed`` and
+and no pin over 320 ps. Each round reads a routed database with the
+parasitics that OpenRCX extracted from it in a session of its own, into the
+slow, fast and typical corners. If the margins hold, the round ends and
+that database becomes ``5_eco.odb``. Otherwise it repairs, routes the
+database again and extracts it, and the next round starts from there. The
+first round reads ``5_route.odb``. After ``ECO_ROUNDS`` (1) repairs, the
+last extraction is checked, and a miss is written to ``5_eco.missed`` and
 printed, while the stage goes on so that sign-off judges the layout.
 
 Sign-off holds the clock pins of the flops to 60 ps at the typical corner,
 which neither the tree builder nor ``repair_design`` looks at. Every flop
-whose clock pin is over ``ECO_CLOCK_SLEW`` is moved, with the other such
-flops of its leaf, to a new ``BUFx8_ASAP7_75t_R`` placed at the flop nearest
-their centre. On this block those leaves drive flops beyond a bank from a
-buffer in the centre band. Clock gates are left alone, because a buffer
-ahead of a gate delays its whole branch.
+whose clock pin is over ``ECO_CLOCK_SLEW`` less ``ECO_CLOCK_ALLOWANCE`` is
+moved, with the other such flops of its leaf, to a new ``BUFx8_ASAP7_75t_R``
+placed at the flop nearest their centre. On this block those leaves drive
+flops beyond a bank from a buffer in the centre band. Clock gates are left
+alone, because a buffer ahead of a gate delays its whole branch.
 
 ``repair_design`` then holds every pin to 320 ps with 5% to spare, and
-``repair_timing`` repairs setup with ``ECO_SETUP_MARGIN`` and hold with
-``ECO_HOLD_MARGIN``, with the kit's delay buffers allowed. Nets that the
+``repair_timing`` repairs setup to ``ECO_SETUP_MARGIN`` plus
+``ECO_SETUP_ALLOWANCE`` and hold to ``ECO_HOLD_MARGIN`` plus
+``ECO_HOLD_ALLOWANCE``, with the kit's delay buffers allowed. Nets that the
 repair changes are estimated from placement and every other net keeps its
 extracted values. Every cell that keeps its place and master is locked
-while the new and resized cells are legalised.
+while the new and resized cells are legalised, and the touched nets lose
+their wires and get new guides from an incremental global route.
 
-Only the nets that changed lose their wires. The global router keeps the
-stored guides and routes the touched nets incrementally. The detailed
-router then runs in a session of its own (``eco_route.tcl``), where every
-other net is read with its wire as an ordinary routed net. Its first three
-passes route only the nets without a wire, and the passes after them repair
-markers with every net as a signal net, so that a neighbour of a touched
-net may be routed again and every spacing rule, corner spacing included, is
-checked between old and new wires. ``ECO_ROUTE=full`` instead removes every
-signal wire and routes the whole database again after each repair.
+With ``ECO_ROUTE=full``, the default, every signal wire is then removed and
+the whole database routed again from its guides, in a session of its own
+(``eco_route.tcl``) at ``ROUTE_THREADS``, and filled. Every net then takes a
+new path, which the repair did not see, so the repair aims beyond the
+margins by what that route took away in earlier runs:
 
-The rounds replace two earlier schemes. Showing the untouched nets to the
-router as special wiring left corner-spacing markers (M2.S.6 and M3.S.6)
-between rerouted and held nets, 24 of them in the release run of version
-1.0 (runs/2026-12-20-release.rst), because the router does not check that
-rule against special wiring. Routing the whole database again after a
-single repair on the first route's parasitics gave a clean layout, but the
-margins were then whatever the second route happened to give: the repair
-reached +12.6 ps of setup and +5.0 ps of hold on the first route, and the
-full route left +8.0 ps, +2.8 ps at FF and 58.0 ps of clock slew
-(runs/2026-12-21-signoff.rst).
+.. list-table:: Repair estimate against the extraction after the full route
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold at FF (ps)
+     - Flop clock slew at TT (ps)
+   * - ``2026-12-21-signoff``
+     - +12.6, then +8.0
+     - +5.0, then +2.8
+     - 55 or less, then 58.0
+   * - ``2026-12-20-release``, full route by hand
+     - +17.2, then +9.2
+     - +2.6, then +3.6
+     - 53.0, then 52.4
+
+The route took up to 8.0 ps of setup, 2.2 ps of hold and added up to
+3.0 ps of clock slew, so ``ECO_SETUP_ALLOWANCE`` is 8 ps,
+``ECO_HOLD_ALLOWANCE`` 3 ps and ``ECO_CLOCK_ALLOWANCE`` 5 ps. The repair then
+aims at 13 ps of setup, 8 ps of hold and 50 ps of clock slew, and the check
+after the route holds the result to the margins themselves. The second row's
+first figures come from the ECO's own incremental route, not from its
+repair estimate, so that row is a weaker measure.
+
+``ECO_ROUTE=incremental`` keeps the wires of every untouched net and routes
+only the touched ones, with every net read as an ordinary routed net, so
+that every spacing rule, corner spacing included, is checked between old
+and new wires. Its first three passes route only the nets without a wire.
+On the routed database of a development build (the clock tree of 653fbd6),
+after a repair that touched 247 nets, its first pass over the whole die had
+reached 90% after 33 minutes at 12 threads, beside other runs, with 722
+markers, and was stopped. A full route takes about an hour, so the flow
+does not use it by default.
+
+Before these rounds the ECO routed the touched nets with the untouched nets
+shown to the router as special wiring, which left corner-spacing markers
+(M2.S.6 and M3.S.6) between rerouted and held nets, 24 of them in the
+release run of version 1.0 (runs/2026-12-20-release.rst), because the router
+does not check that rule against special wiring.
 
 Placement
 ---------

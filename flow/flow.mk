@@ -67,14 +67,19 @@ ROUTING_ADJUSTMENT ?= M2 0.50 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10
 DR_END_ITER        ?= 20
 GRT_SETUP_MARGIN   ?= 0
 # The ECO holds the extraction of the final wires to these margins. A round
-# repairs what misses them and routes again only the nets that it touched,
-# and the next round starts from the new extraction.
+# repairs what misses them and routes the database again, and the next
+# round starts from the new extraction.
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
-ECO_ROUNDS         ?= 3
-# incremental keeps every untouched wire; full routes every signal net again
-# from its guides after each repair.
-ECO_ROUTE          ?= incremental
+ECO_ROUNDS         ?= 1
+# full routes every signal net again from its guides after the repair;
+# incremental keeps every untouched wire, which was slower on this block.
+ECO_ROUTE          ?= full
+# The repair aims beyond the margins by what a full route of a repaired
+# database took away in earlier runs (doc/flow.rst).
+ECO_SETUP_ALLOWANCE ?= 8
+ECO_HOLD_ALLOWANCE  ?= 3
+ECO_CLOCK_ALLOWANCE ?= 5
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
 # buffer of their own; sign-off's limit is 60 ps.
 ECO_CLOCK_SLEW     ?= 55
@@ -102,7 +107,7 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
   MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' MACRO_CLOCK_PIN_BUFFER='$(MACRO_CLOCK_PIN_BUFFER)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_ROUNDS='$(ECO_ROUNDS)' ECO_ROUTE='$(ECO_ROUTE)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_ROUNDS='$(ECO_ROUNDS)' ECO_ROUTE='$(ECO_ROUTE)' ECO_SETUP_ALLOWANCE='$(ECO_SETUP_ALLOWANCE)' ECO_HOLD_ALLOWANCE='$(ECO_HOLD_ALLOWANCE)' ECO_CLOCK_ALLOWANCE='$(ECO_CLOCK_ALLOWANCE)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -248,7 +253,7 @@ $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) \
   $(foreach script,load corners extract eco eco_procs eco_route,flow/scripts/$(script).tcl)
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
-	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_ROUTE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
+	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_ROUTE) $(ECO_SETUP_ALLOWANCE) $(ECO_HOLD_ALLOWANCE) $(ECO_CLOCK_ALLOWANCE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)

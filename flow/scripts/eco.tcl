@@ -83,8 +83,9 @@ foreach net [$block getNets] {
 
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 60 ps at the typical corner, which
-# the tree builder does not see. A leaf with flops over ECO_CLOCK_SLEW gets a
-# buffer beside them, which takes them over. Clock gates are left alone,
+# the tree builder does not see. A leaf with flops over ECO_CLOCK_SLEW, less
+# the allowance for the route after the repair, gets a buffer beside them,
+# which takes them over. Clock gates are left alone,
 # because a buffer ahead of one delays its whole branch. On this block
 # such a leaf is one whose buffer was left in the centre band while its flops
 # sit beyond a bank.
@@ -112,7 +113,10 @@ proc slow_clock_leaves {target} {
   return $leaves
 }
 
-set clock_leaves [slow_clock_leaves $::env(ECO_CLOCK_SLEW)]
+set clock_target [expr {$::env(ECO_CLOCK_SLEW) - $::env(ECO_CLOCK_ALLOWANCE)}]
+set setup_target [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_SETUP_ALLOWANCE)}]
+set hold_target [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_ALLOWANCE)}]
+set clock_leaves [slow_clock_leaves $clock_target]
 
 # MARGINS
 # A round starts only where the extraction of the wires that sign-off will
@@ -195,15 +199,15 @@ dict for {name sinks} $clock_leaves {
   incr clock_buffers
 }
 set clock_summary [format "clock pins over %s ps at typical: %d on %d leaves, worst %.1f ps, %d leaf buffers added" \
-  $::env(ECO_CLOCK_SLEW) [llength [concat {*}[dict values $clock_leaves]]] [dict size $clock_leaves] $clock_slew_before $clock_buffers]
+  $clock_target [llength [concat {*}[dict values $clock_leaves]]] [dict size $clock_leaves] $clock_slew_before $clock_buffers]
 puts "eco: $clock_summary"
 
 # Slew is repaired with 5% to spare for the estimate of the changed nets.
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $setup_target -repair_tns 100
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
-mend_scan_hold $::env(ECO_HOLD_MARGIN) 0
+repair_timing -hold -hold_margin $hold_target -max_buffer_percent 10
+mend_scan_hold $hold_target 0
 
 report_corners $timing "After the repair, before rerouting (extracted wires, changed nets estimated from placement)"
 report_check_types -max_slew -max_capacitance -violators >> $timing

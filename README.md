@@ -121,12 +121,12 @@ make check_floorplan
 make cts            # scan stitching, clock tree, repair at both corners
 make grt            # global route and repair on its parasitics
 make route          # detailed route and fill
-make eco            # rounds of extraction, repair and rerouting of the touched nets until the margins hold
+make eco            # extraction, repair beyond the margins, a full reroute and a check of the margins
 make final          # final views, GDS and the layout picture (ECO=0 takes them from 5_route)
 make signoff        # everything to GDS, signoff run, the own checks and the hand-off views
 make handoff        # hand-off views of the final database in build/handoff
 make release        # signoff run --release on the final database
-make signoff ECO_ROUTE=full  # each ECO round routes every signal net again
+make signoff ECO_ROUTE=incremental  # the ECO reroutes only the touched nets among the routed ones
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
