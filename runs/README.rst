@@ -175,3 +175,15 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 0 router markers after routing and after the ECO, 0 deck errors
      - 5,240 (routed)
      - 31,988 (routed)
+   * - `2026-12-21-cts-repeat <2026-12-21-cts-repeat.rst>`_
+     - ef46569, ``cts.tcl`` by hand
+     - clock-tree stage only, 17 runs in several clones and settings: two
+       outcomes, traced to ``optimize_mirroring``; the mirroring in a
+       session of its own repeated in every folder tried
+     - -48.1 (placement estimate)
+     - -214.8
+     - +3.3 (FF, estimate)
+     - not routed
+     - not run
+     - not taken
+     - not taken

@@ -14,15 +14,21 @@ counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 
 ## Status
 
-The block is **signed off**. `make signoff THREADS=10 ROUTE_THREADS=12`,
-run from a clean clone of commit 1a5344c beside the project folder, ended in
-**SIGNOFF PASS** with 28 checks passed and every own script and the hand-off
-check passing (run `2026-12-21-signoff`, RTL 109d14a,
-runs/2026-12-21-signoff.rst). `signoff/pending` is empty. The ECO of that
-commit routes every signal net again after its repair, which removed the 24
-corner-spacing markers that rerouting against held wires had left in
-release 1.0. Later commits change only README.md, doc/ and runs/. Figures
-below come from that run unless the row names another.
+Release 1.1 (commit 1a5344c) is **signed off**. `make signoff THREADS=10
+ROUTE_THREADS=12`, run from a clean clone of that commit beside the project
+folder, ended in **SIGNOFF PASS** with 28 checks passed and every own script
+and the hand-off check passing (run `2026-12-21-signoff`, RTL 109d14a,
+runs/2026-12-21-signoff.rst). The figures below come from that run unless
+the row names another.
+
+The commits after it change the flow for release 1.2, with the RTL
+unchanged: a buffer beside every SRAM clock pin, each SRAM's clock lead set
+against the flops that launch into it, `optimize_mirroring` in a session of
+its own (runs/2026-12-21-cts-repeat.rst), an ECO that repairs beyond the
+margins and checks them on the extraction of the final route, Liberty
+models with supply pins and a min library, and a testbench that is valid at
+every seed. No `make signoff` of these commits has finished yet, so they are
+not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -62,30 +68,29 @@ rerouted only the nets it touched, and 24 corner-spacing markers stayed
 
 ## Open
 
-- Setup closes with 8.0 ps at SS and hold with 2.8 ps at FF. The ECO
-  repairs to 12.6 ps and 5.0 ps on the first route's parasitics, and the
-  full route after it gives every net a new path, which the ECO does not
-  see.
-- The flop clock pins reach 58.0 ps at TT against the 60 ps limit, because
-  the ECO places its leaf buffers on the first route's parasitics and the
-  full route then changes every clock wire.
-- Run `2026-12-21-signoff` differs from run `2026-12-20-release` from the
-  clock tree on (HPWL after `optimize_mirroring` 281,625.1 against
-  281,624.9 um), with the same inputs and thread counts. A rerun of
-  `cts.tcl` on the same `3_scan.odb` at 10 threads gave the release run's
-  `4_cts.odb` byte for byte, so the difference did not recur and its cause
-  was not found. Earlier pairs of runs repeated exactly through the
-  detailed route.
-- The 13 SRAM clock pins read up to 96.9 ps at TT, 11 of them over 60 ps.
-  They are not flop pins, sign-off leaves them out of its clock check, and
-  their Liberty allows 227 ps.
+- Release 1.2 has no finished `make signoff` run, so none of the changes
+  since 1a5344c is signed off, and the figures above are those of 1.1.
+- Release 1.1 closes setup with 8.0 ps at SS, hold with 2.8 ps at FF and
+  the flop clock pins at 58.0 ps of 60 ps at TT, below the flow's margins
+  of 5 ps, 5 ps and 55 ps. The ECO now aims beyond the margins by
+  allowances taken from two runs and checks them after its full route, but
+  two runs are a thin base for those allowances (doc/flow.rst).
+- Routing only the nets that the ECO touches, with the other nets kept as
+  routed, took over half an hour for the router's first pass on this block,
+  so the ECO routes the whole database again after its repair.
+- The clock-tree stage did not repeat between clean runs, because
+  `optimize_mirroring` visits nets in an order that follows their
+  addresses. It now runs in a session of its own. Two clean runs of
+  d301ed3 then wrote identical DEFs at every stage through global routing,
+  but their databases differ in about 1,000 bytes of internal order from the
+  placement stage on, and no pair of clean runs has yet been compared
+  through the final netlist and DEF.
+- The 13 SRAM clock pins of release 1.1 read up to 96.9 ps at TT, 11 of them
+  over 60 ps. With the pin buffers they read 28.7 ps on the routed
+  extraction of a development build; the release figure is still to come.
 - Two control mutants survive: the replay queue's refill branch, which no
   port sequence reaches (doc/verification.rst), and a reset of
   `a_victim_read_q` that only a reset shorter than four edges shows.
-- The testbench's own traffic writes x1 to x7 out of program order at some
-  seeds other than 1 and 2 (doc/verification.rst).
-- The Liberty models name `VDD` and `VSS` as plain pins without arcs, not
-  as supply pins.
 
 ## Layout
 
@@ -132,12 +137,12 @@ make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
 ```
 
-Results repeat only at the same thread counts, and run `2026-12-21-signoff`
-did not repeat run `2026-12-20-release` past placement (see Open). Both used
-`THREADS=10 ROUTE_THREADS=12`.
+Results repeat only at the same thread counts, so a run names both. Run
+`2026-12-21-signoff` did not repeat run `2026-12-20-release` past the clock
+tree, which runs/2026-12-21-cts-repeat.rst traces to `optimize_mirroring`.
 
 Tools: the `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, and rumur for
-`make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`, and the flow makes
+read_slang, OpenROAD, OpenSTA (`sta`, for the hand-off models), Verilator,
+Icarus Verilog, Python 3, and rumur for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`, and the flow makes
 a run-time copy of its memory set without the withdrawn shape in
 `build/kit`.
