@@ -395,6 +395,15 @@ heap keeps the order, and a fixed environment moved the split to other
 folders without removing it. The mirroring alone, in a fresh session on the
 database written before it, gave one result in every folder tried.
 
+Two clean runs with that fix wrote the same DEF, netlist and reports at
+every stage through global routing, but their databases differ in about
+1,000 bytes from the placement stage on. The bytes belong to the block's
+table of instance headers, whose slots follow the order in which masters
+are first used and last freed, and ``repair_timing`` once swapped cells to
+another flavour in another order with the same result
+(runs/2026-12-21-cts-repeat.rst). DEF does not carry that table, so the
+runs are compared by their DEFs and netlists.
+
 Routing and final views
 -----------------------
 

@@ -92,6 +92,45 @@ which on this input moves the worst setup slack from -48.1 to -49.9 ps and
 hold from +3.3 to +5.0 ps, with the tree, the cell usage and the macro
 clock report unchanged.
 
+Two clean runs of the fix
+-------------------------
+
+Two clean clones of d301ed3 beside the project folder (``rel_a`` and
+``rel_b``) ran ``make signoff THREADS=7 ROUTE_THREADS=7`` side by side. We
+wrote a DEF from every database of both and compared them. They are the
+same at every stage through global routing, as are ``1_synth.v``,
+``3_scan.v``, the SRAM clock report and the timing reports of the tree and
+global-routing stages:
+
+.. code-block:: text
+
+   database        DEF (both runs)   database bytes that differ
+   3_place.odb     db74bffb          1,387 of 19,413,531
+   3_scan.odb      ef537701          differ
+   4_cts.odb       93f5db49          1,057
+   5_grt.odb       c996b108          differ
+
+Every differing byte belongs to the block's table of instance headers, one
+record per master in use, which DEF does not carry. A record takes a free
+slot when its master gets a first instance and frees it when the last one
+goes, and freed slots are reused last in, first out. In the placement stage
+``repair_timing`` swapped two ``AO33x2_ASAP7_75t_R`` and three other cells to
+SLVT in another order in ``rel_a``, so one slot was freed before, not after,
+a new master took it. The final cells are the same in both. Five runs of
+``place.tcl`` at two and four threads, in other folders and environments,
+and six runs of ``repair_timing`` alone at one to four threads all gave the
+order of ``rel_b``, so the order of ``rel_a`` was not reproduced and the
+line in the tool that sets it was not found. From there on every master
+used for the first time lands in another slot, so no later database of the
+pair can be equal byte for byte. A fresh ``read_db`` and ``write_db`` keeps
+the bytes as they are. The detailed router, the legaliser and
+``global_connect`` do not depend on that order, as far as the OpenROAD
+source was read.
+
+The two runs were stopped during detailed routing, to give one run of
+commit b342d78 the machine, so the pair was not compared through the final
+netlist and DEF.
+
 Not checked
 -----------
 
@@ -100,4 +139,5 @@ Not checked
 - The placement and scan stages also mirror after creating nets. Their
   outputs repeated in every recorded run, and they get the same split
   without a probe of their own.
-- Whether the release run pair repeats is recorded in the release run.
+- Whether the swap order of ``repair_timing`` follows the thread count
+  (``rel_a`` ran at seven threads on a loaded machine) was not tested.

@@ -81,10 +81,15 @@ rerouted only the nets it touched, and 24 corner-spacing markers stayed
 - The clock-tree stage did not repeat between clean runs, because
   `optimize_mirroring` visits nets in an order that follows their
   addresses. It now runs in a session of its own. Two clean runs of
-  d301ed3 then wrote identical DEFs at every stage through global routing,
-  but their databases differ in about 1,000 bytes of internal order from the
-  placement stage on, and no pair of clean runs has yet been compared
-  through the final netlist and DEF.
+  d301ed3 then wrote identical DEFs and netlists at every stage through
+  global routing, but their databases differ in 1,057 to 1,387 bytes from
+  the placement stage on. Those bytes are the slots of OpenROAD's table of
+  instance headers, which followed the order in which `repair_timing`
+  swapped five cells to SLVT in one of the runs, with the same cells in the
+  end. The flow cannot set that order, so `4_cts.odb` is not byte-identical
+  between clean runs. The pair was stopped during detailed routing and has
+  not been compared through the final netlist and DEF
+  (runs/2026-12-21-cts-repeat.rst).
 - The 13 SRAM clock pins of release 1.1 read up to 96.9 ps at TT, 11 of them
   over 60 ps. With the pin buffers they read 28.7 ps on the routed
   extraction of a development build; the release figure is still to come.
