@@ -38,6 +38,12 @@ test or run that covers the fix. Runs are those of the top-level testbench
        77.5 ps there, within 60 ps +18/-12, and 125 to 204 ps at the slow
        corner; every SRAM input meets hold before repair (worst +35.7 ps),
        and the tree stage inserts 1,906 hold cells in all, against 3,612
+       in run ``2026-12-20-signoff``. In run ``2026-12-21-release``
+       each SRAM clock pin has a buffer of its own and each SRAM's lead is
+       set against the flops that launch into it. The lead is 48.0 to
+       73.7 ps at the fast corner and 108.7 to 161.3 ps at the slow corner,
+       every SRAM input meets hold before repair (worst +31.5 ps), and the
+       tree stage inserts 1,904 hold cells
    * - DR-2
      - A window load's base is written on ``wb_`` during the lookup, and the
        entry is allocated afterwards with the old value. Or an in-order

@@ -499,6 +499,10 @@ margins by what that route took away in earlier runs:
      - +17.2, then +9.2
      - +2.6, then +3.6
      - 53.0, then 52.4
+   * - ``2026-12-21-release``, with the allowances
+     - +14.2, then +13.8
+     - +8.0, then +5.5
+     - 50 or less, then 49.2
 
 The route took up to 8.0 ps of setup, 2.2 ps of hold and added up to
 3.0 ps of clock slew, so ``ECO_SETUP_ALLOWANCE`` is 8 ps,
@@ -506,7 +510,9 @@ The route took up to 8.0 ps of setup, 2.2 ps of hold and added up to
 aims at 13 ps of setup, 8 ps of hold and 50 ps of clock slew, and the check
 after the route holds the result to the margins themselves. The second row's
 first figures come from the ECO's own incremental route, not from its
-repair estimate, so that row is a weaker measure.
+repair estimate, so that row is a weaker measure. The allowances were set
+from the first two rows, and the release run of version 1.2 (third row)
+met every margin after its route, with 0.5 ps of hold to spare.
 
 ``ECO_ROUTE=incremental`` keeps the wires of every untouched net and routes
 only the touched ones, with every net read as an ordinary routed net, so

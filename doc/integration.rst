@@ -8,13 +8,14 @@ on the west and the integer cluster on the east. Each copy has its own
 behaviour is specified in doc/interface.rst and the implementation in
 doc/plan.rst.
 
-The block is signed off. Every figure below comes from run
-``2026-12-21-signoff`` (RTL 109d14a, flow 1a5344c,
-runs/2026-12-21-signoff.rst) or from ``make handoff`` on its final database,
-and each table names its source. That run ended in SIGNOFF PASS with 28
-checks passed, and the project's own scripts passed with it. The port-arc
-tables under Timing models are the exception, from a development build of
-commit ef46569.
+The block is signed off at release 1.2 (run ``2026-12-21-release``, RTL
+109d14a, flow b342d78, runs/2026-12-21-release.rst), which ended in SIGNOFF
+PASS with 28 checks passed, and the project's own scripts passed with it.
+Power, IR drop, the mean clock arrival and the port arcs come from that run
+or from ``make handoff`` on its final database. The pin map, the supply
+straps and the model columns of the clock insertion table come from run
+``2026-12-21-signoff`` of release 1.1, whose floorplan, pins and straps
+release 1.2 keeps, and each table names its source.
 
 Hand-off views
 --------------
@@ -178,7 +179,7 @@ block goes through a two-flop synchronizer with held data. The block's own
 trees start at the pins, so the top's tree ends at each pin and must allow
 for the insertion below it.
 
-.. list-table:: Clock insertion inside the block, ps (run 2026-12-21-signoff)
+.. list-table:: Clock insertion inside the block, ps (models: run 2026-12-21-signoff; means: run 2026-12-21-release)
    :header-rows: 1
 
    * - Clock
@@ -189,13 +190,13 @@ for the insertion below it.
    * - ``clk``
      - 144 to 439
      - 97 to 254
-     - 424.0
-     - 223.8
+     - 422.5
+     - 222.4
    * - ``hclk``
      - 68 to 92
      - 38 to 48
-     - 95.7
-     - 50.3
+     - 96.5
+     - 50.6
 
 The first two columns are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the models, for an ideal edge at the pin.
@@ -330,84 +331,84 @@ the worst of its rise and fall. The columns are:
 - Error: Block less Model, the largest difference over the group's bits.
 - OCV: what the 5% derate alone adds to Block, the largest over the bits.
 - Driver: what a ``BUFx2_ASAP7_75t_R`` at every input alone adds, the
-  largest over the bits. It gives the edge at ``clk`` a slew of 195 ps
-  rising at SS and 85 ps at FF, and the edge at ``hclk`` 41 ps and 19 ps.
+  largest over the bits. It gives the edge at ``clk`` a slew of 139 ps
+  rising at SS and 62 ps at FF, and the edge at ``hclk`` 31 ps and 15 ps.
 - Closed: the block under the SDC as closed, with the driver and the
   derate, for its worst bit, with that bit's slack against the port budget.
 
-The figures come from ``make handoff`` on a development build of commit
-ef46569, not from a release run. That build ended during detailed routing,
-so the database is its global-routed ``5_grt.odb`` before the ECO, with
-parasitics estimated from the global routes. The tables are
-``lsu_early_arcs.rpt`` as written, so a later run replaces them by copying.
+The figures come from ``make handoff`` on the final database of run
+``2026-12-21-release``. The tables are ``lsu_early_arcs.rpt`` as written, so
+a later run replaces them by copying. On a development build of ef46569
+(global-routed, parasitics estimated) the errors were within 0.4 ps as
+well.
 
-.. table:: Port arcs at SS, ps (``lsu_early_arcs.rpt``, development build of ef46569, global-routed)
+.. table:: Port arcs at SS, ps (``lsu_early_arcs.rpt``, run 2026-12-21-release)
 
    ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
    Port         Arc                        Clock  Model   Block   Error  OCV    Driver  Closed  Slack  Worst bit
    ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
-   win_valid    setup                      clk    15.2    15.2    +0.0   +19.0  -98.9   -59.2   203.1  win_valid
-   win_valid    hold                       clk    197.3   197.3   -0.0   +28.9  +105.5  337.5   110.4  win_valid
-   win_base     setup                      clk    -173.5  -173.5  +0.0   +25.2  -98.8   -238.9  382.8  win_base[8]
-   win_base     hold                       clk    261.4   261.4   +0.0   +24.6  +100.4  390.3   57.5   win_base[0]
-   fill_valid   setup                      clk    38.0    38.0    -0.0   +19.4  -98.1   -35.0   8.9    fill_valid
-   fill_valid   hold                       clk    205.6   205.6   +0.0   +26.8  +104.4  342.8   105.0  fill_valid
-   fill_data    setup                      clk    -111.3  -111.3  -0.0   +25.3  -99.2   -173.7  147.6  fill_data[121]
-   fill_data    hold                       clk    303.0   303.0   +0.0   +25.1  +100.8  415.7   32.1   fill_data[126]
-   haddr        setup                      hclk   427.7   427.7   +0.0   +27.6  -23.7   435.6   662.5  haddr[1]
-   haddr        hold                       hclk   -4.2    -4.2    -0.0   +10.7  +25.2   31.1    60.5   haddr[0]
-   hwdata       setup                      hclk   118.4   118.4   -0.0   +12.6  -23.7   109.9   988.2  hwdata[1]
-   hwdata       hold                       hclk   35.8    35.8    +0.0   +10.9  +25.2   66.8    24.8   hwdata[25]
-   early_valid  clock-to-output, latest    clk    558.2   558.5   +0.2   +27.9  +110.2  702.2   436.0  early_valid
-   early_valid  clock-to-output, earliest  clk    537.1   537.4   +0.2   -26.9  +108.3  613.3   149.5  early_valid
-   early_data   clock-to-output, latest    clk    572.7   573.0   +0.4   +28.7  +106.8  713.8   424.3  early_data[61]
-   early_data   clock-to-output, earliest  clk    483.8   484.1   +0.4   -27.1  +105.0  559.6   95.7   early_data[51]
-   res_valid    clock-to-output, latest    clk    576.6   576.8   +0.3   +28.8  +110.2  721.4   416.7  res_valid
-   res_valid    clock-to-output, earliest  clk    555.6   555.9   +0.3   -27.8  +108.3  630.9   167.1  res_valid
-   res_data     clock-to-output, latest    clk    611.0   611.3   +0.4   +30.6  +106.8  754.1   384.1  res_data[9]
-   res_data     clock-to-output, earliest  clk    511.0   511.2   +0.3   -29.0  +105.0  585.4   121.5  res_data[42]
+   win_valid    setup                      clk    38.2    38.2    +0.0   +17.6  -73.9   -13.9   221.9  win_valid
+   win_valid    hold                       clk    165.7   165.7   +0.0   +26.7  +80.6   277.5   110.0  win_valid
+   win_base     setup                      clk    -139.9  -139.9  -0.0   +23.8  -73.8   -182.3  390.3  win_base[10]
+   win_base     hold                       clk    228.4   228.4   -0.0   +23.2  +75.9   329.5   58.0   win_base[0]
+   fill_valid   setup                      clk    48.9    48.9    +0.0   +18.4  -73.0   -1.4    39.3   fill_valid
+   fill_valid   hold                       clk    187.2   187.2   +0.0   +24.8  +78.8   296.2   91.3   fill_valid
+   fill_data    setup                      clk    -93.1   -93.1   +0.0   +24.5  -73.6   -135.1  173.0  fill_data[80]
+   fill_data    hold                       clk    275.4   275.4   +0.0   +24.2  +75.8   360.0   27.5   fill_data[126]
+   haddr        setup                      hclk   406.0   406.0   -0.0   +25.8  -15.6   418.9   691.6  haddr[1]
+   haddr        hold                       hclk   -4.5    -4.5    -0.0   +10.3  +17.3   21.9    58.4   haddr[0]
+   hwdata       setup                      hclk   127.3   127.3   +0.0   +12.7  -15.4   127.4   983.1  hwdata[22]
+   hwdata       hold                       hclk   28.9    28.9    +0.0   +11.1  +17.0   53.0    27.4   hwdata[4]
+   early_valid  clock-to-output, latest    clk    518.5   518.6   +0.2   +25.9  +84.8   633.6   440.5  early_valid
+   early_valid  clock-to-output, earliest  clk    497.1   497.2   +0.1   -24.9  +82.4   550.6   147.1  early_valid
+   early_data   clock-to-output, latest    clk    537.2   537.4   +0.3   +26.9  +81.7   650.0   424.0  early_data[0]
+   early_data   clock-to-output, earliest  clk    453.1   453.3   +0.3   -25.3  +79.3   505.9   102.4  early_data[51]
+   res_valid    clock-to-output, latest    clk    534.7   534.9   +0.2   +26.7  +84.8   650.7   423.3  res_valid
+   res_valid    clock-to-output, earliest  clk    512.5   512.7   +0.2   -25.6  +82.4   565.3   161.8  res_valid
+   res_data     clock-to-output, latest    clk    565.8   566.0   +0.3   +28.3  +81.7   680.1   394.0  res_data[8]
+   res_data     clock-to-output, earliest  clk    480.6   480.7   +0.3   -27.0  +79.3   532.0   128.5  res_data[42]
    ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
 
-.. table:: Port arcs at FF, ps (``lsu_early_arcs.rpt``, development build of ef46569, global-routed)
+.. table:: Port arcs at FF, ps (``lsu_early_arcs.rpt``, run 2026-12-21-release)
 
-   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
-   Port         Arc                        Clock  Model   Block   Error  OCV    Driver  Closed  Slack   Worst bit
-   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
-   win_valid    setup                      clk    -21.5   -21.5   -0.0   +9.8   -29.7   -39.6   436.1   win_valid
-   win_valid    hold                       clk    135.5   135.5   -0.0   +15.5  +31.5   184.3   45.5    win_valid
-   win_base     setup                      clk    -119.8  -119.8  -0.0   +13.5  -30.1   -133.5  530.1   win_base[8]
-   win_base     hold                       clk    156.4   156.4   -0.0   +13.8  +31.2   202.5   27.4    win_base[22]
-   fill_valid   setup                      clk    -15.8   -15.8   -0.0   +10.6  -29.7   -33.1   259.7   fill_valid
-   fill_valid   hold                       clk    139.0   139.0   +0.0   +14.7  +31.1   186.6   43.3    fill_valid
-   fill_data    setup                      clk    -92.1   -92.1   +0.0   +13.7  -30.2   -104.3  330.8   fill_data[121]
-   fill_data    hold                       clk    179.2   179.2   -0.0   +14.1  +31.3   217.0   12.8    fill_data[126]
-   haddr        setup                      hclk   228.1   228.1   -0.0   +14.7  -8.9    235.2   920.3   haddr[1]
-   haddr        hold                       hclk   1.3     1.3     -0.0   +5.6   +9.7    16.3    26.8    haddr[0]
-   hwdata       setup                      hclk   46.0    46.0    -0.0   +6.1   -8.9    44.3    1111.2  hwdata[1]
-   hwdata       hold                       hclk   25.1    25.1    -0.0   +5.6   +9.8    37.6    5.5     hwdata[25]
-   early_valid  clock-to-output, latest    clk    302.6   302.8   +0.2   +15.1  +33.9   353.5   531.9   early_valid
-   early_valid  clock-to-output, earliest  clk    291.9   292.1   +0.2   -14.6  +33.4   309.2   63.4    early_valid
-   early_data   clock-to-output, latest    clk    307.3   307.6   +0.4   +15.4  +33.7   358.4   527.1   early_data[0]
-   early_data   clock-to-output, earliest  clk    266.4   266.7   +0.4   -14.7  +33.2   284.9   39.0    early_data[51]
-   res_valid    clock-to-output, latest    clk    310.0   310.3   +0.3   +15.5  +33.9   361.4   524.0   res_valid
-   res_valid    clock-to-output, earliest  clk    299.2   299.5   +0.2   -15.0  +33.4   316.2   70.4    res_valid
-   res_data     clock-to-output, latest    clk    330.0   330.3   +0.4   +16.5  +33.7   382.2   503.2   res_data[9]
-   res_data     clock-to-output, earliest  clk    285.3   285.5   +0.3   -15.8  +33.2   302.8   57.0    res_data[42]
-   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
+   ===========  =========================  =====  =====  =====  =====  =====  ======  ======  ======  ==============
+   Port         Arc                        Clock  Model  Block  Error  OCV    Driver  Closed  Slack   Worst bit
+   ===========  =========================  =====  =====  =====  =====  =====  ======  ======  ======  ==============
+   win_valid    setup                      clk    -4.4   -4.4   +0.0   +8.8   -22.4   -16.6   446.1   win_valid
+   win_valid    hold                       clk    114.4  114.4  +0.0   +14.2  +24.7   154.8   45.6    win_valid
+   win_base     setup                      clk    -96.7  -96.7  -0.0   +12.4  -22.7   -104.2  533.7   win_base[10]
+   win_base     hold                       clk    135.4  135.4  -0.0   +12.7  +23.8   172.7   27.7    win_base[24]
+   fill_valid   setup                      clk    -6.6   -6.6   +0.0   +9.9   -22.3   -17.6   277.1   fill_valid
+   fill_valid   hold                       clk    127.5  127.5  +0.0   +13.9  +24.2   167.0   33.3    fill_valid
+   fill_data    setup                      clk    -80.3  -80.3  +0.0   +13.1  -22.6   -84.8   344.3   fill_data[60]
+   fill_data    hold                       clk    163.2  163.2  +0.0   +13.5  +24.0   192.3   8.0     fill_data[126]
+   haddr        setup                      hclk   218.2  218.2  +0.0   +14.0  -5.8    227.4   932.7   haddr[1]
+   haddr        hold                       hclk   0.1    0.1    +0.0   +5.4   +6.7    11.6    27.0    haddr[0]
+   hwdata       setup                      hclk   49.8   49.8   -0.0   +6.2   -5.7    51.4    1108.7  hwdata[22]
+   hwdata       hold                       hclk   21.2   21.2   -0.0   +5.7   +6.6    30.8    7.8     hwdata[2]
+   early_valid  clock-to-output, latest    clk    279.7  279.8  +0.2   +14.0  +26.8   322.0   530.5   early_valid
+   early_valid  clock-to-output, earliest  clk    269.0  269.2  +0.1   -13.5  +26.2   280.6   64.3    early_valid
+   early_data   clock-to-output, latest    clk    285.9  286.1  +0.3   +14.3  +26.3   328.0   524.5   early_data[0]
+   early_data   clock-to-output, earliest  clk    246.8  247.0  +0.3   -13.7  +25.6   258.9   42.6    early_data[51]
+   res_valid    clock-to-output, latest    clk    286.0  286.2  +0.2   +14.3  +26.8   328.7   523.8   res_valid
+   res_valid    clock-to-output, earliest  clk    275.1  275.3  +0.2   -13.8  +26.2   286.5   70.1    res_valid
+   res_data     clock-to-output, latest    clk    305.7  305.9  +0.3   +15.3  +26.3   348.8   503.7   res_data[8]
+   res_data     clock-to-output, earliest  clk    266.5  266.7  +0.3   -14.6  +25.6   277.6   61.3    res_data[42]
+   ===========  =========================  =====  =====  =====  =====  =====  ======  ======  ======  ==============
 
-- On their own terms the models match the block within 0.4 ps at every
+- On their own terms the models match the block within 0.3 ps at every
   bit of these groups, at both corners. In themselves they are not
   optimistic, and the differences against the closed block come from its
   terms.
-- The derate adds 6 to 29 ps to the setup and hold figures at SS and 3 to
-  16 ps at FF. A top-level ``set_timing_derate -cell_delay`` of 5% scales
-  the models' clock-to-output arcs, which gives the OCV column within
-  0.1 ps, but it leaves their setup and hold constraints as they are. The
-  top must add the OCV column to those as margin.
+- The derate adds 10 to 27 ps to the setup and hold figures at SS and 5 to
+  14 ps at FF. A top-level ``set_timing_derate -cell_delay`` of 5% scales
+  the models' clock-to-output arcs, which gave the OCV column within 0.1 ps
+  on the development build, but it leaves their setup and hold constraints
+  as they are. The top must add the OCV column to those as margin.
 - The driver slows the edge at ``clk``, and the block's tree then runs up
-  to 110 ps later at SS and 34 ps at FF. Setup figures fall by about as
+  to 85 ps later at SS and 27 ps at FF. Setup figures fall by about as
   much, and hold and clock-to-output figures rise. On ``hclk`` the shift
-  is up to 25 ps at SS and 10 ps at FF. The models follow no slew at the
+  is up to 17 ps at SS and 7 ps at FF. The models follow no slew at the
   clock pins, so the top must add the shift for its own edge to the hold
   arcs and to the latest clock-to-output, or drive the pins with a sharp
   edge. Leaving it out is safe for setup at the inputs and for hold at the
@@ -415,22 +416,22 @@ parasitics estimated from the global routes. The tables are
 
 Hold across the block's edges can therefore be closed on the models. At the
 inputs the hold arcs take the OCV column and the edge shift as margin, up
-to 29 ps and 106 ps at SS and 16 ps and 32 ps at FF with a
+to 27 ps and 81 ps at SS and 14 ps and 25 ps at FF with a
 ``BUFx2_ASAP7_75t_R`` edge at ``clk``. At the receivers of the outputs
-the min library gives the earliest clock-to-output within 0.4 ps, and the
+the min library gives the earliest clock-to-output within 0.3 ps, and the
 top's own derate covers the OCV. Flat timing on ``lsu_early.v`` and
 ``lsu_early.spef`` remains a cross-check, but hold does not depend on it.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-21-signoff)
+.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-21-release)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Total, one copy
-     - 58.0 mW (83 mA at 0.7 V)
+     - 58.1 mW (83 mA at 0.7 V)
    * - SRAM macros
      - 51.2 mW
    * - Clock tree
@@ -442,14 +443,14 @@ Power and IR drop
    * - Leakage, part of the above
      - 1.7 mW
    * - Workload
-     - 27,745 ns at 1.176 ns, 1,610.4 nJ
+     - 27,745 ns at 1.176 ns, 1,611.5 nJ
    * - Four copies
      - 232 mW
 
 The workload is the testbench's sustained run, with its activity from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-21-signoff)
+.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-21-release)
    :header-rows: 1
 
    * - Rail
@@ -466,7 +467,7 @@ simulation without cell delays, so glitch power is left out.
      - 0.47% (3.3 mV)
 
 The drop is the block's own, from its M9 straps to the cells, with the
-supply held ideal on all ten M9 straps of each rail. It carries the 58.0 mW
+supply held ideal on all ten M9 straps of each rail. It carries the 58.1 mW
 of the workload by instance, which puts 4.4 mW on each data bank, 3.0 mW on
 each tag macro and 3.6 mW on the predictor macro, above the specification's
 2.0, 0.6 and 1.2 mW. Drops of the levels add, and the block takes 2.06% of the

@@ -187,3 +187,15 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - not run
      - not taken
      - not taken
+   * - `2026-12-21-release <2026-12-21-release.rst>`_
+     - 109d14a (RTL), b342d78 (release 1.2)
+     - clean clone to GDS and hand-off views, ECO repair beyond the margins
+       and full route, margins met: SIGNOFF PASS (28 passed), release bars
+       SIGNOFF PASS (29 passed)
+     - +13.8 (extracted)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 router markers after routing and after the ECO, 0 deck errors
+     - 5,272 (routed)
+     - 32,275 (routed)

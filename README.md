@@ -14,85 +14,93 @@ counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 
 ## Status
 
-Release 1.1 (commit 1a5344c) is **signed off**. `make signoff THREADS=10
-ROUTE_THREADS=12`, run from a clean clone of that commit beside the project
-folder, ended in **SIGNOFF PASS** with 28 checks passed and every own script
-and the hand-off check passing (run `2026-12-21-signoff`, RTL 109d14a,
-runs/2026-12-21-signoff.rst). The figures below come from that run unless
-the row names another.
-
-The commits after it change the flow for release 1.2, with the RTL
-unchanged: a buffer beside every SRAM clock pin, each SRAM's clock lead set
-against the flops that launch into it, `optimize_mirroring` in a session of
-its own (runs/2026-12-21-cts-repeat.rst), an ECO that repairs beyond the
-margins and checks them on the extraction of the final route, Liberty
-models with supply pins and a min library, and a testbench that is valid at
-every seed. No `make signoff` of these commits has finished yet, so they are
-not signed off.
+Release 1.2 is **signed off**. `make signoff` ran in a clean clone beside
+the project folder and ended in **SIGNOFF PASS** with 28 checks passed and
+every own script and the hand-off check passing (run `2026-12-21-release`,
+RTL 109d14a, runs/2026-12-21-release.rst). The run started at commit
+d301ed3 and, after it was stopped during detailed routing, went on at
+commit b342d78 with `THREADS=7 ROUTE_THREADS=12`. The stages it kept from
+d301ed3 have the same stamps at b342d78, so its figures are those of
+b342d78. `make release` on the same database reads SIGNOFF PASS.
+`signoff/pending` is empty. Later commits change only README.md, doc/ and
+runs/. The figures below come from that run unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | +8.0 ps routed and extracted, TNS 0 | 2026-12-21-signoff (1a5344c) |
-| Hold | 8 ps uncertainty | +2.8 ps at FF, +9.0 ps at SS, +8.4 ps at TT | 2026-12-21-signoff (1a5344c) |
-| Slew | 0.32 ns | no pin over at any corner | 2026-12-21-signoff (1a5344c) |
-| Clock slew, TT | 60 ps | 58.0 ps at worst, 0 of 7,037 flop clock pins over | 2026-12-21-signoff (1a5344c) |
-| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes | 2026-12-21-signoff (1a5344c) |
-| Power, IR drop | 2.5% drop | 58.04 mW on the workload at TT; drop 2.06% VDD, 2.03% VSS | 2026-12-21-signoff (1a5344c) |
-| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-21-signoff (1a5344c) |
-| Load-to-use | at most 5 cycles | 5 | 2026-12-21-signoff (1a5344c), bench |
-| Loads per cycle | 1.0 | 1.00 | 2026-12-21-signoff (1a5344c), bench |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-21-signoff (1a5344c) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-21-signoff (1a5344c) |
-| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 31,988 placed at the end (5,240.2 um2) | 2026-12-21-signoff (1a5344c) |
-| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 53.2% at floorplan, 57.0% at the end | 2026-12-21-signoff (1a5344c) |
-| Port registers | within 5% of the period of the mean clock arrival | 38.1 ps off the mean at the slow corner, 20.2 ps at the fast (limit 58.8) | 2026-12-21-signoff (1a5344c) |
-| SLVT share | at most 28% | 6.2% | 2026-12-21-signoff (1a5344c) |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-21-signoff (1a5344c) |
-| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-21-signoff (1a5344c) |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +13.8 ps routed and extracted, TNS 0 | 2026-12-21-release (b342d78) |
+| Hold | 8 ps uncertainty | +5.1 ps at FF, +13.4 ps at SS, +9.2 ps at TT | 2026-12-21-release (b342d78) |
+| Slew | 0.32 ns | no pin over at any corner | 2026-12-21-release (b342d78) |
+| Clock slew, TT | 60 ps | flops 49.2 ps at worst, SRAM clock pins 28.7 ps | 2026-12-21-release (b342d78) |
+| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes | 2026-12-21-release (b342d78) |
+| Power, IR drop | 2.5% drop | 58.08 mW on the workload at TT; drop 2.06% | 2026-12-21-release (b342d78) |
+| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-21-release (b342d78) |
+| Load-to-use | at most 5 cycles | 5 | 2026-12-21-release (b342d78), bench |
+| Loads per cycle | 1.0 | 1.00 | 2026-12-21-release (b342d78), bench |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-21-release (b342d78) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-21-release (b342d78) |
+| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 32,275 placed at the end (5,271.7 um2) | 2026-12-21-release (b342d78) |
+| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 57.1% at the end | 2026-12-21-release (b342d78) |
+| Port registers | within 5% of the period of the mean clock arrival | 35.8 ps off the mean (limit 58.8) | 2026-12-21-release (b342d78) |
+| SLVT share | at most 28% | 6.1% | 2026-12-21-release (b342d78) |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-21-release (b342d78) |
+| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-21-release (b342d78) |
+| Bench seeds | valid at every seed | 1,200 runs at seeds 1 to 100 and 3,600 at 101 to 400 pass | make seed_sweep and bench_seeds (65d4c3d) |
 
 ## Release
 
-Version 1.1 is commit 1a5344c, the database of run `2026-12-21-signoff`.
-Its `make signoff THREADS=10 ROUTE_THREADS=12`, from a clean clone beside
-the project folder, gave the figures above and built the hand-off views with
-`make handoff`: the GDS with fill and decap cells, an abstract LEF, Liberty
-models of the functional mode at SS and FF, the netlist, the SPEF and the
-SDC of both modes, all of which `check_handoff.py` passed (24 of 24).
-`make release` (`signoff run --release`, nothing may be open) on the same
-database reads SIGNOFF PASS with 29 checks passed. doc/integration.rst holds what the core
+Version 1.2 is commit b342d78, the database of run `2026-12-21-release`.
+Against 1.1 it gains a buffer beside every SRAM clock pin, with each SRAM's
+clock lead set against the flops that launch into it, `optimize_mirroring`
+in a session of its own, an ECO that repairs beyond the flow's margins and
+checks them on the extraction of its final route (setup +13.8 ps, hold
++5.5 ps at FF in the flow, flop clock slew 49.2 ps at TT), Liberty models
+with supply pins and a min library, and a testbench that is valid at every
+seed. `make handoff` built the GDS with fill and decap cells, an abstract
+LEF, Liberty models of the functional mode at SS and FF with their min
+libraries, the netlist, the SPEF and the SDC of both modes, which
+`check_handoff.py` passed (38 of 38). On their own terms the models match
+the block within 0.3 ps at every port group measured. `make release`
+(`signoff run --release`, nothing may be open) on the same database reads
+SIGNOFF PASS with 29 checks passed. doc/integration.rst holds what the core
 integration needs to place four copies, with the bank mapping.
 
-Version 1.0 (5386b16, run `2026-12-20-release`) was not signed off. Its ECO
-rerouted only the nets it touched, and 24 corner-spacing markers stayed
-(runs/2026-12-20-release.rst).
+Version 1.1 (1a5344c, run `2026-12-21-signoff`) was signed off with setup
++8.0 ps, hold +2.8 ps at FF and 58.0 ps of flop clock slew at TT, below the
+flow's own margins. Version 1.0 (5386b16, run `2026-12-20-release`) was not
+signed off: its ECO rerouted only the nets it touched, and 24
+corner-spacing markers stayed (runs/2026-12-20-release.rst).
 
 ## Open
 
-- Release 1.2 has no finished `make signoff` run, so none of the changes
-  since 1a5344c is signed off, and the figures above are those of 1.1.
-- Release 1.1 closes setup with 8.0 ps at SS, hold with 2.8 ps at FF and
-  the flop clock pins at 58.0 ps of 60 ps at TT, below the flow's margins
-  of 5 ps, 5 ps and 55 ps. The ECO now aims beyond the margins by
-  allowances taken from two runs and checks them after its full route, but
-  two runs are a thin base for those allowances (doc/flow.rst).
+- On the final database the flow reports +5.5 ps of hold at FF and
+  sign-off +5.1 ps, both above the 5 ps margin. Sign-off's worst hold path
+  runs from the input port `wb_reg[10]` to its input register, which the
+  flow times at +6.2 ps, because the input delay that the SDC's
+  `at_mean_arrival` sets at FF is 207.4 ps in the flow and 206.3 ps in
+  sign-off, whose reference is the clock pin of
+  `u_entries.g_entry[15].data_q[13]`. Where the 1.1 ps come from was not
+  traced, so the flow's final report equals sign-off's
+  for setup (+13.8 ps) and clock slew (49.2 ps), but not for hold.
+- The ECO's allowances (8, 3 and 5 ps) rest on two earlier runs, and the
+  release run used 2.5 of the 3 ps of hold allowance (doc/flow.rst).
 - Routing only the nets that the ECO touches, with the other nets kept as
   routed, took over half an hour for the router's first pass on this block,
   so the ECO routes the whole database again after its repair.
-- The clock-tree stage did not repeat between clean runs, because
-  `optimize_mirroring` visits nets in an order that follows their
-  addresses. It now runs in a session of its own. Two clean runs of
-  d301ed3 then wrote identical DEFs and netlists at every stage through
-  global routing, but their databases differ in 1,057 to 1,387 bytes from
-  the placement stage on. Those bytes are the slots of OpenROAD's table of
-  instance headers, which followed the order in which `repair_timing`
-  swapped five cells to SLVT in one of the runs, with the same cells in the
-  end. The flow cannot set that order, so `4_cts.odb` is not byte-identical
-  between clean runs. The pair was stopped during detailed routing and has
-  not been compared through the final netlist and DEF
+- `optimize_mirroring` visits nets in an order that follows their
+  addresses, which made the clock-tree stage differ between clean runs. It
+  now runs in a session of its own. Two clean runs of d301ed3 then wrote
+  identical DEFs and netlists at every stage through global routing, and
+  the release run's detailed route equals that of a development build in
+  another folder. Their databases differ in 1,057 to 1,387 bytes from the
+  placement stage on: the slots of OpenROAD's table of instance headers,
+  which followed the order in which `repair_timing` swapped five cells to
+  SLVT in one run, with the same cells in the end. The flow cannot set that
+  order, so `4_cts.odb` is not byte-identical between clean runs, and no
+  pair of clean runs has been compared through the final netlist and DEF
   (runs/2026-12-21-cts-repeat.rst).
-- The 13 SRAM clock pins of release 1.1 read up to 96.9 ps at TT, 11 of them
-  over 60 ps. With the pin buffers they read 28.7 ps on the routed
-  extraction of a development build; the release figure is still to come.
+- The hand-off models give each output's earliest clock-to-output in a
+  separate min library, because OpenSTA keeps only the first of two
+  clock-to-output groups; the top must read both (doc/integration.rst).
 - Two control mutants survive: the replay queue's refill branch, which no
   port sequence reaches (doc/verification.rst), and a reset of
   `a_victim_read_q` that only a reset shorter than four edges shows.
