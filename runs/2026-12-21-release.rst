@@ -166,6 +166,19 @@ SDC again after the SPEF in the flow's session left it as it was. Where the
      - 4,166 s
      - 4,991 s
 
+Own scripts and hand-off
+------------------------
+
+``make signoff`` ended with "every step passed". ``check_withdrawn`` passed
+on ``1_synth.v``, ``3_scan.v`` and ``6_final.v``, ``scan_sim`` shifted
+through all 8 chains and 7,037 flops of ``6_final.v``, ``xprop_rtl`` and
+``xprop_netlist`` kept the 9 control outputs known for 400 cycles after
+reset, and ``physical_checks`` passed. ``make handoff`` passed
+``check_handoff`` (38 of 38) and the withdrawn check on the hand-off
+netlist, and ``check_handoff_fault`` saw each of its six broken copies fail
+at its own item. In ``lsu_early_arcs.rpt`` the models match the block on
+their own terms within 0.3 ps at every port group, at both corners.
+
 SRAM clock pins
 ---------------
 
