@@ -134,9 +134,15 @@ same database, into a folder of its own, reads:
 Hold differs. Sign-off's worst hold path at FF starts at the input port
 ``wb_reg[10]``, whose input delay the SDC sets from ``at_mean_arrival``:
 206.3 ps in sign-off (the clock pin of ``u_entries.g_entry[15].data_q[13]``)
-and 207.4 ps in the flow, which times the same path at +6.2 ps. Reading the
-SDC again after the SPEF in the flow's session left it as it was. Where the
-1.1 ps come from was not traced.
+and 207.4 ps in the flow, which times the same path at +6.2 ps.
+``at_mean_arrival`` takes the register whose arrival lies nearest the mean
+over every corner loaded, and ``final.tcl`` loads the slow and fast corners
+and reads the SDC before the SPEF. In a hand session on the final database,
+reading the SDC again after the SPEF with two corners left the figure at
++5.5 ps; with the typical corner loaded as well it moved to
+``wb_reg[10]`` at +4.8 ps, 0.2 ps below sign-off's figure and below the
+5 ps margin. The flow does not yet read the SDC as sign-off does, and the
+remaining 0.2 ps were not traced.
 
 .. list-table:: Against release 1.1
    :header-rows: 1

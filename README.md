@@ -73,14 +73,18 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
 ## Open
 
 - On the final database the flow reports +5.5 ps of hold at FF and
-  sign-off +5.1 ps, both above the 5 ps margin. Sign-off's worst hold path
-  runs from the input port `wb_reg[10]` to its input register, which the
-  flow times at +6.2 ps, because the input delay that the SDC's
-  `at_mean_arrival` sets at FF is 207.4 ps in the flow and 206.3 ps in
-  sign-off, whose reference is the clock pin of
-  `u_entries.g_entry[15].data_q[13]`. Where the 1.1 ps come from was not
-  traced, so the flow's final report equals sign-off's
-  for setup (+13.8 ps) and clock slew (49.2 ps), but not for hold.
+  sign-off +5.1 ps. Sign-off's worst hold path runs from the input port
+  `wb_reg[10]` to its input register, and its input delay comes from the
+  SDC's `at_mean_arrival`, which picks the register whose clock arrival
+  lies nearest the mean over every corner loaded. The flow's final stage
+  loads two corners and reads the SDC before the SPEF, so it picks another
+  register (207.4 ps against sign-off's 206.3 ps at FF) and times that path
+  at +6.2 ps. With three corners and the SDC read after the SPEF, a hand
+  session picks sign-off's endpoint and reports +4.8 ps, 0.2 ps below
+  sign-off and below the 5 ps margin. The flow's final report therefore
+  equals sign-off's for setup (+13.8 ps) and clock slew (49.2 ps) but not
+  for hold, and the ECO's margin check reads the SDC the way the final
+  stage does.
 - The ECO's allowances (8, 3 and 5 ps) rest on two earlier runs, and the
   release run used 2.5 of the 3 ps of hold allowance (doc/flow.rst).
 - Routing only the nets that the ECO touches, with the other nets kept as
