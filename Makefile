@@ -57,7 +57,7 @@ vectors:
 vectors_check:
 	rm -rf build/vectors
 	python3 model/lsu_model.py --out build/vectors
-	diff -r build/vectors tests/cases --exclude=README* > /dev/null
+	diff -r build/vectors tests/cases --exclude=README* --exclude=margins > /dev/null
 
 model:
 	$(MAKE) -C model/murphi
@@ -67,7 +67,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan
+ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.

@@ -124,7 +124,7 @@ $(FLOW_ENV) $(3) $(STAGE_TIME) -o $(LOG_DIR)/$(1).time \
   openroad -no_init -no_splash -exit -threads $(or $(4),$(THREADS)) -log $(LOG_DIR)/$(1).log flow/scripts/$(2)
 endef
 
-.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final signoff_run release congestion_picture check_withdrawn check_withdrawn_fixture check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
+.PHONY: flow kit synth floorplan pdn place scan cts grt route eco final signoff_run release congestion_picture check_withdrawn check_withdrawn_fixture check_margins_fault check_floorplan check_floorplan_fault check_floorplan_chain_fault flow_clean FORCE
 FORCE:
 
 flow: final
@@ -241,6 +241,25 @@ $(REPORT_DIR)/5_route_drc.png: $(FLOW_DIR)/5_route.odb flow/scripts/markers.py f
 
 route: $(REPORT_DIR)/5_route_drc.png
 
+# TIMING ONE CORNER AND ONE MODE A SESSION
+# Six sessions of one thread side by side, func and shift at SS, FF and TT,
+# each reading the Liberty, the database, the parasitics and then the SDC, as
+# sign-off reads them. $(1) names the stage, whose .odb and .spef they read.
+# A session that fails, or leaves no figures, stops the recipe.
+corner_timing = mkdir -p $(LOG_DIR) $(REPORT_DIR); \
+  rm -f $(REPORT_DIR)/$(1)_timing_*.txt $(REPORT_DIR)/$(1)_timing_*.rpt; \
+  pids=; \
+  for mode in func shift; do for corner in SS FF TT; do \
+    $(FLOW_ENV) TIMING_STAGE=$(1) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+      openroad -no_init -no_splash -exit -threads 1 -log $(LOG_DIR)/$(1)_timing_$${mode}_$$corner.log \
+      flow/scripts/corner_timing.tcl > /dev/null 2>&1 & pids="$$pids $$!"; \
+  done; done; \
+  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+  if [ $$failed != 0 ]; then echo "timing sessions of $(1) failed: $(LOG_DIR)/$(1)_timing_*.log"; exit 1; fi
+CORNER_TIMING_SCRIPTS = flow/scripts/load.tcl flow/scripts/corner_timing.tcl flow/scripts/margins.py $(SDC_FUNC) $(SDC_SHIFT)
+MARGINS = python3 flow/scripts/margins.py --reports $(REPORT_DIR) --setup $(ECO_SETUP_MARGIN) \
+  --hold $(ECO_HOLD_MARGIN) --clock-slew $(ECO_CLOCK_SLEW)
+
 # ECO ON THE ROUTED DATABASE
 # Each round is repaired on the extraction of the round before, made in a
 # session of its own, and routed again where it changed. The rounds stop
@@ -250,19 +269,24 @@ eco: $(FLOW_DIR)/5_eco.odb
 $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl
 	$(call run_openroad,5_route_extract,extract.tcl,EXTRACT_STAGE=5_route)
 
-ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) \
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) $(CORNER_TIMING_SCRIPTS) \
   $(foreach script,load corners extract eco eco_procs eco_route,flow/scripts/$(script).tcl)
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
 	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_ROUTE) $(ECO_SETUP_ALLOWANCE) $(ECO_HOLD_ALLOWANCE) $(ECO_CLOCK_ALLOWANCE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	rm -f $(REPORT_DIR)/5_eco.met $(REPORT_DIR)/5_eco.missed $(FLOW_DIR)/5_eco_round*
+	rm -f $(REPORT_DIR)/5_eco.met $(REPORT_DIR)/5_eco.missed $(REPORT_DIR)/5_eco_timing.rpt $(FLOW_DIR)/5_eco_round*
 	source=5_route; \
 	for round in $$(seq 1 $$(($(ECO_ROUNDS) + 1))); do \
+	  $(call corner_timing,$${source}); \
+	  verdict=$$($(MARGINS) --stage $$source --append $(REPORT_DIR)/5_eco_timing.rpt \
+	    --title "ECO round $$round: the margins on the extraction of $$source.odb") || exit 1; \
+	  echo "eco: round $$round: $$verdict"; \
+	  case "$$verdict" in met\ *) echo "$$verdict" > $(REPORT_DIR)/5_eco.met; break;; esac; \
+	  if [ $$round -gt $(ECO_ROUNDS) ]; then echo "$$verdict" > $(REPORT_DIR)/5_eco.missed; break; fi; \
 	  $(FLOW_ENV) ECO_SOURCE=$$source ECO_ROUND=$$round $(STAGE_TIME) -o $(LOG_DIR)/5_eco_round$$round.time \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/5_eco_round$$round.log flow/scripts/eco.tcl || exit 1; \
-	  if [ -e $(REPORT_DIR)/5_eco.met ] || [ -e $(REPORT_DIR)/5_eco.missed ]; then break; fi; \
 	  source=5_eco_round$$round; \
 	  $(FLOW_ENV) EXTRACT_STAGE=$$source $(STAGE_TIME) -o $(LOG_DIR)/$${source}_extract.time \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) -log $(LOG_DIR)/$${source}_extract.log flow/scripts/extract.tcl || exit 1; \
@@ -275,7 +299,7 @@ $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 final: $(FLOW_DIR)/6_final.gds $(REPORT_DIR)/6_final_layout.png
 
-FINAL_INPUTS = $(FLOW_DIR)/$(FINAL_SOURCE).odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
+FINAL_INPUTS = $(FLOW_DIR)/$(FINAL_SOURCE).odb $(SDC_FUNC) $(CORNER_TIMING_SCRIPTS) flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/typical.tcl
 $(STAMP_DIR)/6_final.in: $(FINAL_INPUTS) FORCE
 	@$(call stamp,$@,$(FINAL_INPUTS),$(FINAL_SOURCE) $(SYNTH_VT) $(SRAMS))
 
@@ -283,6 +307,8 @@ $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/6_final.in
 	$(call run_openroad,6_final,final.tcl)
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/6_final.v || { rm -f $@; exit 1; }
 	$(call run_openroad,6_typical,typical.tcl)
+	$(call corner_timing,6_final)
+	$(MARGINS) --stage 6_final --out $(REPORT_DIR)/6_final_timing.rpt
 
 # final.tcl writes the netlist beside the database.
 $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
@@ -318,6 +344,27 @@ check_withdrawn_fixture:
 	else \
 	  echo "check_withdrawn failed on $(WITHDRAWN_FIXTURE) as expected"; \
 	fi
+
+# The margin reader on the six sessions of the final database of run
+# 2026-12-21-release (tests/cases/margins): met at the flow's margins, missed
+# with a hold margin above its worst hold of 5.068 ps, and an error, not a
+# verdict, with a session missing or with a figure that does not parse.
+MARGINS_CASES = tests/cases/margins
+MARGINS_FAULT_DIR ?= build/margins_fault
+MARGINS_CASE = python3 flow/scripts/margins.py --stage 6_final --setup 5 --clock-slew 55
+check_margins_fault:
+	$(MARGINS_CASE) --reports $(MARGINS_CASES) --hold 5 | grep '^met 6_final: setup 13.8 ps (func SS.*hold 5.1 ps (func FF'
+	$(MARGINS_CASE) --reports $(MARGINS_CASES) --hold 5.1 | grep '^missed 6_final: '
+	rm -rf $(MARGINS_FAULT_DIR) && mkdir -p $(MARGINS_FAULT_DIR)/missing $(MARGINS_FAULT_DIR)/unparsed
+	cp $(MARGINS_CASES)/* $(MARGINS_FAULT_DIR)/missing && rm $(MARGINS_FAULT_DIR)/missing/6_final_timing_shift_FF.txt
+	cp $(MARGINS_CASES)/* $(MARGINS_FAULT_DIR)/unparsed && sed -i 's/hold=5.068/hold=5.068ps/' $(MARGINS_FAULT_DIR)/unparsed/6_final_timing_func_FF.txt
+	for fault in missing unparsed; do \
+	  if $(MARGINS_CASE) --reports $(MARGINS_FAULT_DIR)/$$fault --hold 5 > $(MARGINS_FAULT_DIR)/$$fault.out 2>&1; then \
+	    echo "margins.py gave a verdict on the $$fault case: $$(cat $(MARGINS_FAULT_DIR)/$$fault.out)"; exit 1; \
+	  fi; \
+	  grep '^margins: ' $(MARGINS_FAULT_DIR)/$$fault.out || { cat $(MARGINS_FAULT_DIR)/$$fault.out; exit 1; }; \
+	done
+	@echo "check_margins_fault: met, missed and both faults as expected"
 
 # The stitched database is the last one before the tree and the routes.
 CHECKED_DB = $(FLOW_DIR)/$(if $(filter 0,$(SCAN_STITCHED)),3_place,3_scan).odb

@@ -5,6 +5,11 @@ set round $::env(ECO_ROUND)
 set source_stage $::env(ECO_SOURCE)
 read_db $flow_dir/$source_stage.odb
 read_corner_libraries {slow fast typical}
+# The repair needs every corner in one session, where the SDC's
+# at_mean_arrival takes another reference register than sign-off takes at
+# each corner alone; the margins that decide a round are therefore judged
+# in sessions of their own (corner_timing.tcl, margins.py), and the hold
+# allowance covers the difference (doc/flow.rst).
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
@@ -50,10 +55,7 @@ proc report_corners {file title} {
   close $handle
 }
 
-if {$round == 1} {
-  file delete $timing
-}
-report_corners $timing "Round $round: extracted parasitics of $source_stage.odb, before the repair (ps)"
+report_corners $timing "Round $round: extracted parasitics of $source_stage.odb, before the repair, as the repair session reads them (three corners loaded, ps)"
 report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $timing
 report_checks -scenes fast -path_delay min -group_path_count 20 -format end >> $timing
 report_check_types -max_slew -max_capacitance -violators >> $timing
@@ -117,37 +119,6 @@ set clock_target [expr {$::env(ECO_CLOCK_SLEW) - $::env(ECO_CLOCK_ALLOWANCE)}]
 set setup_target [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_SETUP_ALLOWANCE)}]
 set hold_target [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_ALLOWANCE)}]
 set clock_leaves [slow_clock_leaves $clock_target]
-
-# MARGINS
-# A round starts only where the extraction of the wires that sign-off will
-# read misses one of the flow's margins. Hold is taken at every corner.
-set flop_clock_slew 0.0
-set macro_clock_slew 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set macro_clock_slew [expr {max($macro_clock_slew, [typical_slew [get_pins "[$inst getName]/clk"]])}]
-  } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"} {
-    set flop_clock_slew [expr {max($flop_clock_slew, [typical_slew [get_pins "[$inst getName]/CLK"]])}]
-  }
-}
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew_pins [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set margins [format "setup %.1f ps (margin %s), hold %.1f ps (margin %s), flop clock slew at typical %.1f ps (at most %s), SRAM clock slew %.1f ps, %d slew or capacitance violations" \
-  $setup_slack $::env(ECO_SETUP_MARGIN) $hold_slack $::env(ECO_HOLD_MARGIN) $flop_clock_slew $::env(ECO_CLOCK_SLEW) $macro_clock_slew $slew_pins]
-set met [expr {$setup_slack >= $::env(ECO_SETUP_MARGIN) && $hold_slack >= $::env(ECO_HOLD_MARGIN)
-  && $flop_clock_slew <= $::env(ECO_CLOCK_SLEW) && $slew_pins == 0}]
-puts "eco: round $round on $source_stage: $margins"
-if {$met || $round > $::env(ECO_ROUNDS)} {
-  set verdict [expr {$met ? "met" : "missed"}]
-  set handle [open $timing a]
-  puts $handle "ECO: $source_stage.odb, margins $verdict: $margins"
-  close $handle
-  set handle [open $report_dir/5_eco.$verdict w]
-  puts $handle "$source_stage $margins"
-  close $handle
-  exit
-}
 
 # REPAIR
 # The global router keeps the guides of the routed database and reroutes

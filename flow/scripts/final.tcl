@@ -16,28 +16,13 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $flow_dir/6_final.v
 write_sdc $flow_dir/6_final.sdc
 
 # PARASITICS
-# The kit has one set of extraction rules, read into both corners.
+# The kit has one set of extraction rules, which serve every corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
-read_spef -corner slow $flow_dir/6_final.spef
-read_spef -corner fast $flow_dir/6_final.spef
 
 # TIMING
-set timing $report_dir/6_final_timing.rpt
-set handle [open $timing w]
-puts $handle "Extracted parasitics (OpenRCX, the kit's rules) at both corners"
-close $handle
-report_checks -scenes slow -path_delay max -format slack_only >> $timing
-report_checks -scenes fast -path_delay min -format slack_only >> $timing
-report_worst_slack -max >> $timing
-report_worst_slack -min >> $timing
-report_tns -max >> $timing
-report_tns -min >> $timing
-report_clock_skew -setup >> $timing
-report_clock_skew -hold >> $timing
-report_checks -scenes slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing
-report_checks -scenes fast -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+# 6_final_timing.rpt comes from sessions of one corner and one mode each
+# (corner_timing.tcl), which read the SDC as sign-off reads it.
 
 # AREA AND CELLS
 report_design_area > $report_dir/6_final_area.rpt

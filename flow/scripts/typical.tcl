@@ -11,11 +11,9 @@ foreach vt $::env(SYNTH_VT) {
 foreach sram $::env(SRAMS) {
   read_liberty $kit/lib/$sram.lib
 }
+read_spef $flow_dir/6_final.spef
 set ::clock_tree_built 1
 read_constraints
-read_spef $flow_dir/6_final.spef
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Sign-off judges the flops' clock pins, and the flow holds the SRAMs' to the
 # same limit. Clock gates are listed apart.
@@ -50,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set groups $group [list $count $worst $worst_pin $over]
 }
 set handle [open $report_dir/6_final_clock_slew.rpt w]
-puts $handle [format "typical corner: setup WNS %.1f ps, hold WNS %.1f ps" $setup_slack $hold_slack]
+puts $handle "typical corner: slack at TT is in 6_final_timing.rpt"
 foreach group {flops gates srams} {
   lassign [dict get $groups $group] count worst worst_pin over
   puts $handle [format "typical corner, %s: %d clock pins, worst slew %.1f ps at %s, %d above %.0f ps" \
