@@ -402,7 +402,14 @@ table of instance headers, whose slots follow the order in which masters
 are first used and last freed, and ``repair_timing`` once swapped cells to
 another flavour in another order with the same result
 (runs/2026-12-21-cts-repeat.rst). DEF does not carry that table, so the
-runs are compared by their DEFs and netlists.
+runs are compared by their DEFs and netlists. Carried on through the ECO
+and the final stage at a6606d7, the two runs wrote the same final netlist
+and DEF byte for byte and a GDS equal apart from its date stamps, with
+their final databases still 1,059 bytes apart in that table, and the
+flow's ``6_final.sdc`` naming two SRAM derate lines in another order
+(runs/2026-12-21-release-repeat.rst). Of the three clean runs that reached
+detailed routing, the other two wrote byte-identical databases at every
+stage.
 
 Routing and final views
 -----------------------
@@ -437,9 +444,40 @@ each gap to the implant of the cells beside it.
 
 The ``final`` stage writes the database, DEF, netlist (without fill and
 taps) and SDC before extraction, which drops the router's patches. OpenRCX
-extracts with the kit's rules, and the SPEF is read into each corner on its
-own. ``typical.tcl`` reports the clock pin slew at the typical corner, in a
-session with the TT Liberty only. ``stream.py`` streams the GDS with the
+extracts with the kit's rules, whose SPEF serves every corner.
+``typical.tcl`` reports the clock pin slew at the typical corner, in a
+session with the TT Liberty only.
+
+Timing one corner and one mode a session
+----------------------------------------
+
+The final timing report, ``6_final_timing.rpt``, and the ECO's margin check
+come from six sessions of one thread that run side by side
+(``corner_timing.tcl``): the functional and shift modes at SS, FF and TT.
+Each reads the corner's Liberty, the database, the SPEF and then the mode's
+SDC, with ``scan_en`` held by case analysis, and reads the SPEF again after
+the SDC, because the timer keeps each net's reduced model once the SDC has
+asked for clock arrivals. Clocks are propagated, with on-chip variation and
+recovery, removal and gated-clock checks on. ``margins.py`` tables the six,
+adds each session's report, and gives the verdict against the margins;
+a session that fails or leaves no figures stops the stage, and
+``make check_margins_fault`` shows the reader failing on a missing session
+and on a figure it cannot parse (in ``make ci``).
+
+One corner a session matters because the SDC's ``at_mean_arrival`` picks the
+register whose clock arrival lies nearest the mean over the corners loaded
+when the SDC is read, and every port delay is set against that register.
+The two-corner session that the final stage ran before, which read the SDC
+ahead of the SPEF, took another register at FF (clock arrival 207.4 ps,
+against sign-off's 206.3 ps) and read +5.5 ps of hold where sign-off read
++5.1 ps on the same database (run ``2026-12-21-release``). The kit's clock
+gates carry their clock-to-GCLK arcs under the condition
+``(ENA) + (!ENA * SE)``, under which OpenSTA passes no clock edge through a
+gate whose ENA or SE is held at 1. The sessions read the sequential
+Liberty from copies in the flow folder without that condition on those
+arcs; the pulse-width checks and power groups keep it. On the final
+database of run ``2026-12-21-release`` the six sessions gave sign-off's
+twelve slack figures to the femtosecond (``tests/cases/margins``). ``stream.py`` streams the GDS with the
 KLayout module and the platform's layer map. It lists the LEF files with
 full paths, because the platform's ``.lyt`` names them relative to the DEF,
 and takes the standard cells from the kit's GDS as instances. The SRAMs have
@@ -452,14 +490,23 @@ The ECO holds the extraction of the wires that sign-off reads to the flow's
 margins: setup and hold slack of at least ``ECO_SETUP_MARGIN`` and
 ``ECO_HOLD_MARGIN`` (5 ps each) at every corner, flop clock pins at most
 ``ECO_CLOCK_SLEW`` (55 ps) at the typical corner, against sign-off's 60 ps,
-and no pin over 320 ps. Each round reads a routed database with the
-parasitics that OpenRCX extracted from it in a session of its own, into the
-slow, fast and typical corners. If the margins hold, the round ends and
-that database becomes ``5_eco.odb``. Otherwise it repairs, routes the
-database again and extracts it, and the next round starts from there. The
-first round reads ``5_route.odb``. After ``ECO_ROUNDS`` (1) repairs, the
-last extraction is checked, and a miss is written to ``5_eco.missed`` and
-printed, while the stage goes on so that sign-off judges the layout.
+and no pin over 320 ps. Each round starts from a routed database and the
+parasitics that OpenRCX extracted from it in a session of its own, and
+judges the margins by the six sessions above, which read the database as
+sign-off does. If the margins hold, that database becomes ``5_eco.odb``.
+Otherwise the round repairs, routes the database again and extracts it, and
+the next round starts from there. The first round reads ``5_route.odb``.
+After ``ECO_ROUNDS`` (1) repairs, the last extraction is judged, and a miss
+is written to ``5_eco.missed`` and printed, while the stage goes on so that
+sign-off judges the layout. Each round's table goes to
+``5_eco_timing.rpt``.
+
+The repair needs the slow, fast and typical corners in one session
+(``eco.tcl``). There ``at_mean_arrival`` picks its register over all three
+corners, and the SDC is read before the parasitics, so the repair sees
+other port delays than sign-off: on the release database of version 1.2 it
+read +5.5 ps of hold at FF where sign-off read +5.1 ps. The hold allowance
+below covers that difference along with the route's.
 
 Sign-off holds the clock pins of the flops to 60 ps at the typical corner,
 which neither the tree builder nor ``repair_design`` looks at. Every flop
@@ -499,20 +546,27 @@ margins by what that route took away in earlier runs:
      - +17.2, then +9.2
      - +2.6, then +3.6
      - 53.0, then 52.4
-   * - ``2026-12-21-release``, with the allowances
+   * - ``2026-12-21-release`` and ``2026-12-21-release-repeat``, with the
+       allowances
      - +14.2, then +13.8
-     - +8.0, then +5.5
+     - +8.0, then +5.1 (+5.5 in the repair session's reading)
      - 50 or less, then 49.2
 
-The route took up to 8.0 ps of setup, 2.2 ps of hold and added up to
+The figures after the route are sign-off's in the first and third rows.
+The route took up to 8.0 ps of setup and 2.9 ps of hold and added up to
 3.0 ps of clock slew, so ``ECO_SETUP_ALLOWANCE`` is 8 ps,
 ``ECO_HOLD_ALLOWANCE`` 3 ps and ``ECO_CLOCK_ALLOWANCE`` 5 ps. The repair then
 aims at 13 ps of setup, 8 ps of hold and 50 ps of clock slew, and the check
 after the route holds the result to the margins themselves. The second row's
 first figures come from the ECO's own incremental route, not from its
 repair estimate, so that row is a weaker measure. The allowances were set
-from the first two rows, and the release run of version 1.2 (third row)
-met every margin after its route, with 0.5 ps of hold to spare.
+from the first two rows. The release of version 1.2 (third row) met every
+margin after its route, hold by 0.07 ps (+5.068 ps against 5 ps), so the
+3 ps of hold allowance had 0.07 ps to spare there; a larger one has not
+been run. Run ``2026-12-21-release-repeat`` repaired and routed the same
+routed database again at a6606d7, whose check reads one corner a session,
+and wrote a ``5_eco.odb`` byte for byte equal to that of
+``2026-12-21-release``.
 
 ``ECO_ROUTE=incremental`` keeps the wires of every untouched net and routes
 only the touched ones, with every net read as an ordinary routed net, so

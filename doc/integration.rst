@@ -8,11 +8,14 @@ on the west and the integer cluster on the east. Each copy has its own
 behaviour is specified in doc/interface.rst and the implementation in
 doc/plan.rst.
 
-The block is signed off at release 1.2 (run ``2026-12-21-release``, RTL
-109d14a, flow b342d78, runs/2026-12-21-release.rst), which ended in SIGNOFF
-PASS with 28 checks passed, and the project's own scripts passed with it.
-Power, IR drop, the mean clock arrival and the port arcs come from that run
-or from ``make handoff`` on its final database. The pin map, the supply
+The block is signed off at release 1.2 (run ``2026-12-21-release-repeat``,
+RTL 109d14a, flow a6606d7, runs/2026-12-21-release-repeat.rst), which ended
+in SIGNOFF PASS with 28 checks passed, and the project's own scripts passed
+with it. Its final database is byte for byte that of run
+``2026-12-21-release`` (b342d78), and every figure below that names
+``2026-12-21-release`` came out the same in the later run: power, IR drop,
+the mean clock arrival, and the port arcs from ``make handoff`` on that
+database, whose ``lsu_early_arcs.rpt`` holds the same lines in both. The pin map, the supply
 straps and the model columns of the clock insertion table come from run
 ``2026-12-21-signoff`` of release 1.1, whose floorplan, pins and straps
 release 1.2 keeps, and each table names its source.

@@ -199,3 +199,17 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 0 router markers after routing and after the ECO, 0 deck errors
      - 5,272 (routed)
      - 32,275 (routed)
+   * - `2026-12-21-release-repeat <2026-12-21-release-repeat.rst>`_
+     - 109d14a (RTL), a6606d7 (release 1.2)
+     - release clone moved to a6606d7 (margins and final timing one corner
+       and one mode a session): ECO, final, SIGNOFF PASS (28 passed),
+       release bars SIGNOFF PASS (29 passed), databases equal to
+       2026-12-21-release; a second clean clone through the final stage,
+       same final netlist and DEF
+     - +13.8 (extracted)
+     - 0
+     - +5.1 (flow and sign-off, FF)
+     - 0
+     - 0 router markers after routing and after the ECO, 0 deck errors
+     - 5,272 (routed)
+     - 32,275 (routed)
