@@ -102,7 +102,9 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
   in 1,055 to 1,387 bytes from the placement stage on (`4_cts.odb`: 1,057
   bytes): the slots of OpenROAD's table of instance headers, which followed
   the order in which `repair_timing` swapped five cells to SLVT in that
-  run, with the same cells in the end. The flow cannot set that order.
+  run, with the same cells in the end. The flow has no setting for that
+  order; placement's repair at one thread, or a database rebuilt from its
+  DEF after each stage, has not been tried.
   Carried on at a6606d7 with `THREADS=7 ROUTE_THREADS=12`, the odd run and
   one of the others wrote byte-identical `6_final.v` and `6_final.def`, a
   GDS equal apart from its date stamps and the same timing report, while
