@@ -67,16 +67,16 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan
+ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did.
-OWN_CHECKS = check_withdrawn scan_sim xprop_rtl xprop_netlist physical_checks handoff check_handoff_fault
+OWN_CHECKS = check_withdrawn check_spares check_spares_fault scan_sim xprop_rtl xprop_netlist physical_checks handoff check_handoff_fault
 signoff:
 	@failed=""; \
 	for target in signoff_run $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target XPROP_NETLIST=$(FLOW_DIR)/6_final.v PHYSICAL_DB=$(FLOW_DIR)/6_final.odb \
-	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed $$target"; \
+	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v SPARES_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

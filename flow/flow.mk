@@ -6,10 +6,11 @@ LOG_DIR      ?= $(FLOW_DIR)/logs
 STAMP_DIR    ?= $(FLOW_DIR)/stamps
 KIT_DIR      ?= build/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-# Results repeat exactly only at the same thread count, so a full run pins
-# both: THREADS for every stage and ROUTE_THREADS for detailed routing.
-THREADS      ?= 8
-ROUTE_THREADS ?= $(THREADS)
+# Results repeat exactly only at the same thread counts, so these are the
+# counts of the release run: THREADS for every stage and ROUTE_THREADS for
+# detailed routing.
+THREADS      ?= 7
+ROUTE_THREADS ?= 12
 RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC_FUNC     ?= flow/constraints/lsu_early_func.sdc
 SDC_SHIFT    ?= flow/constraints/lsu_early_shift.sdc
@@ -55,30 +56,40 @@ CLOCK_WIRE_LAYER  ?= M5
 # each clock pin has its own MACRO_CLOCK_PIN_BUFFER beside it.
 MACRO_CLOCK_EARLY ?= 60
 MACRO_CLOCK_PIN_BUFFER ?= BUFx8_ASAP7_75t_R
-# On the routed database the flow's hold figure equals sign-off's, so the
-# margin before routing only covers the drift to routed wires, and the ECO
-# repairs what is left on extracted parasitics.
-HOLD_MARGIN       ?= 5
+# Flop clock pins over CTS_CLOCK_SLEW at the typical corner, on the tree's
+# estimate, get a leaf buffer of their own; routing adds about 5 ps.
+CTS_CLOCK_SLEW    ?= 45
+CTS_LEAF_BUFFER   ?= BUFx8_ASAP7_75t_R
+# The margins before routing cover the drift to routed wires, which took
+# 10 ps of hold at FF and 4 ps of setup at SS from the global route of
+# release 1.2, and the ECO repairs what is left on extracted parasitics.
+HOLD_MARGIN       ?= 10
 
 # ROUTING
 ROUTING_ADJUSTMENT ?= M2 0.50 M3 0.30 M4 0.15 M5 0.10 M6 0.10 M7 0.10
 # Detailed routing runs until no marker is left. The bound on its iterations
 # only stops a run whose markers no longer fall.
 DR_END_ITER        ?= 20
-GRT_SETUP_MARGIN   ?= 0
-# The ECO holds the extraction of the final wires to these margins. A round
-# repairs what misses them and routes the database again, and the next
-# round starts from the new extraction.
+GRT_SETUP_MARGIN   ?= 15
+# A metal-only change must end at ECO_SETUP_MARGIN and ECO_HOLD_MARGIN on
+# the extraction of its wires. The base holds those margins and the route
+# allowance of such a change in hand, 8 ps of setup and 3 ps of hold (DR-17),
+# and its ECO holds the final extraction to BASE_SETUP_MARGIN and
+# BASE_HOLD_MARGIN. A round repairs what misses them and routes the database
+# again, and the next round starts from the new extraction.
 ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
+BASE_SETUP_MARGIN  ?= 13
+BASE_HOLD_MARGIN   ?= 8
 ECO_ROUNDS         ?= 1
 # full routes every signal net again from its guides after the repair;
 # incremental keeps every untouched wire, which was slower on this block.
 ECO_ROUTE          ?= full
-# The repair aims beyond the margins by what a full route of a repaired
-# database took away in earlier runs (doc/flow.rst).
+# The repair aims beyond the base margins by what a full route of a repaired
+# database took away in earlier runs, and for hold by the repair session's
+# reading above sign-off's too (doc/flow.rst).
 ECO_SETUP_ALLOWANCE ?= 8
-ECO_HOLD_ALLOWANCE  ?= 3
+ECO_HOLD_ALLOWANCE  ?= 4
 ECO_CLOCK_ALLOWANCE ?= 5
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
 # buffer of their own; sign-off's limit is 60 ps.
@@ -106,8 +117,8 @@ FLOW_ENV = DESIGN='$(DESIGN)' FLOW_DIR='$(FLOW_DIR)' REPORT_DIR='$(REPORT_DIR)' 
   PLACE_DENSITY='$(PLACE_DENSITY)' MIN_ROUTING_LAYER='$(MIN_ROUTING_LAYER)' \
   MAX_ROUTING_LAYER='$(MAX_ROUTING_LAYER)' SETUP_MARGIN='$(SETUP_MARGIN)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CLOCK_WIRE_LAYER='$(CLOCK_WIRE_LAYER)' \
-  MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' MACRO_CLOCK_PIN_BUFFER='$(MACRO_CLOCK_PIN_BUFFER)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_ROUNDS='$(ECO_ROUNDS)' ECO_ROUTE='$(ECO_ROUTE)' ECO_SETUP_ALLOWANCE='$(ECO_SETUP_ALLOWANCE)' ECO_HOLD_ALLOWANCE='$(ECO_HOLD_ALLOWANCE)' ECO_CLOCK_ALLOWANCE='$(ECO_CLOCK_ALLOWANCE)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
+  MACRO_CLOCK_EARLY='$(MACRO_CLOCK_EARLY)' MACRO_CLOCK_PIN_BUFFER='$(MACRO_CLOCK_PIN_BUFFER)' CTS_CLOCK_SLEW='$(CTS_CLOCK_SLEW)' CTS_LEAF_BUFFER='$(CTS_LEAF_BUFFER)' HOLD_MARGIN='$(HOLD_MARGIN)' \
+  ROUTING_ADJUSTMENT='$(ROUTING_ADJUSTMENT)' DR_END_ITER='$(DR_END_ITER)' GRT_SETUP_MARGIN='$(GRT_SETUP_MARGIN)' ECO_SETUP_MARGIN='$(ECO_SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' BASE_SETUP_MARGIN='$(BASE_SETUP_MARGIN)' BASE_HOLD_MARGIN='$(BASE_HOLD_MARGIN)' ECO_ROUNDS='$(ECO_ROUNDS)' ECO_ROUTE='$(ECO_ROUTE)' ECO_SETUP_ALLOWANCE='$(ECO_SETUP_ALLOWANCE)' ECO_HOLD_ALLOWANCE='$(ECO_HOLD_ALLOWANCE)' ECO_CLOCK_ALLOWANCE='$(ECO_CLOCK_ALLOWANCE)' ECO_CLOCK_SLEW='$(ECO_CLOCK_SLEW)' ECO_CLOCK_BUFFER='$(ECO_CLOCK_BUFFER)' FINAL_SOURCE='$(FINAL_SOURCE)' FILL_CELLS='$(FILL_CELLS)' TMPDIR=/tmp
 
 STAGE_TIME = /usr/bin/time -f '%e s elapsed, %M kB peak'
 
@@ -191,7 +202,7 @@ place: $(REPORT_DIR)/3_place_placement.png
 # SCAN CHAINS
 scan: $(FLOW_DIR)/3_scan.odb
 
-SCAN_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/mirror.tcl scripts/scan_stitch.tcl
+SCAN_INPUTS = $(FLOW_DIR)/3_place.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl flow/scripts/mirror.tcl scripts/scan_stitch.tcl
 $(STAMP_DIR)/3_scan.in: $(SCAN_INPUTS) FORCE
 	@$(call stamp,$@,$(SCAN_INPUTS),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS) $(TIELO_CELL_AND_PORT) $(MIN_BUF_CELL_AND_PORTS))
 
@@ -205,7 +216,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 
 CTS_INPUTS = $(FLOW_DIR)/3_scan.odb $(SDC_FUNC) flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/scripts/mirror.tcl
 $(STAMP_DIR)/4_cts.in: $(CTS_INPUTS) FORCE
-	@$(call stamp,$@,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_PIN_BUFFER) $(MACRO_HALO) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS))
+	@$(call stamp,$@,$(CTS_INPUTS),$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_WIRE_LAYER) $(MACRO_CLOCK_EARLY) $(MACRO_CLOCK_PIN_BUFFER) $(CTS_CLOCK_SLEW) $(CTS_LEAF_BUFFER) $(MACRO_HALO) $(HOLD_MARGIN) $(SETUP_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/4_cts.odb: $(STAMP_DIR)/4_cts.in
 	$(call run_openroad,4_cts,cts.tcl)
@@ -257,8 +268,8 @@ corner_timing = mkdir -p $(LOG_DIR) $(REPORT_DIR); \
   failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
   if [ $$failed != 0 ]; then echo "timing sessions of $(1) failed: $(LOG_DIR)/$(1)_timing_*.log"; exit 1; fi
 CORNER_TIMING_SCRIPTS = flow/scripts/load.tcl flow/scripts/corner_timing.tcl flow/scripts/margins.py $(SDC_FUNC) $(SDC_SHIFT)
-MARGINS = python3 flow/scripts/margins.py --reports $(REPORT_DIR) --setup $(ECO_SETUP_MARGIN) \
-  --hold $(ECO_HOLD_MARGIN) --clock-slew $(ECO_CLOCK_SLEW)
+MARGINS = python3 flow/scripts/margins.py --reports $(REPORT_DIR) --setup $(BASE_SETUP_MARGIN) \
+  --hold $(BASE_HOLD_MARGIN) --clock-slew $(ECO_CLOCK_SLEW)
 
 # ECO ON THE ROUTED DATABASE
 # Each round is repaired on the extraction of the round before, made in a
@@ -272,7 +283,7 @@ $(FLOW_DIR)/5_route.spef: $(FLOW_DIR)/5_route.odb $(SDC_FUNC) flow/scripts/load.
 ECO_INPUTS = $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef $(SDC_FUNC) $(CORNER_TIMING_SCRIPTS) \
   $(foreach script,load corners extract eco eco_procs eco_route,flow/scripts/$(script).tcl)
 $(STAMP_DIR)/5_eco.in: $(ECO_INPUTS) FORCE
-	@$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_ROUTE) $(ECO_SETUP_ALLOWANCE) $(ECO_HOLD_ALLOWANCE) $(ECO_CLOCK_ALLOWANCE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
+	@$(call stamp,$@,$(ECO_INPUTS),$(BASE_SETUP_MARGIN) $(BASE_HOLD_MARGIN) $(ECO_ROUNDS) $(ECO_ROUTE) $(ECO_SETUP_ALLOWANCE) $(ECO_HOLD_ALLOWANCE) $(ECO_CLOCK_ALLOWANCE) $(ROUTE_THREADS) $(DR_END_ITER) $(ECO_CLOCK_SLEW) $(ECO_CLOCK_BUFFER) $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(FILL_CELLS) $(SYNTH_VT) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/5_eco.odb: $(STAMP_DIR)/5_eco.in
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -306,6 +317,7 @@ $(STAMP_DIR)/6_final.in: $(FINAL_INPUTS) FORCE
 $(FLOW_DIR)/6_final.odb: $(STAMP_DIR)/6_final.in
 	$(call run_openroad,6_final,final.tcl)
 	python3 scripts/check_withdrawn.py $(FLOW_DIR)/6_final.v || { rm -f $@; exit 1; }
+	$(call check_spares,$(FLOW_DIR)/6_final.v) > $(REPORT_DIR)/6_final_spares.rpt || { cat $(REPORT_DIR)/6_final_spares.rpt; rm -f $@; exit 1; }
 	$(call run_openroad,6_typical,typical.tcl)
 	$(call corner_timing,6_final)
 	$(MARGINS) --stage 6_final --out $(REPORT_DIR)/6_final_timing.rpt
@@ -402,3 +414,29 @@ check_floorplan_chain_fault: $(FLOW_DIR)/3_scan.odb
 
 flow_clean:
 	rm -rf $(FLOW_DIR)
+
+# BASE HASHES
+# The signed-off base's DEF and netlist, which a metal-only change must start
+# from. base_hash writes them after a release run; base_check stops a build
+# whose base differs, and must fail on a copy with one coordinate changed.
+BASE_RELEASE ?= 1.3
+BASE_HASHES  ?= flow/base-$(BASE_RELEASE).sha256
+BASE_FILES    = $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v
+BASE_FAULT_DIR ?= build/base_fault
+.PHONY: base_hash base_check base_check_fault
+base_hash: $(FLOW_DIR)/6_final.odb
+	python3 scripts/base_hash.py write --hashes $(BASE_HASHES) --release $(BASE_RELEASE) $(BASE_FILES)
+
+base_check: $(FLOW_DIR)/6_final.odb
+	python3 scripts/base_hash.py check --hashes $(BASE_HASHES) $(BASE_FILES)
+
+base_check_fault: $(FLOW_DIR)/6_final.odb
+	rm -rf $(BASE_FAULT_DIR) && mkdir -p $(BASE_FAULT_DIR)
+	cp $(BASE_FILES) $(BASE_FAULT_DIR)/
+	sed -i '0,/^    - /s/( \([0-9]*\)0 /( \11 /' $(BASE_FAULT_DIR)/6_final.def
+	@if cmp -s $(FLOW_DIR)/6_final.def $(BASE_FAULT_DIR)/6_final.def; then echo "base_check_fault: the copy was not altered"; exit 1; fi
+	@if python3 scripts/base_hash.py check --hashes $(BASE_HASHES) $(BASE_FAULT_DIR)/6_final.def $(BASE_FAULT_DIR)/6_final.v; then \
+	  echo "base_check passed an altered DEF"; exit 1; \
+	else \
+	  echo "base_check failed on the altered DEF as expected"; \
+	fi

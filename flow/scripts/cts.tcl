@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 read_db $flow_dir/3_scan.odb
-read_corner_libraries
+read_corner_libraries {slow fast typical}
 read_constraints
 set_parasitics
 set_dont_use_cells
@@ -273,6 +273,15 @@ foreach buffer $macro_buffers inst $macros {
 detailed_placement
 estimate_parasitics -placement
 
+# LEAF SLEW
+# Leaves that spread their flops over a bank's width reach over 70 ps at the
+# typical corner once routed. The target allows for the rise from this
+# estimate to the routed extraction (doc/flow.rst).
+set leaf_summary [split_slow_leaves $::env(CTS_CLOCK_SLEW) $::env(CTS_LEAF_BUFFER) clock_leaf]
+puts "cts: $leaf_summary"
+detailed_placement
+estimate_parasitics -placement
+
 # PROPAGATED CONSTRAINTS
 # With the tree in place the port delays count from the register nearest the
 # mean arrival.
@@ -371,6 +380,7 @@ estimate_parasitics -placement
 set timing $report_dir/4_cts_timing.rpt
 set handle [open $timing w]
 puts $handle "hold cells inserted: $hold_cells"
+puts $handle "leaf buffers: $leaf_summary"
 close $handle
 report_worst_slack -max >> $timing
 report_worst_slack -min >> $timing

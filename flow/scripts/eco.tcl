@@ -83,42 +83,9 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# CLOCK PIN SLEW
-# Sign-off holds register clock pins to 60 ps at the typical corner, which
-# the tree builder does not see. A leaf with flops over ECO_CLOCK_SLEW, less
-# the allowance for the route after the repair, gets a buffer beside them,
-# which takes them over. Clock gates are left alone,
-# because a buffer ahead of one delays its whole branch. On this block
-# such a leaf is one whose buffer was left in the centre band while its flops
-# sit beyond a bank.
-set typical [sta::find_scene typical]
-proc typical_slew {pin} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach transition {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $transition [list $::typical] max 0 3])}]
-    }
-  }
-  return $worst
-}
-
-proc slow_clock_leaves {target} {
-  set leaves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
-    set slew [typical_slew [get_pins "[$inst getName]/CLK"]]
-    if {$slew > $target} {
-      dict lappend leaves [[$iterm getNet] getName] [list $inst $slew]
-    }
-  }
-  return $leaves
-}
-
 set clock_target [expr {$::env(ECO_CLOCK_SLEW) - $::env(ECO_CLOCK_ALLOWANCE)}]
-set setup_target [expr {$::env(ECO_SETUP_MARGIN) + $::env(ECO_SETUP_ALLOWANCE)}]
-set hold_target [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_ALLOWANCE)}]
-set clock_leaves [slow_clock_leaves $clock_target]
+set setup_target [expr {$::env(BASE_SETUP_MARGIN) + $::env(ECO_SETUP_ALLOWANCE)}]
+set hold_target [expr {$::env(BASE_HOLD_MARGIN) + $::env(ECO_HOLD_ALLOWANCE)}]
 
 # REPAIR
 # The global router keeps the guides of the routed database and reroutes
@@ -131,46 +98,9 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
 global_route -start_incremental
 
 # LEAF BUFFERS
-set clock_buffers 0
-set clock_slew_before 0.0
-set dbu [$block getDbUnitsPerMicron]
-dict for {name sinks} $clock_leaves {
-  set pins {}
-  set x 0.0
-  set y 0.0
-  set leaf_worst 0.0
-  foreach sink $sinks {
-    lassign $sink inst slew
-    set leaf_worst [expr {max($leaf_worst, $slew)}]
-    lappend pins [get_pins "[$inst getName]/CLK"]
-    set x [expr {$x + [lindex [$inst getLocation] 0]}]
-    set y [expr {$y + [lindex [$inst getLocation] 1]}]
-  }
-  set clock_slew_before [expr {max($clock_slew_before, $leaf_worst)}]
-
-  # The buffer goes to the sink nearest the centre, since the centre of a
-  # leaf can lie in a bank.
-  set x [expr {$x / [llength $sinks]}]
-  set y [expr {$y / [llength $sinks]}]
-  set nearest {}
-  foreach sink $sinks {
-    lassign [[lindex $sink 0] getLocation] sink_x sink_y
-    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $sink_x $sink_y]
-    }
-  }
-  set location [list [expr {double([lindex $nearest 1]) / $dbu}] [expr {double([lindex $nearest 2]) / $dbu}]]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pins -location $location \
-    -buffer_name clock_slew_${round}_$clock_buffers -net_name clock_slew_net_${round}_$clock_buffers
-  set leaf_net [[[lindex $sinks 0 0] findITerm CLK] getNet]
-  $leaf_net setSigType CLOCK
-  puts [format "eco: %s: %d sinks up to %.1f ps at typical moved to a leaf buffer at %.1f %.1f um" \
-    $name [llength $sinks] $leaf_worst {*}$location]
-  incr clock_buffers
-}
-set clock_summary [format "clock pins over %s ps at typical: %d on %d leaves, worst %.1f ps, %d leaf buffers added" \
-  $clock_target [llength [concat {*}[dict values $clock_leaves]]] [dict size $clock_leaves] $clock_slew_before $clock_buffers]
+# The leaves are split on the extraction, less the allowance for the route
+# after the repair.
+set clock_summary [split_slow_leaves $clock_target $::env(ECO_CLOCK_BUFFER) clock_slew_$round]
 puts "eco: $clock_summary"
 
 # Slew is repaired with 5% to spare for the estimate of the changed nets.

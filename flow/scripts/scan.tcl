@@ -8,6 +8,9 @@ set_max_fanout 32 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -global -left 1 -right 1
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+
 # CHAINS
 source [file join [file dirname [info script]] .. .. scripts scan_stitch.tcl]
 global_connect
