@@ -174,6 +174,7 @@ for {set y [$core yMin]} {$y < [$core yMax]} {incr y $fine} {
 # scan_stitch.tcl links them into a chain of the same clock.
 set row_height [$flop_master getHeight]
 set spares {}
+set untouchable {}
 set index 0
 foreach cluster $clusters {
   lassign $cluster region x y mix clocks
@@ -194,8 +195,8 @@ foreach cluster $clusters {
         $iterm connect $tie_net
       }
     }
-    $inst setDoNotTouch 1
     lappend cells $inst
+    lappend untouchable $inst
     lappend spares [list [$inst getName] [$master getName] $region]
     incr number
   }
@@ -208,8 +209,7 @@ foreach cluster $clusters {
     lappend spares [list [$inst getName] [$flop_master getName] $region]
   }
 
-  $tie setDoNotTouch 1
-  $tie_net setDoNotTouch 1
+  lappend untouchable $tie $tie_net
 
   # Two rows of cells around the site; the legaliser takes them to free sites.
   set half [expr {([llength $cells] + 1) / 2}]
@@ -223,6 +223,12 @@ foreach cluster $clusters {
     incr position
   }
   incr index
+}
+
+# Supplies first, since an untouchable cell takes no new connection
+global_connect
+foreach object $untouchable {
+  $object setDoNotTouch 1
 }
 
 # LIST
