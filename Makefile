@@ -70,9 +70,12 @@ early: $(FLOW_DIR)/3_place.odb
 ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault
 
 # FULL SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did.
+# The flow is built first and stops the target if it fails, so that no
+# check starts it again. Every check then runs even when an earlier one
+# fails, and the target fails if any did.
 OWN_CHECKS = check_withdrawn check_spares check_spares_fault scan_sim xprop_rtl xprop_netlist physical_checks handoff check_handoff_fault
 signoff:
+	$(MAKE) --no-print-directory final
 	@failed=""; \
 	for target in signoff_run $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target XPROP_NETLIST=$(FLOW_DIR)/6_final.v PHYSICAL_DB=$(FLOW_DIR)/6_final.odb \

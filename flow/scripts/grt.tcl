@@ -51,8 +51,10 @@ proc repair_round {round} {
   mend_scan_hold $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
+  # With the base's margins the second fresh route left one gcell over by
+  # one track beside a tag macro after 20 iterations.
   file delete -force $report_dir/5_grt_congestion_$round.rpt
-  global_route -congestion_report_file $report_dir/5_grt_congestion_$round.rpt -congestion_iterations 20 -allow_congestion
+  global_route -congestion_report_file $report_dir/5_grt_congestion_$round.rpt -congestion_iterations 100 -allow_congestion
   estimate_parasitics -global_routing
 }
 
