@@ -43,14 +43,17 @@ Stages
      - Timing-driven global placement, tie cells, port buffers, electrical
        and setup repair, detailed placement, reports and pictures
    * - ``scan``
-     - ``scan.tcl``, ``mirror.tcl``, ``scripts/scan_stitch.tcl``
-     - ``3_scan.odb``, ``3_scan.v``
-     - Scan chains stitched by placement, legalization and electrical repair
+     - ``scan.tcl``, ``spares.tcl``, ``mirror.tcl``,
+       ``scripts/scan_stitch.tcl``
+     - ``3_scan.odb``, ``3_scan.v``, ``spares.txt``
+     - Spare-cell clusters, scan chains stitched by placement, legalization
+       and electrical repair
    * - ``cts``
      - ``cts.tcl``, ``mirror.tcl``
      - ``4_cts.odb``
-     - Clock trees, SRAM clock taps, setup repair at the slow corner and
-       hold repair at the fast corner
+     - Clock trees, SRAM clock taps, leaf buffers for flops over the clock
+       slew target at TT, setup repair at the slow corner and hold repair at
+       the fast corner
    * - ``grt``
      - ``grt.tcl``
      - ``5_grt.odb``
@@ -79,7 +82,7 @@ Stages
 The flow reads macros only from ``build/kit``. The stages up to ``scan`` run
 at the slow corner (SS, 0.63 V, 100 C) with all three flavours loaded. From
 ``cts`` on they load the slow and the fast (FF) corner, with the SRAMs'
-typical view in both. All stages read
+typical view in both, and the tree and the ECO load the typical corner too. All stages read
 ``flow/constraints/lsu_early_func.sdc`` with ``::scan_en_free`` set, so that
 scan_en is not held and shift paths are timed and repaired with the rest.
 Sign-off reads the two mode files, which hold scan_en at 0 (``func``) and at 1
@@ -89,10 +92,11 @@ A stage is run again only when the content of one of its inputs changes. Each
 stage has a stamp in ``build/lsu_early/stamps`` that holds the SHA-256 of its
 input files and the values of its settings. The stamp file is rewritten only
 when that text differs, so a rebuilt but identical netlist or database does
-not start the stages after it. ``THREADS`` (default 8) sets the OpenROAD
-thread count, and ``ROUTE_THREADS`` that of detailed routing. Results repeat
-exactly only at the same counts, so a full run names both (the runs in
-``runs/`` give theirs). Pictures are drawn in rules of their own and are not
+not start the stages after it. ``THREADS`` (default 7) sets the OpenROAD
+thread count, and ``ROUTE_THREADS`` (default 12) that of detailed routing.
+Results repeat exactly only at the same counts, so the defaults are those of
+the release run, and a plain ``make signoff`` rebuilds the release (DR-18).
+Runs before release 1.3 named their counts on the command line. Pictures are drawn in rules of their own and are not
 stage inputs. ``make signoff`` builds every stage and then runs the whole sign-off
 into ``build/signoff/full``.
 
@@ -325,6 +329,97 @@ near the scan pins on the south edge.
      - ``hclk``
      - 105
 
+Spare cells
+-----------
+
+A late change to the signed-off layout is made in metal only, on spare cells
+that the base layers already hold. ``spares.tcl`` places them in clusters in
+the ``scan`` stage, after global placement and before the chains are
+stitched, so that their flops join the chains and the tree.
+
+We plan about 1% of the logic cells, about 250 against the 24,916 logic cells
+of release 1.2. ASAP7's 7.5-track library has no multiplexer and no flop with
+enable or reset (DR-21), so the mix is built for the changes that late
+control fixes need:
+
+- a new or changed register bit needs a scan flop and its hold, write and
+  reset select (``AOI221x1`` with an ``INVx2``),
+- a select between two conditions needs ``NOR2x1``, ``AOI21x1`` and
+  ``AO22x1`` or ``AOI22x1``,
+- a read-back term needs ``OAI21x1``, ``NAND2x1`` and an inverter, and a
+  compare or a parity term ``XOR2x1``,
+- timing after the change needs ``BUFx4`` and the hold delay cells
+  ``HB1xp67`` and ``HB2xp67``, since no cell can be added or resized.
+
+.. list-table:: Clusters
+   :header-rows: 1
+
+   * - Kind
+     - Found by
+     - Pitch
+     - Mix
+   * - ``ahb``: AHB registers and counters, south-west
+     - the middle 80% of the ``u_ctrl`` cells in x and y
+     - 12 um
+     - control mix, a ``clk`` and an ``hclk`` flop
+   * - ``predictor``: predictor decision, west
+     - the middle 80% of the ``u_pred`` cells
+     - 12 um
+     - control mix, a ``clk`` flop
+   * - ``check``: check queue and validation, centre band
+     - the band between the two bank rows, from the first bank column to
+       the last
+     - 15 um
+     - control mix, a ``clk`` flop
+   * - ``result``: result drive, east
+     - the strip east of the last bank column, over the rows of the cells
+       that drive ``res_*`` through their port buffers
+     - 28 um
+     - control mix, a ``clk`` flop
+   * - ``fabric``: everywhere else
+     - a 4 um grid over the core, taken in order, at least 24 um in x or y
+       from every cluster already chosen
+     - 24 um
+     - ``INVx2``, ``NAND2x1``, ``NOR2x1``, ``BUFx4``, ``HB1xp67``
+
+The control mix is two ``INVx2``, a ``NAND2x1``, two ``NOR2x1``, an
+``AO22x1``, an ``AOI22x1``, two ``AOI21x1``, an ``AOI221x1``, an
+``OAI21x1``, an ``XOR2x1``, a ``BUFx4`` and an ``HB2xp67``, all RVT. A
+region gets one site for each pitch of its width and height, at the centre
+of its share, and a site is dropped if it falls within 3 um of a macro or
+2 um of the core edge. On the placement of release 1.2 this gave 4 ``ahb``
+sites, 3 ``predictor`` sites (the fourth lies on the predictor macro), the 3
+``check`` sites between the tag macros, 3 ``result`` sites and 12
+``fabric`` sites, which reach the bank channels: 13 control clusters of 14
+gates, 17 flops and 60 fabric gates, 259 cells or 1.04% of the logic cells.
+The base run's own figures are in its record.
+
+Every cluster has its own ``TIELOx1`` on each gate input and on each flop's
+D. Gates, ties and tie nets are set untouchable, so no repair, buffer
+removal or ECO round resizes, swaps or removes them, and they have no load.
+The flops are left free, because the tree builder stops on an untouchable
+sink. Each flop's clock pin joins the clock port's net of its domain before
+the tree is built, so the tree of that domain reaches it, SE goes to
+``scan_en``, and ``scan_stitch.tcl`` links it into a chain of its own clock.
+The ``ahb`` clusters hold a flop of each clock, since the control registers
+there are ``clk`` registers among ``hclk`` logic (DR-19). The cells are put
+in two rows at the site and legalised with the stitched chains.
+
+``spares.tcl`` writes ``spares.txt`` (instance, master and cluster kind).
+``scripts/check_spares.py`` holds a netlist to it: every listed cell must be
+there with its master, every gate input on a tie cell, no gate output
+loaded, and every flop's clock, SE and SI connected. The final stage runs it
+on ``6_final.v`` and stops on a failure, ``make check_spares`` runs it on any
+netlist, and ``make check_spares_fault`` shows that it fails on a copy with
+one spare removed. Both run in CI on ``3_scan.v`` and in ``make signoff`` on
+``6_final.v``.
+
+The ``CTRL.PRED_STRICT`` change of release 1.4 fits the nearest clusters.
+The bit register takes an ``ahb`` cluster's ``clk`` flop, its ``AOI221x1``
+and an ``INVx2``, and its read-back that cluster's ``OAI21x1`` and second
+``INVx2``. Each predictor way needs two ``NOR2x1`` and an ``AO22x1``, so way
+0 and way 1 take one ``predictor`` cluster each, and the third is left.
+
 Clock tree
 ----------
 
@@ -359,15 +454,30 @@ pin buffers brought the estimated typical slew at the SRAM clock pins from
 73.7 ps, within the band of DR-1 (60 ps, +18/-12). The taps are few, so a
 lead cannot be set finer than the latency step between two tree levels.
 
+Sign-off holds flop clock pins to 60 ps at the typical corner, which the
+tree builder does not look at. In run ``2026-12-21-release-repeat`` the
+detailed route's extraction read 79.8 ps on 46 flops of 7 leaves, gated
+leaves whose buffer sits at one end of a 50 um spread of flops, and only the
+ECO's leaf buffers brought them under. The tree stage now loads the typical
+corner too, and after the SRAM taps every flop clock pin over
+``CTS_CLOCK_SLEW`` (45 ps) on the tree's estimate is moved, with the other
+such flops of its leaf within 20 um, to a ``BUFx8_ASAP7_75t_R`` of their own
+at the flop nearest their centre (``split_slow_leaves`` in ``corners.tcl``,
+which the ECO uses too). On the tree of release 1.2 the estimate read
+74.7 ps where the route's extraction read 79.8 ps, so 45 ps leaves room for
+that rise under the ECO's 55 ps. In run ``2026-12-22-release-1.3`` this
+moved 91 flops of 12 leaves, up to 74.2 ps on the estimate, to 13 buffers.
+
 The SDC is then read again with ``::clock_tree_built`` set, and
 ``4_cts_macro_clock.rpt`` records the fast-corner hold slack at every SRAM
 input before hold repair, with each SRAM's clock latency less that of the
 flops that launch into it. ``repair_timing`` works on setup at the slow corner
-and on hold at the fast corner with a margin of ``HOLD_MARGIN`` (5 ps), for
-the change from estimated to routed parasitics. On the routed database the
-flow's hold figure equals sign-off's (-37.89 ps both in run
-``2026-12-20-signoff``), so no margin is needed for a difference between the
-two, and the ECO repairs what routing moves. With 15 ps, hold repair added
+and on hold at the fast corner with a margin of ``HOLD_MARGIN`` (10 ps), for
+the change from estimated to routed parasitics. In release 1.2, repaired to
+5 ps here and at global routing, the routed database read -5.1 ps of hold at
+FF, so the route took about 10 ps. On the routed database the flow's hold
+figure equals sign-off's, so no margin is needed for a difference between
+the two, and the ECO repairs what routing moves. With 15 ps, hold repair added
 3,612 cells at the tree and 4,129 by the end, 2,504 of them straight in front
 of a scan input. The median scan link without a hold cell had 25 ps of
 slack, so most links that got one were within the margin, not failing. Hold repair may use the
@@ -420,9 +530,14 @@ on M4 and 0.10 above. A flat 0.10 routed without overflow but left M2, where
 the pins are, so full that the first detailed-routing iteration left 16,051
 markers, and 0.25 everywhere overflowed in the centre band (run
 ``2026-12-20-signoff``). M8 and M9 carry the supplies only. The global
-router may end with overflow, so that ``5_grt_congestion.rpt`` shows where
-(``make congestion_picture`` draws it), but the stage then stops before
-detailed routing.
+router's own verdict stops the stage before detailed routing: without
+``-allow_congestion`` it ends with an error if overflow is left after its
+iterations. Its report file (``5_grt_congestion.rpt``, drawn by
+``make congestion_picture``) also lists gcells that were over while it
+iterated. In run ``2026-12-22-release-1.3`` it named one gcell above tag
+macro w1 (capacity 15, usage 16) after every repair round while the final
+table read no overflow, and a fresh route of that database agreed, so the
+size of the file no longer decides.
 
 Setup and hold are repaired on global-route parasitics in two rounds. Each
 round repairs inside an incremental global route and then routes the whole
@@ -486,9 +601,17 @@ a LEF only and stay empty cells (black boxes).
 ECO on the routed database
 --------------------------
 
-The ECO holds the extraction of the wires that sign-off reads to the flow's
-margins: setup and hold slack of at least ``ECO_SETUP_MARGIN`` and
-``ECO_HOLD_MARGIN`` (5 ps each) at every corner, flop clock pins at most
+A metal-only change to a signed-off base must end with setup and hold slack
+of at least ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (5 ps each) on the
+extraction of its wires, and it can add no buffer and swap no Vt to get
+there. Its route may take what a full route of a repaired database took
+(below, up to 8.0 ps of setup and 2.9 ps of hold), so the base keeps that
+allowance in hand (DR-17): ``BASE_SETUP_MARGIN`` is 13 ps and
+``BASE_HOLD_MARGIN`` 8 ps.
+
+The ECO holds the extraction of the wires that sign-off reads to the base
+margins: setup and hold slack of at least ``BASE_SETUP_MARGIN`` and
+``BASE_HOLD_MARGIN`` at every corner, flop clock pins at most
 ``ECO_CLOCK_SLEW`` (55 ps) at the typical corner, against sign-off's 60 ps,
 and no pin over 320 ps. Each round starts from a routed database and the
 parasitics that OpenRCX extracted from it in a session of its own, and
@@ -508,17 +631,14 @@ other port delays than sign-off: on the release database of version 1.2 it
 read +5.5 ps of hold at FF where sign-off read +5.1 ps. The hold allowance
 below covers that difference along with the route's.
 
-Sign-off holds the clock pins of the flops to 60 ps at the typical corner,
-which neither the tree builder nor ``repair_design`` looks at. Every flop
-whose clock pin is over ``ECO_CLOCK_SLEW`` less ``ECO_CLOCK_ALLOWANCE`` is
-moved, with the other such flops of its leaf, to a new ``BUFx8_ASAP7_75t_R``
-placed at the flop nearest their centre. On this block those leaves drive
-flops beyond a bank from a buffer in the centre band. Clock gates are left
-alone, because a buffer ahead of a gate delays its whole branch.
+Every flop whose clock pin is over ``ECO_CLOCK_SLEW`` less
+``ECO_CLOCK_ALLOWANCE`` on the extraction gets a leaf buffer as in the tree
+stage. Since the tree stage splits slow leaves itself, this is left for
+what the route adds.
 
 ``repair_design`` then holds every pin to 320 ps with 5% to spare, and
-``repair_timing`` repairs setup to ``ECO_SETUP_MARGIN`` plus
-``ECO_SETUP_ALLOWANCE`` and hold to ``ECO_HOLD_MARGIN`` plus
+``repair_timing`` repairs setup to ``BASE_SETUP_MARGIN`` plus
+``ECO_SETUP_ALLOWANCE`` and hold to ``BASE_HOLD_MARGIN`` plus
 ``ECO_HOLD_ALLOWANCE``, with the kit's delay buffers allowed. Nets that the
 repair changes are estimated from placement and every other net keeps its
 extracted values. Every cell that keeps its place and master is locked
@@ -554,19 +674,20 @@ margins by what that route took away in earlier runs:
 
 The figures after the route are sign-off's in the first and third rows.
 The route took up to 8.0 ps of setup and 2.9 ps of hold and added up to
-3.0 ps of clock slew, so ``ECO_SETUP_ALLOWANCE`` is 8 ps,
-``ECO_HOLD_ALLOWANCE`` 3 ps and ``ECO_CLOCK_ALLOWANCE`` 5 ps. The repair then
-aims at 13 ps of setup, 8 ps of hold and 50 ps of clock slew, and the check
-after the route holds the result to the margins themselves. The second row's
-first figures come from the ECO's own incremental route, not from its
-repair estimate, so that row is a weaker measure. The allowances were set
-from the first two rows. The release of version 1.2 (third row) met every
-margin after its route, hold by 0.07 ps (+5.068 ps against 5 ps), so the
-3 ps of hold allowance had 0.07 ps to spare there; a larger one has not
-been run. Run ``2026-12-21-release-repeat`` repaired and routed the same
-routed database again at a6606d7, whose check reads one corner a session,
-and wrote a ``5_eco.odb`` byte for byte equal to that of
-``2026-12-21-release``.
+3.0 ps of clock slew. The allowances were set from the first two rows, and
+release 1.2 (third row), repaired to 8 ps of hold, met its 5 ps margin by
+0.07 ps. Its repair session read 0.4 ps more hold than sign-off (+5.5
+against +5.1 ps), so the hold allowance is now 4 ps, the route's 2.9 ps and
+that reading rounded up. ``ECO_SETUP_ALLOWANCE`` stays 8 ps and
+``ECO_CLOCK_ALLOWANCE`` 5 ps. With the base margins the repair aims at
+21 ps of setup, 12 ps of hold and 50 ps of clock slew, and the check after
+the route holds the result to 13 and 8 ps. The margins before routing were
+raised with them: ``GRT_SETUP_MARGIN`` is 15 ps, since release 1.2 left
+global routing at 0 ps and the route took it to -4.2 ps, and
+``HOLD_MARGIN`` is 10 ps (Clock tree). Run ``2026-12-21-release-repeat``
+repaired and routed the routed database of release 1.2 again at a6606d7,
+whose check reads one corner a session, and wrote a ``5_eco.odb`` byte for
+byte equal to that of ``2026-12-21-release``.
 
 ``ECO_ROUTE=incremental`` keeps the wires of every untouched net and routes
 only the touched ones, with every net read as an ordinary routed net, so
@@ -624,6 +745,14 @@ Checks
   the placed database and expects the check to fail.
 - ``make check_floorplan_chain_fault`` leaves one SI undriven in a copy of the
   stitched database and expects the chain item to fail.
+- ``make check_spares`` holds a netlist's spare cells to ``spares.txt``
+  (Spare cells), and ``make check_spares_fault`` expects it to fail on a copy
+  without the first listed spare. The final stage runs the check on
+  ``6_final.v``.
+- ``make base_hash`` writes the SHA-256 of ``6_final.def`` and ``6_final.v``
+  to ``flow/base-1.3.sha256``, ``make base_check`` compares a build with it,
+  and ``make base_check_fault`` expects a mismatch on a copy of the DEF with
+  one coordinate changed.
 
 In the shift reading, scan_en at 1 turns off the D checks of every scan flop,
 so the check holds only scan inputs and outputs to being constrained there,

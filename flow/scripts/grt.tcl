@@ -15,15 +15,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The router is allowed to end with overflow, so that the report shows where,
-# and the stage then stops before detailed routing.
-file delete -force $report_dir/5_grt_congestion.rpt
-global_route -congestion_report_file $report_dir/5_grt_congestion.rpt -congestion_iterations 20 \
-  -allow_congestion -verbose
-if {[file exists $report_dir/5_grt_congestion.rpt] && [file size $report_dir/5_grt_congestion.rpt] > 0} {
-  write_db $flow_dir/5_grt_failed.odb
-  error "grt: global routing left overflow, see $report_dir/5_grt_congestion.rpt"
+# The router itself decides: without -allow_congestion it stops with an
+# error if overflow is left after its iterations, and the stage then stops
+# before detailed routing. The report file also lists gcells that were over
+# during the iterations, so it shows where, but its size decides nothing.
+proc route_or_stop {report} {
+  global flow_dir
+  file delete -force $report
+  if {[catch {global_route -congestion_report_file $report -congestion_iterations 20 -verbose} message]} {
+    write_db $flow_dir/5_grt_failed.odb
+    error "grt: global routing left overflow ($message), see $report"
+  }
 }
+
+route_or_stop $report_dir/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 set timing $report_dir/5_grt_timing.rpt
 set handle [open $timing w]
@@ -51,10 +56,7 @@ proc repair_round {round} {
   mend_scan_hold $::env(HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
-  # With the base's margins the second fresh route left one gcell over by
-  # one track beside a tag macro after 20 iterations.
-  file delete -force $report_dir/5_grt_congestion_$round.rpt
-  global_route -congestion_report_file $report_dir/5_grt_congestion_$round.rpt -congestion_iterations 100 -allow_congestion
+  route_or_stop $report_dir/5_grt_congestion_$round.rpt
   estimate_parasitics -global_routing
 }
 
@@ -70,9 +72,5 @@ foreach round {1 2} {
 report_checks -scenes slow -path_delay max -group_path_count 20 -format end >> $timing
 report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-if {[file exists $report_dir/5_grt_congestion_2.rpt] && [file size $report_dir/5_grt_congestion_2.rpt] > 0} {
-  write_db $flow_dir/5_grt_failed.odb
-  error "grt: global routing after repair left overflow, see $report_dir/5_grt_congestion_2.rpt"
-}
 
 write_stage 5_grt
