@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
@@ -31,6 +32,7 @@ help:
 	@echo "make signoff     everything from a clean checkout to GDS, signoff run, the own checks and the hand-off views"
 	@echo "make handoff     hand-off views of the final database in build/handoff"
 	@echo "make release     signoff run --release on the final database"
+	@echo "make eco_ci      the release 1.4 change in a patched copy: bench, sign-off function checks, hand mutants"
 
 # FUNCTION
 bench:
@@ -67,7 +69,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault
+ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault eco_ci
 
 # FULL SIGN-OFF
 # The flow is built first and stops the target if it fails, so that no

@@ -686,9 +686,27 @@ an OKAY response. Every register is reset by ``rst_n`` only.
    * - 3
      - ``PAR_INJ``
      - Writing 1 inverts the parity of the next tag write. Reads 1 until used
+   * - 4
+     - ``PRED_STRICT``
+     - Window loads are predicted ready only with a failure counter of 0.
+       From release 1.4; earlier releases read 0
 
 The event counters are 32 bits wide, wrap, and can be written with any value.
 A counter written in the same cycle as its event takes the written value.
+
+Writes of CTRL
+~~~~~~~~~~~~~~
+
+The core side takes a write of ``CTRL`` at one edge of ``clk``, called edge c
+here, and the register holds the new value from that edge on. Edge c comes
+more than one ``hclk`` cycle and two ``clk`` cycles after the address phase
+of the write, and more than three ``hclk`` cycles before the ``hclk`` edge at
+which the write ends.
+
+A window load captured at edge w is decided at edge w+2 with the value that
+``CTRL`` holds after edge w+1. Window loads captured at edge c-1 or later
+therefore see the new ``EARLY_EN`` and ``PRED_STRICT``, and those captured
+at edge c-2 or earlier see the old ones.
 
 Tag parity errors
 ~~~~~~~~~~~~~~~~~
@@ -714,7 +732,9 @@ The predictor has 128 sets of two ways, indexed by PC bits 7:1, with a
 each way, and an LRU bit per set.
 
 - A window load is predicted ready when a valid way of its set has its tag
-  and that way's counter is below 3.
+  and that way's counter is below 3. While ``CTRL.PRED_STRICT`` is set, the
+  counter must be 0 instead. Training, failures and ``PRED_FLUSH`` work the
+  same with the bit set or clear.
 - A training report for a PC that hits decrements that way's counter (not
   below zero). A report that misses writes the PC into the LRU way with the
   counter at zero.
@@ -796,6 +816,10 @@ Where requests meet
      - The response is lost. A write may or may not take effect. The next
        access waits 8 ``hclk`` cycles and until the earlier exchange has
        ended
+   * - Write of ``CTRL`` and window loads in their lookup
+     - Loads captured at edge c-1 or later, where c is the edge at which the
+       core side takes the write, are decided with the new value (see Writes
+       of CTRL)
    * - Two AHB writes to one counter and its event
      - The written value wins
    * - ``PAR_INJ`` write and the tag write that disarms it

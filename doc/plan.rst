@@ -515,3 +515,12 @@ The outline stays fixed from then on.
 - de0f71a, a carry-free validation compare, was taken back in 61d9253. It
   met the validation paths but cost 2,335 cells and left the global route
   at -45.9 ps, against -18.3 ps without it (runs/README.rst).
+- Release 1.4 adds ``CTRL.PRED_STRICT`` (bit 4), a specification change.
+  Software that sees many failures in ``EARLY_FAIL`` can then make early
+  issue conservative without turning it off through ``EARLY_EN``. The bit is
+  a ``clk`` register in ``lsu_ctrl``, written through the handshake like
+  ``EARLY_EN`` and cleared by ``rst_n`` alone. Each predictor way selects
+  between "counter is 0" and "counter below 3" with it, in the cycle of the
+  allocation, so that a write reaches window loads at the same edge as a
+  write of ``EARLY_EN``. Training, failure updates and the flush are
+  unchanged.

@@ -307,6 +307,60 @@ predictor's update latency and not its rate.
        the two figures below
      - none
 
+Release 1.4 change
+~~~~~~~~~~~~~~~~~~
+
+The ``CTRL.PRED_STRICT`` change of release 1.4 is kept as a patch,
+``eco/pred_strict.patch``, which ``make eco_tree`` applies to a copy of the
+project in ``build/eco/tree``, so that the base keeps its sources. The patch
+holds the RTL, the model's predictor and ``CTRL`` writes, the case file
+``tests/cases/strict.hex`` that the model writes, and three tests. Sign-off
+takes no more than twelve runs, so they ride along with runs on the same
+subject:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Content
+   * - ``+test=strict``, after ``flush_lookup,early,stale_op``
+     - ``CTRL`` read-back with bit 4 and the upper bits written, the case
+       file's counters at 0, 1, 2 and 3 in both ways under both settings,
+       training with the bit set and with ``TRAIN_EN`` clear,
+       ``PRED_FLUSH`` with the bit set and in the write that clears it,
+       ``EARLY_EN`` clear with the bit set. Every load's result,
+       ``EARLY_ALLOC`` and ``EARLY_FAIL`` are checked after each load
+   * - ``+test=strict_switch``, after ``ahb,reset_ahb,ahb_phase``
+     - 12 writes that set or clear the bit while window loads arrive at
+       every edge, checking that the decisions change exactly once and that
+       edge c lies within its bounds (doc/interface.rst, Writes of CTRL),
+       writes that cannot change a decision, and random traffic with the bit
+       toggled in the background
+   * - ``+test=strict_reset``, after ``reset_core,fill_reset``
+     - ``rst_n`` alone in mid-traffic with the bit set, then a load and an
+       AHB read in the first cycle after the readies rise; ``rst_n`` at six
+       offsets inside a write that sets the bit; ``hresetn`` alone in
+       mid-traffic, then a read and a write in its first cycle, with the bit
+       kept; ``hresetn`` at eight offsets inside a write that flips the bit,
+       where the predictor must follow the value read back
+
+``make eco_bench`` checks the vectors and runs every run of the copy with
+RTL assertions and at the CI seeds, ``make eco_function`` runs sign-off's
+design, bench, coverage and mutants checks on it, and ``make eco_mutants``
+applies each of the twelve hand mutants in ``eco/mutants/`` (a select
+removed in either way, the strict test as below 2, either way at 0, the bit
+reset to 1, a lost write, the wrong data bit, a stuck read-back, ``hresetn``
+clearing the bit, and the bit one edge early or late) and expects a run to
+fail. ``make eco_ci`` runs all three, and CI runs it.
+
+On the base RTL only the three runs that carry the new tests fail, each on
+``PRED_STRICT``. The bench cannot see edge c at the ports, so
+``strict_switch`` finds it from the loads that took entries and holds it to
+its bounds. A design one edge late is caught only at the clock phases where
+that moves c past a bound (5 of 12 writes), and the bounds are checked in
+zero-delay simulation only. When a ``TRAIN_EN`` write reaches training
+reports is not specified and not tested.
+
 Protocol-model scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
