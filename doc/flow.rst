@@ -676,11 +676,19 @@ The figures after the route are sign-off's in the first and third rows.
 The route took up to 8.0 ps of setup and 2.9 ps of hold and added up to
 3.0 ps of clock slew. The allowances were set from the first two rows, and
 release 1.2 (third row), repaired to 8 ps of hold, met its 5 ps margin by
-0.07 ps. Its repair session read 0.4 ps more hold than sign-off (+5.5
-against +5.1 ps), so the hold allowance is now 4 ps, the route's 2.9 ps and
-that reading rounded up. ``ECO_SETUP_ALLOWANCE`` stays 8 ps and
-``ECO_CLOCK_ALLOWANCE`` 5 ps. With the base margins the repair aims at
-21 ps of setup, 12 ps of hold and 50 ps of clock slew, and the check after
+0.07 ps. The repair session reads port paths against the SDC's reference
+registers, chosen before the parasitics over all three corners, while
+sign-off takes the register nearest each corner's own mean. On the routed
+base of run ``2026-12-22-release-1.3`` one input (``wb_reg[13]``) read
++5.7 ps of hold at FF in the repair session and -7.1 ps in sign-off's
+reading. The repair session now also times every port against each
+corner's own register (PORT REFERENCES in ``eco.tcl``), which read
+-8.5 ps at FF and -3.7 ps at SS there, where sign-off read -7.1 and
+-6.8 ps. The hold allowance is therefore 6 ps: the route's 2.9 ps and the
+3.1 ps by which the repair still reads that input higher at SS.
+``ECO_SETUP_ALLOWANCE`` stays 8 ps and ``ECO_CLOCK_ALLOWANCE`` 5 ps. With
+the base margins the repair aims at 21 ps of setup, 14 ps of hold and 50 ps
+of clock slew, and the check after
 the route holds the result to 13 and 8 ps. The margins before routing were
 raised with them: ``GRT_SETUP_MARGIN`` is 15 ps, since release 1.2 left
 global routing at 0 ps and the route took it to -4.2 ps, and

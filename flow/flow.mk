@@ -86,10 +86,10 @@ ECO_ROUNDS         ?= 1
 # incremental keeps every untouched wire, which was slower on this block.
 ECO_ROUTE          ?= full
 # The repair aims beyond the base margins by what a full route of a repaired
-# database took away in earlier runs, and for hold by the repair session's
-# reading above sign-off's too (doc/flow.rst).
+# database took away in earlier runs, and for hold by how much higher the
+# repair session reads port paths than sign-off too (doc/flow.rst).
 ECO_SETUP_ALLOWANCE ?= 8
-ECO_HOLD_ALLOWANCE  ?= 4
+ECO_HOLD_ALLOWANCE  ?= 6
 ECO_CLOCK_ALLOWANCE ?= 5
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
 # buffer of their own; sign-off's limit is 60 ps.

@@ -31,6 +31,37 @@ foreach corner {slow fast typical} {
   read_spef -corner $corner $flow_dir/$source_stage.spef
 }
 
+# PORT REFERENCES
+# The SDC chose each clock's reference register before the parasitics, as
+# the one nearest the mean over three corners, while sign-off times each
+# corner alone and takes the register nearest that corner's mean. On the
+# routed base an input then read 12.8 ps less hold at FF in sign-off's
+# reading than here. Every port therefore also gets its zero minimum delay
+# against each corner's own register, and hold repair sees the worse of the
+# two readings.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  lappend inputs $port
+}
+foreach clock {clk hclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {corner mean} $means {
+    set nearest {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name $corner]} continue
+      set off [expr {abs([dict get $rising $name $corner] - $mean)}]
+      if {![llength $nearest] || $off < [lindex $nearest 0]} {
+        set nearest [list $off $pin]
+      }
+    }
+    set pin [lindex $nearest 1]
+    puts "eco: $clock reference at $corner: [get_full_name $pin]"
+    set_input_delay -add_delay -min 0 -clock $clock -reference_pin $pin $inputs
+    set_output_delay -add_delay -min 0 -clock $clock -reference_pin $pin [all_outputs]
+  }
+}
+
 # Sign-off holds every pin to 320 ps at both corners, as the Liberty does.
 set_max_transition 320 [current_design]
 
