@@ -277,3 +277,79 @@ keeps those writes in program order, and every run passes at seeds 1 to 400
 
 The RTL assertions are evaluated by ``scripts/run_bench.py``, which builds
 the testbench with assertions on. The sign-off bench build leaves them out.
+
+Spare cells and the metal-only change (releases 1.3 and 1.4)
+------------------------------------------------------------
+
+These findings concern the plan for a base with spare cells (release 1.3)
+and a change made on it in metal only (release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - Release 1.2 ended at +5.068 ps of hold at FF against the 5 ps
+       margin, and a full route of the same database took 2.5 to 2.9 ps. A
+       base signed off the same way leaves a metal-only route about +2 ps,
+       and keeping the base layers forbids the hold buffers and Vt swaps
+       that would repair it
+     - high
+     - The base ends with the route allowance in hand, at least 13 ps of
+       setup and 8 ps of hold at every corner and mode on the final
+       extraction (``BASE_SETUP_MARGIN``, ``BASE_HOLD_MARGIN``), and the
+       spares include hold delay cells
+     - The final timing table of the release 1.3 run
+       (``6_final_timing.rpt``, read as sign-off reads it); the 1.4 run's
+       timing on the patched extraction
+   * - DR-18
+     - Results repeat only at the same thread counts. The defaults were 8
+       and 8 while release 1.2 ran at 7 and 12, so a clean clone builds
+       another base with its spares elsewhere, and a frozen-layout check
+       started from that rebuild passes while the patched masks fit no
+       signed-off base
+     - high
+     - The release thread counts (7, and 12 for detailed routing) are the
+       flow's defaults, the SHA-256 of the base's ``6_final.def`` and
+       ``6_final.v`` is committed (``make base_hash``), and the 1.4 build
+       stops on a mismatch (``make base_check``)
+     - The release 1.3 run with the plain ``make signoff``; the 1.4 run
+       from a clean clone, and ``make base_check_fault`` on an altered DEF
+   * - DR-19
+     - ``CTRL`` and the counters are ``clk`` registers in the south-west,
+       where spares would be clocked by ``hclk``. ``ctrl_write`` is high for
+       one core cycle, so an ``hclk`` spare catches a write in about 47% of
+       phases, and the predictor would read an unsynchronized ``hclk``
+       register
+     - high
+     - Every ``ahb`` cluster holds a flop of each clock, and
+       ``PRED_STRICT`` is mapped onto a ``clk`` spare on a ``clk`` chain
+     - ``spares.txt`` and ``make scan_sim`` of the base; equivalence of the
+       patched netlist, and the bench's writes of ``PRED_STRICT`` in
+       mid-traffic
+   * - DR-20
+     - ``predict_ready`` feeds allocation in the same cycle, so the
+       registers whose next state changes are every early entry's state,
+       age and flag flops. Their fan-in cones hold several hundred gates
+       against about 260 spares on the die
+     - high
+     - The patch is written by hand at a cut point (the ``CTRL`` bit, its
+       read-back, one select per predictor way), and the resynthesized
+       netlist serves only as the equivalence reference
+     - Equivalence against the resynthesized RTL and the rtl check on the
+       patched netlist (release 1.4)
+   * - DR-21
+     - The 7.5-track library has no multiplexer and no flop with enable or
+       reset, so planned multiplexer spares do not exist, and a select or a
+       held, resettable bit must be built from complex gates
+     - medium
+     - The mix holds ``AO22``, ``AOI22``, ``AOI21`` and ``AOI221`` with
+       inverters, and the change is counted in those cells (one flop and
+       ten gates)
+     - The spare-cell table in doc/flow.rst and the patch's cell list in
+       the 1.4 run record

@@ -129,6 +129,7 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
 | `flow/` | constraints by mode in `flow/constraints/`, Yosys and OpenROAD stage scripts, `flow/flow.mk` |
 | `mk/` | make rules of the own checks and of the hand-off views |
 | `scripts/` | the project's own checks and helpers |
+| `eco/` | the release 1.4 change (`CTRL.PRED_STRICT`) as a patch to RTL, model and testbench, and hand mutants of it |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review, models, flow, verification, integration |
 | `runs/` | run table and records |
@@ -141,7 +142,9 @@ the ECO's margin reader failing on their bad inputs
 (`check_withdrawn_fixture`, `check_margins_fault`), runs signoff's lock, design, bench,
 coverage and mutants checks, runs the testbench with RTL assertions on and
 the four-state reset run on the RTL, builds the flow through placement, and
-runs `signoff run --early` on the placed database and the floorplan check.
+runs `signoff run --early` on the placed database, the floorplan check and
+the spare-cell check with its fault case, and runs `make eco_ci` on the
+release 1.4 change.
 
 ```
 make bench          # signoff lock, design and bench on the RTL
@@ -163,9 +166,15 @@ make signoff ECO_ROUTE=incremental  # the ECO reroutes only the touched nets amo
 make scan_sim       # scan shift through every chain of the stitched netlist
 make xprop_rtl      # four-state reset run in Icarus
 make model          # Murphi models, outside CI (needs rumur)
+make check_spares   # spare cells of a netlist against the flow's list (SPARES_NETLIST)
+make base_hash      # SHA-256 of the final DEF and netlist into flow/base-1.3.sha256
+make base_check     # the build's final DEF and netlist against flow/base-1.3.sha256
+make eco_ci         # the release 1.4 change in a patched copy: bench, function checks, hand mutants
 ```
 
-Results repeat only at the same thread counts, so a run names both. Run
+Results repeat only at the same thread counts. The defaults (`THREADS=7`,
+`ROUTE_THREADS=12`) are those of the release run, so a plain `make signoff`
+rebuilds the release. Run
 `2026-12-21-signoff` did not repeat run `2026-12-20-release` past the clock
 tree, which runs/2026-12-21-cts-repeat.rst traces to `optimize_mirroring`.
 
