@@ -619,7 +619,7 @@ judges the margins by the six sessions above, which read the database as
 sign-off does. If the margins hold, that database becomes ``5_eco.odb``.
 Otherwise the round repairs, routes the database again and extracts it, and
 the next round starts from there. The first round reads ``5_route.odb``.
-After ``ECO_ROUNDS`` (1) repairs, the last extraction is judged, and a miss
+After ``ECO_ROUNDS`` (2) repairs, the last extraction is judged, and a miss
 is written to ``5_eco.missed`` and printed, while the stage goes on so that
 sign-off judges the layout. Each round's table goes to
 ``5_eco_timing.rpt``.
@@ -686,10 +686,17 @@ corner's own register (PORT REFERENCES in ``eco.tcl``), which read
 -8.5 ps at FF and -3.7 ps at SS there, where sign-off read -7.1 and
 -6.8 ps. The hold allowance is therefore 6 ps: the route's 2.9 ps and the
 3.1 ps by which the repair still reads that input higher at SS.
-``ECO_SETUP_ALLOWANCE`` stays 8 ps and ``ECO_CLOCK_ALLOWANCE`` 5 ps. With
-the base margins the repair aims at 21 ps of setup, 14 ps of hold and 50 ps
-of clock slew, and the check after
-the route holds the result to 13 and 8 ps. The margins before routing were
+``ECO_CLOCK_ALLOWANCE`` stays 5 ps. The first try of run
+``2026-12-22-release-1.3`` repaired to 21.1 ps of setup at the slow corner
+with an 8 ps allowance, and its full route left 10.0 ps: the repaired
+endpoint ``u_pipe.u_store_buffer.data_q[116]`` was reached by another
+start point, ``lookup_tag[29]``, through two ``AO21x1`` gates that drive
+8 fF of new wire at 126 to 138 ps of slew. The route thus took 11.1 ps, and
+``ECO_SETUP_ALLOWANCE`` is 12 ps, the largest loss seen, rounded up.
+``ECO_ROUNDS`` is 2, so that a route that takes more is repaired once more
+on its own extraction. With the base margins the repair aims at 25 ps of
+setup, 14 ps of hold and 50 ps of clock slew, and the check after the route
+holds the result to 13 and 8 ps. The margins before routing were
 raised with them: ``GRT_SETUP_MARGIN`` is 15 ps, since release 1.2 left
 global routing at 0 ps and the route took it to -4.2 ps, and
 ``HOLD_MARGIN`` is 10 ps (Clock tree). Run ``2026-12-21-release-repeat``

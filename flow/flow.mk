@@ -81,14 +81,14 @@ ECO_SETUP_MARGIN   ?= 5
 ECO_HOLD_MARGIN    ?= 5
 BASE_SETUP_MARGIN  ?= 13
 BASE_HOLD_MARGIN   ?= 8
-ECO_ROUNDS         ?= 1
+ECO_ROUNDS         ?= 2
 # full routes every signal net again from its guides after the repair;
 # incremental keeps every untouched wire, which was slower on this block.
 ECO_ROUTE          ?= full
 # The repair aims beyond the base margins by what a full route of a repaired
 # database took away in earlier runs, and for hold by how much higher the
 # repair session reads port paths than sign-off too (doc/flow.rst).
-ECO_SETUP_ALLOWANCE ?= 8
+ECO_SETUP_ALLOWANCE ?= 12
 ECO_HOLD_ALLOWANCE  ?= 6
 ECO_CLOCK_ALLOWANCE ?= 5
 # Register clock pins over ECO_CLOCK_SLEW at the typical corner get a leaf
