@@ -671,8 +671,16 @@ margins by what that route took away in earlier runs:
      - +14.2, then +13.8
      - +8.0, then +5.1 (+5.5 in the repair session's reading)
      - 50 or less, then 49.2
+   * - ``2026-12-22-release-1.3``, first try, allowance 8 ps
+     - +21.1, then +10.0
+     - +14.0, then +12.5
+     - 50 or less, then 42.9
+   * - ``2026-12-22-release-1.3``, allowance 12 ps (release 1.3)
+     - +26.4, then +22.9
+     - +14.0, then +13.2
+     - 50 or less, then 42.5
 
-The figures after the route are sign-off's in the first and third rows.
+The figures after the route are sign-off's in the first, third and last rows.
 The route took up to 8.0 ps of setup and 2.9 ps of hold and added up to
 3.0 ps of clock slew. The allowances were set from the first two rows, and
 release 1.2 (third row), repaired to 8 ps of hold, met its 5 ps margin by
@@ -766,8 +774,9 @@ Checks
   ``6_final.v``.
 - ``make base_hash`` writes the SHA-256 of ``6_final.def`` and ``6_final.v``
   to ``flow/base-1.3.sha256``, ``make base_check`` compares a build with it,
-  and ``make base_check_fault`` expects a mismatch on a copy of the DEF with
-  one coordinate changed.
+  and ``make base_check_fault`` expects the DEF's mismatch, with the
+  netlist matching, on a copy of the DEF with one coordinate changed; any
+  other failure, a missing hash file among them, fails it.
 
 In the shift reading, scan_en at 1 turns off the D checks of every scan flop,
 so the check holds only scan inputs and outputs to being constrained there,

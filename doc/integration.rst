@@ -8,17 +8,16 @@ on the west and the integer cluster on the east. Each copy has its own
 behaviour is specified in doc/interface.rst and the implementation in
 doc/plan.rst.
 
-The block is signed off at release 1.2 (run ``2026-12-21-release-repeat``,
-RTL 109d14a, flow a6606d7, runs/2026-12-21-release-repeat.rst), which ended
-in SIGNOFF PASS with 28 checks passed, and the project's own scripts passed
-with it. Its final database is byte for byte that of run
-``2026-12-21-release`` (b342d78), and every figure below that names
-``2026-12-21-release`` came out the same in the later run: power, IR drop,
-the mean clock arrival, and the port arcs from ``make handoff`` on that
-database, whose ``lsu_early_arcs.rpt`` holds the same lines in both. The pin map, the supply
-straps and the model columns of the clock insertion table come from run
-``2026-12-21-signoff`` of release 1.1, whose floorplan, pins and straps
-release 1.2 keeps, and each table names its source.
+The block is signed off at release 1.3 (run ``2026-12-22-release-1.3``,
+RTL 109d14a, flow 12fcc24, runs/2026-12-22-release-1.3.rst), which ended in
+SIGNOFF PASS with 28 checks passed, 29 with the release bars, and the
+project's own scripts and the hand-off check passed with it. Release 1.3 is
+release 1.2 with 259 spare cells in its base layers (doc/flow.rst, Spare
+cells) and the route allowance of a metal-only change in hand. The port
+arcs, the clock means, power and IR drop below come from that run. The pin
+map, the supply straps and the model columns of the clock insertion table
+come from run ``2026-12-21-signoff`` of release 1.1, whose floorplan, pins
+and straps releases 1.2 and 1.3 keep, and each table names its source.
 
 Hand-off views
 --------------
@@ -182,7 +181,7 @@ block goes through a two-flop synchronizer with held data. The block's own
 trees start at the pins, so the top's tree ends at each pin and must allow
 for the insertion below it.
 
-.. list-table:: Clock insertion inside the block, ps (models: run 2026-12-21-signoff; means: run 2026-12-21-release)
+.. list-table:: Clock insertion inside the block, ps (models: run 2026-12-21-signoff; means: run 2026-12-22-release-1.3)
    :header-rows: 1
 
    * - Clock
@@ -193,13 +192,13 @@ for the insertion below it.
    * - ``clk``
      - 144 to 439
      - 97 to 254
-     - 422.5
-     - 222.4
+     - 424.3
+     - 222.7
    * - ``hclk``
      - 68 to 92
      - 38 to 48
-     - 96.5
-     - 50.6
+     - 103.3
+     - 54.7
 
 The first two columns are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the models, for an ideal edge at the pin.
@@ -334,84 +333,83 @@ the worst of its rise and fall. The columns are:
 - Error: Block less Model, the largest difference over the group's bits.
 - OCV: what the 5% derate alone adds to Block, the largest over the bits.
 - Driver: what a ``BUFx2_ASAP7_75t_R`` at every input alone adds, the
-  largest over the bits. It gives the edge at ``clk`` a slew of 139 ps
-  rising at SS and 62 ps at FF, and the edge at ``hclk`` 31 ps and 15 ps.
+  largest over the bits. It gives the edge at ``clk`` a slew of 143 ps
+  rising at SS and 63 ps at FF, and the edge at ``hclk`` 35 ps and 16 ps.
 - Closed: the block under the SDC as closed, with the driver and the
   derate, for its worst bit, with that bit's slack against the port budget.
 
 The figures come from ``make handoff`` on the final database of run
-``2026-12-21-release``. The tables are ``lsu_early_arcs.rpt`` as written, so
+``2026-12-22-release-1.3``. The tables are ``lsu_early_arcs.rpt`` as written, so
 a later run replaces them by copying. On a development build of ef46569
 (global-routed, parasitics estimated) the errors were within 0.4 ps as
 well.
 
-.. table:: Port arcs at SS, ps (``lsu_early_arcs.rpt``, run 2026-12-21-release)
+.. table:: Port arcs at SS, ps (``lsu_early_arcs.rpt``, run 2026-12-22-release-1.3)
 
    ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
    Port         Arc                        Clock  Model   Block   Error  OCV    Driver  Closed  Slack  Worst bit
    ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
-   win_valid    setup                      clk    38.2    38.2    +0.0   +17.6  -73.9   -13.9   221.9  win_valid
-   win_valid    hold                       clk    165.7   165.7   +0.0   +26.7  +80.6   277.5   110.0  win_valid
-   win_base     setup                      clk    -139.9  -139.9  -0.0   +23.8  -73.8   -182.3  390.3  win_base[10]
-   win_base     hold                       clk    228.4   228.4   -0.0   +23.2  +75.9   329.5   58.0   win_base[0]
-   fill_valid   setup                      clk    48.9    48.9    +0.0   +18.4  -73.0   -1.4    39.3   fill_valid
-   fill_valid   hold                       clk    187.2   187.2   +0.0   +24.8  +78.8   296.2   91.3   fill_valid
-   fill_data    setup                      clk    -93.1   -93.1   +0.0   +24.5  -73.6   -135.1  173.0  fill_data[80]
-   fill_data    hold                       clk    275.4   275.4   +0.0   +24.2  +75.8   360.0   27.5   fill_data[126]
-   haddr        setup                      hclk   406.0   406.0   -0.0   +25.8  -15.6   418.9   691.6  haddr[1]
-   haddr        hold                       hclk   -4.5    -4.5    -0.0   +10.3  +17.3   21.9    58.4   haddr[0]
-   hwdata       setup                      hclk   127.3   127.3   +0.0   +12.7  -15.4   127.4   983.1  hwdata[22]
-   hwdata       hold                       hclk   28.9    28.9    +0.0   +11.1  +17.0   53.0    27.4   hwdata[4]
-   early_valid  clock-to-output, latest    clk    518.5   518.6   +0.2   +25.9  +84.8   633.6   440.5  early_valid
-   early_valid  clock-to-output, earliest  clk    497.1   497.2   +0.1   -24.9  +82.4   550.6   147.1  early_valid
-   early_data   clock-to-output, latest    clk    537.2   537.4   +0.3   +26.9  +81.7   650.0   424.0  early_data[0]
-   early_data   clock-to-output, earliest  clk    453.1   453.3   +0.3   -25.3  +79.3   505.9   102.4  early_data[51]
-   res_valid    clock-to-output, latest    clk    534.7   534.9   +0.2   +26.7  +84.8   650.7   423.3  res_valid
-   res_valid    clock-to-output, earliest  clk    512.5   512.7   +0.2   -25.6  +82.4   565.3   161.8  res_valid
-   res_data     clock-to-output, latest    clk    565.8   566.0   +0.3   +28.3  +81.7   680.1   394.0  res_data[8]
-   res_data     clock-to-output, earliest  clk    480.6   480.7   +0.3   -27.0  +79.3   532.0   128.5  res_data[42]
+   win_valid    setup                      clk    26.6    26.6    -0.0   +18.0  -75.4   -26.5   221.4  win_valid
+   win_valid    hold                       clk    175.0   175.0   -0.0   +26.7  +81.9   288.1   111.1  win_valid
+   win_base     setup                      clk    -141.8  -141.8  -0.0   +24.4  -75.2   -184.7  379.7  win_base[9]
+   win_base     hold                       clk    240.0   240.0   -0.0   +23.7  +77.3   343.8   55.4   win_base[0]
+   fill_valid   setup                      clk    40.2    40.2    +0.0   +17.3  -74.0   -12.1   37.1   fill_valid
+   fill_valid   hold                       clk    202.0   202.0   -0.0   +24.9  +80.6   312.2   87.0   fill_valid
+   fill_data    setup                      clk    -82.2   -82.2   +0.0   +24.0  -75.1   -120.5  145.5  fill_data[62]
+   fill_data    hold                       clk    206.4   206.4   +0.0   +24.4  +77.3   306.4   92.8   fill_data[109]
+   haddr        setup                      hclk   415.9   415.9   +0.0   +26.9  -18.8   427.6   676.0  haddr[1]
+   haddr        hold                       hclk   -3.1    -3.1    +0.0   +10.4  +20.5   26.6    59.5   haddr[0]
+   hwdata       setup                      hclk   129.8   129.8   +0.0   +12.9  -18.6   126.7   977.0  hwdata[22]
+   hwdata       hold                       hclk   -54.5   -54.5   +0.0   +11.4  +20.3   -22.2   108.4  hwdata[12]
+   early_valid  clock-to-output, latest    clk    524.2   524.3   +0.2   +26.2  +86.1   641.0   446.1  early_valid
+   early_valid  clock-to-output, earliest  clk    503.2   503.3   +0.1   -25.2  +83.7   557.7   142.5  early_valid
+   early_data   clock-to-output, latest    clk    538.1   538.4   +0.4   +26.9  +83.1   652.6   434.4  early_data[61]
+   early_data   clock-to-output, earliest  clk    451.5   451.7   +0.4   -25.5  +80.8   505.8   90.6   early_data[51]
+   res_valid    clock-to-output, latest    clk    538.1   538.3   +0.2   +26.9  +86.1   655.6   431.4  res_valid
+   res_valid    clock-to-output, earliest  clk    515.8   516.0   +0.2   -25.8  +83.7   569.7   154.5  res_valid
+   res_data     clock-to-output, latest    clk    566.1   566.4   +0.3   +28.3  +83.1   682.0   405.1  res_data[9]
+   res_data     clock-to-output, earliest  clk    476.8   477.0   +0.3   -26.8  +80.8   529.9   114.7  res_data[42]
    ===========  =========================  =====  ======  ======  =====  =====  ======  ======  =====  ==============
 
-.. table:: Port arcs at FF, ps (``lsu_early_arcs.rpt``, run 2026-12-21-release)
+.. table:: Port arcs at FF, ps (``lsu_early_arcs.rpt``, run 2026-12-22-release-1.3)
 
-   ===========  =========================  =====  =====  =====  =====  =====  ======  ======  ======  ==============
-   Port         Arc                        Clock  Model  Block  Error  OCV    Driver  Closed  Slack   Worst bit
-   ===========  =========================  =====  =====  =====  =====  =====  ======  ======  ======  ==============
-   win_valid    setup                      clk    -4.4   -4.4   +0.0   +8.8   -22.4   -16.6   446.1   win_valid
-   win_valid    hold                       clk    114.4  114.4  +0.0   +14.2  +24.7   154.8   45.6    win_valid
-   win_base     setup                      clk    -96.7  -96.7  -0.0   +12.4  -22.7   -104.2  533.7   win_base[10]
-   win_base     hold                       clk    135.4  135.4  -0.0   +12.7  +23.8   172.7   27.7    win_base[24]
-   fill_valid   setup                      clk    -6.6   -6.6   +0.0   +9.9   -22.3   -17.6   277.1   fill_valid
-   fill_valid   hold                       clk    127.5  127.5  +0.0   +13.9  +24.2   167.0   33.3    fill_valid
-   fill_data    setup                      clk    -80.3  -80.3  +0.0   +13.1  -22.6   -84.8   344.3   fill_data[60]
-   fill_data    hold                       clk    163.2  163.2  +0.0   +13.5  +24.0   192.3   8.0     fill_data[126]
-   haddr        setup                      hclk   218.2  218.2  +0.0   +14.0  -5.8    227.4   932.7   haddr[1]
-   haddr        hold                       hclk   0.1    0.1    +0.0   +5.4   +6.7    11.6    27.0    haddr[0]
-   hwdata       setup                      hclk   49.8   49.8   -0.0   +6.2   -5.7    51.4    1108.7  hwdata[22]
-   hwdata       hold                       hclk   21.2   21.2   -0.0   +5.7   +6.6    30.8    7.8     hwdata[2]
-   early_valid  clock-to-output, latest    clk    279.7  279.8  +0.2   +14.0  +26.8   322.0   530.5   early_valid
-   early_valid  clock-to-output, earliest  clk    269.0  269.2  +0.1   -13.5  +26.2   280.6   64.3    early_valid
-   early_data   clock-to-output, latest    clk    285.9  286.1  +0.3   +14.3  +26.3   328.0   524.5   early_data[0]
-   early_data   clock-to-output, earliest  clk    246.8  247.0  +0.3   -13.7  +25.6   258.9   42.6    early_data[51]
-   res_valid    clock-to-output, latest    clk    286.0  286.2  +0.2   +14.3  +26.8   328.7   523.8   res_valid
-   res_valid    clock-to-output, earliest  clk    275.1  275.3  +0.2   -13.8  +26.2   286.5   70.1    res_valid
-   res_data     clock-to-output, latest    clk    305.7  305.9  +0.3   +15.3  +26.3   348.8   503.7   res_data[8]
-   res_data     clock-to-output, earliest  clk    266.5  266.7  +0.3   -14.6  +25.6   277.6   61.3    res_data[42]
-   ===========  =========================  =====  =====  =====  =====  =====  ======  ======  ======  ==============
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
+   Port         Arc                        Clock  Model   Block   Error  OCV    Driver  Closed  Slack   Worst bit
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
+   win_valid    setup                      clk    -9.5    -9.5    -0.0   +9.1   -22.5   -21.4   448.1   win_valid
+   win_valid    hold                       clk    118.7   118.7   +0.0   +14.2  +24.6   158.9   44.1    win_valid
+   win_base     setup                      clk    -100.3  -100.3  -0.0   +12.8  -22.9   -107.3  534.1   win_base[9]
+   win_base     hold                       clk    142.7   142.7   -0.0   +13.1  +23.9   180.5   22.5    win_base[22]
+   fill_valid   setup                      clk    -6.8    -6.8    -0.0   +9.4   -22.3   -18.2   274.9   fill_valid
+   fill_valid   hold                       clk    131.6   131.6   +0.0   +13.7  +24.0   170.7   32.3    fill_valid
+   fill_data    setup                      clk    -72.3   -72.3   +0.0   +12.9  -22.8   -77.0   333.7   fill_data[62]
+   fill_data    hold                       clk    136.7   136.7   +0.0   +13.3  +23.9   173.4   29.6    fill_data[28]
+   haddr        setup                      hclk   225.0   225.0   -0.0   +14.7  -7.0    234.1   922.4   haddr[1]
+   haddr        hold                       hclk   1.9     1.9     +0.0   +5.4   +7.9    14.8    27.0    haddr[0]
+   hwdata       setup                      hclk   50.6    50.6    -0.0   +6.3   -7.0    51.0    1105.5  hwdata[22]
+   hwdata       hold                       hclk   -19.7   -19.7   +0.0   +5.8   +7.8    -5.8    47.5    hwdata[12]
+   early_valid  clock-to-output, latest    clk    282.4   282.5   +0.2   +14.1  +26.7   324.8   530.5   early_valid
+   early_valid  clock-to-output, earliest  clk    271.8   271.9   +0.1   -13.6  +26.2   283.2   64.2    early_valid
+   early_data   clock-to-output, latest    clk    284.1   284.4   +0.4   +14.2  +26.3   326.2   529.1   early_data[61]
+   early_data   clock-to-output, earliest  clk    245.7   245.9   +0.4   -13.6  +25.7   258.0   39.0    early_data[51]
+   res_valid    clock-to-output, latest    clk    288.3   288.5   +0.2   +14.4  +26.7   331.0   524.3   res_valid
+   res_valid    clock-to-output, earliest  clk    277.3   277.5   +0.2   -13.9  +26.2   288.5   69.5    res_valid
+   res_data     clock-to-output, latest    clk    304.1   304.3   +0.3   +15.2  +26.3   347.1   508.2   res_data[9]
+   res_data     clock-to-output, earliest  clk    264.4   264.6   +0.3   -14.5  +25.7   275.8   56.8    res_data[42]
+   ===========  =========================  =====  ======  ======  =====  =====  ======  ======  ======  ==============
 
-- On their own terms the models match the block within 0.3 ps at every
+- On their own terms the models match the block within 0.4 ps at every
   bit of these groups, at both corners. In themselves they are not
   optimistic, and the differences against the closed block come from its
   terms.
-- The derate adds 10 to 27 ps to the setup and hold figures at SS and 5 to
-  14 ps at FF. A top-level ``set_timing_derate -cell_delay`` of 5% scales
+- The derate adds 10 to 28 ps to the arcs at SS and 5 to 15 ps at FF. A top-level ``set_timing_derate -cell_delay`` of 5% scales
   the models' clock-to-output arcs, which gave the OCV column within 0.1 ps
   on the development build, but it leaves their setup and hold constraints
   as they are. The top must add the OCV column to those as margin.
 - The driver slows the edge at ``clk``, and the block's tree then runs up
-  to 85 ps later at SS and 27 ps at FF. Setup figures fall by about as
+  to 86 ps later at SS and 27 ps at FF. Setup figures fall by about as
   much, and hold and clock-to-output figures rise. On ``hclk`` the shift
-  is up to 17 ps at SS and 7 ps at FF. The models follow no slew at the
+  is up to 21 ps at SS and 8 ps at FF. The models follow no slew at the
   clock pins, so the top must add the shift for its own edge to the hold
   arcs and to the latest clock-to-output, or drive the pins with a sharp
   edge. Leaving it out is safe for setup at the inputs and for hold at the
@@ -419,16 +417,16 @@ well.
 
 Hold across the block's edges can therefore be closed on the models. At the
 inputs the hold arcs take the OCV column and the edge shift as margin, up
-to 27 ps and 81 ps at SS and 14 ps and 25 ps at FF with a
+to 27 ps and 82 ps at SS and 14 ps and 25 ps at FF with a
 ``BUFx2_ASAP7_75t_R`` edge at ``clk``. At the receivers of the outputs
-the min library gives the earliest clock-to-output within 0.3 ps, and the
+the min library gives the earliest clock-to-output within 0.4 ps, and the
 top's own derate covers the OCV. Flat timing on ``lsu_early.v`` and
 ``lsu_early.spef`` remains a cross-check, but hold does not depend on it.
 
 Power and IR drop
 -----------------
 
-.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-21-release)
+.. list-table:: Power on the workload, func mode, TT 0.7 V (sign-off power check, run 2026-12-22-release-1.3)
    :header-rows: 1
 
    * - Quantity
@@ -446,14 +444,14 @@ Power and IR drop
    * - Leakage, part of the above
      - 1.7 mW
    * - Workload
-     - 27,745 ns at 1.176 ns, 1,611.5 nJ
+     - 27,745 ns at 1.176 ns, 1,612.8 nJ
    * - Four copies
-     - 232 mW
+     - 233 mW
 
 The workload is the testbench's sustained run, with its activity from a
 simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-21-release)
+.. list-table:: Static IR drop, TT 0.7 V (sign-off ir check, run 2026-12-22-release-1.3)
    :header-rows: 1
 
    * - Rail

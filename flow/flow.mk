@@ -435,8 +435,14 @@ base_check_fault: $(FLOW_DIR)/6_final.odb
 	cp $(BASE_FILES) $(BASE_FAULT_DIR)/
 	sed -i '0,/^    - /s/( \([0-9]*\)0 /( \11 /' $(BASE_FAULT_DIR)/6_final.def
 	@if cmp -s $(FLOW_DIR)/6_final.def $(BASE_FAULT_DIR)/6_final.def; then echo "base_check_fault: the copy was not altered"; exit 1; fi
-	@if python3 scripts/base_hash.py check --hashes $(BASE_HASHES) $(BASE_FAULT_DIR)/6_final.def $(BASE_FAULT_DIR)/6_final.v; then \
-	  echo "base_check passed an altered DEF"; exit 1; \
-	else \
+	@if python3 scripts/base_hash.py check --hashes $(BASE_HASHES) $(BASE_FAULT_DIR)/6_final.def $(BASE_FAULT_DIR)/6_final.v \
+	    > $(BASE_FAULT_DIR)/check.log 2>&1; then \
+	  cat $(BASE_FAULT_DIR)/check.log; echo "base_check passed an altered DEF"; exit 1; \
+	fi; \
+	cat $(BASE_FAULT_DIR)/check.log; \
+	if grep -q "^FAIL $(BASE_FAULT_DIR)/6_final.def is not the committed base" $(BASE_FAULT_DIR)/check.log && \
+	   grep -q "^PASS $(BASE_FAULT_DIR)/6_final.v matches" $(BASE_FAULT_DIR)/check.log; then \
 	  echo "base_check failed on the altered DEF as expected"; \
+	else \
+	  echo "base_check failed for another reason than the altered DEF"; exit 1; \
 	fi

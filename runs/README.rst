@@ -213,3 +213,17 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 0 router markers after routing and after the ECO, 0 deck errors
      - 5,272 (routed)
      - 32,275 (routed)
+   * - `2026-12-22-release-1.3 <2026-12-22-release-1.3.rst>`_
+     - 109d14a (RTL), 12fcc24 (release 1.3)
+     - clean clone, plain ``make signoff``: 259 spare cells, tree leaves
+       split at 45 ps; first try at d58f427 missed the 13 ps base setup
+       margin (+10.0 ps); at 12fcc24 the ECO met 13 and 8 ps: SIGNOFF
+       PASS (28 passed), release bars SIGNOFF PASS (29 passed), own
+       checks and hand-off passed
+     - +22.9 (extracted)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 0
+     - 0 router markers after routing and after the ECO, 0 deck errors
+     - 5,400 (routed)
+     - 33,462 (routed)

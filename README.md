@@ -10,50 +10,67 @@ the east, exchanges lines with the L2 on the north and has its controls and
 counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 850 MHz.
 
-![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-21-release.png)
+![Routed layout with the macros outlined and named, logic cells and signal routing](runs/2026-12-22-release-1.3.png)
 
 ## Status
 
-Release 1.2 is **signed off**. `make signoff` ran in a clean clone beside
-the project folder and ended in **SIGNOFF PASS** with 28 checks passed and
-every own script and the hand-off check passing (run
-`2026-12-21-release-repeat`, commit a6606d7, RTL 109d14a,
-runs/2026-12-21-release-repeat.rst). The clone is that of run
-`2026-12-21-release`, which started at d301ed3 and finished at b342d78; it
-was moved to a6606d7, whose stages up to detailed routing have the same
-stamps, so make kept those and ran the ECO, the final stage, sign-off and
-the own checks again. The ECO and final databases came out byte for byte
-equal to those of `2026-12-21-release`. At a6606d7 the flow times the final
-database one corner and one mode a session, as sign-off does, and its
-`6_final_timing.rpt` gives sign-off's twelve slack figures exactly.
-`make release` on the same database reads SIGNOFF PASS. `signoff/pending`
-is empty. Later commits change only README.md, doc/ and runs/. The figures
-below come from that run unless the row names another.
+Release 1.3 is **signed off**. A plain `make signoff` (committed thread
+defaults 7 and 12) ran in a clean clone beside the project folder and ended
+in **SIGNOFF PASS** with 28 checks passed and every own script and the
+hand-off check passing (run `2026-12-22-release-1.3`, commit 12fcc24, RTL
+109d14a, runs/2026-12-22-release-1.3.rst). The clone started at d58f427,
+whose ECO left setup at +10.0 ps against the 13 ps base margin; at 12fcc24,
+with the same stamps up to detailed routing, make kept those stages and ran
+the ECO, the final stage, sign-off and the own checks again. `make release`
+on the same database reads SIGNOFF PASS with 29 checks. The base holds 259
+spare cells and ends with the route allowance of a metal-only change in
+hand: setup at least 13 ps and hold at least 8 ps at every corner and
+mode. The SHA-256 of its `6_final.def` and `6_final.v` is in
+`flow/base-1.3.sha256`. `signoff/pending` is empty. Release 1.4
+(`CTRL.PRED_STRICT` in metal only) is open: its RTL, model and testbench
+change stands as `eco/pred_strict.patch` and passes `make eco_ci`; the
+netlist patch, the metal-only stage and its sign-off have not been built.
+The figures below come from run `2026-12-22-release-1.3` unless the row
+names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | +13.8 ps routed and extracted, TNS 0 | 2026-12-21-release-repeat (a6606d7) |
-| Hold | 8 ps uncertainty | +5.1 ps at FF, +13.4 ps at SS, +9.2 ps at TT | 2026-12-21-release-repeat (a6606d7) |
-| Slew | 0.32 ns | no pin over at any corner | 2026-12-21-release-repeat (a6606d7) |
-| Clock slew, TT | 60 ps | flops 49.2 ps at worst, SRAM clock pins 28.7 ps | 2026-12-21-release-repeat (a6606d7) |
-| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes | 2026-12-21-release-repeat (a6606d7) |
-| Power, IR drop | 2.5% drop | 58.08 mW on the workload at TT; drop 2.06% | 2026-12-21-release-repeat (a6606d7) |
-| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-21-release-repeat (a6606d7) |
-| Load-to-use | at most 5 cycles | 5 | 2026-12-21-release-repeat (a6606d7), bench |
-| Loads per cycle | 1.0 | 1.00 | 2026-12-21-release-repeat (a6606d7), bench |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-21-release-repeat (a6606d7) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-21-release-repeat (a6606d7) |
-| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 32,275 placed at the end (5,271.7 um2) | 2026-12-21-release-repeat (a6606d7) |
-| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 57.1% at the end | 2026-12-21-release-repeat (a6606d7) |
-| Port registers | within 5% of the period of the mean clock arrival | 35.8 ps off the mean (limit 58.8) | 2026-12-21-release-repeat (a6606d7) |
-| SLVT share | at most 28% | 6.1% | 2026-12-21-release-repeat (a6606d7) |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-21-release-repeat (a6606d7) |
-| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-21-release-repeat (a6606d7) |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +22.9 ps routed and extracted, TNS 0 | 2026-12-22-release-1.3 (12fcc24) |
+| Hold | 8 ps uncertainty | +13.2 ps at FF, +30.2 ps at SS, +21.1 ps at TT | 2026-12-22-release-1.3 (12fcc24) |
+| Slew | 0.32 ns | no pin over at any corner | 2026-12-22-release-1.3 (12fcc24) |
+| Clock slew, TT | 60 ps | flops 42.5 ps at worst, SRAM clock pins 28.7 ps; 52.4 ps on the route before the ECO | 2026-12-22-release-1.3 (12fcc24) |
+| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes | 2026-12-22-release-1.3 (12fcc24) |
+| Power, IR drop | 2.5% drop | 58.13 mW on the workload at TT; drop 2.06% | 2026-12-22-release-1.3 (12fcc24) |
+| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-22-release-1.3 (12fcc24) |
+| Load-to-use | at most 5 cycles | 5 | 2026-12-22-release-1.3 (12fcc24), bench |
+| Loads per cycle | 1.0 | 1.00 | 2026-12-22-release-1.3 (12fcc24), bench |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-22-release-1.3 (12fcc24) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-22-release-1.3 (12fcc24) |
+| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 33,462 placed at the end with 259 spares (5,399.8 um2) | 2026-12-22-release-1.3 (12fcc24) |
+| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 57.8% at the end | 2026-12-22-release-1.3 (12fcc24) |
+| Port registers | within 5% of the period of the mean clock arrival | 42.4 ps off the mean (limit 58.8) | 2026-12-22-release-1.3 (12fcc24) |
+| SLVT share | at most 28% | 6.8% | 2026-12-22-release-1.3 (12fcc24) |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-22-release-1.3 (12fcc24) |
+| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-22-release-1.3 (12fcc24) |
 | Bench seeds | valid at every seed | 1,200 runs at seeds 1 to 100 and 3,600 at 101 to 400 pass | make seed_sweep and bench_seeds (65d4c3d) |
 
 ## Release
 
-Version 1.2 is commit a6606d7, the database of run
+Version 1.3 is commit 12fcc24, the database of run
+`2026-12-22-release-1.3`. Against 1.2 it adds 259 spare cells in 25
+clusters placed by `spares.tcl` after global placement (control clusters
+with scan flops of `clk`, and of `hclk` in the south-west, and fabric
+clusters of buffers and simple gates), held to their list in `6_final.v`
+by `check_spares`; a clock tree that splits leaves over 45 ps at TT, so
+that the route read 52.4 ps before any ECO where 1.2 read 79.8 ps; and an
+ECO that holds the final extraction to 13 ps of setup and 8 ps of hold
+(setup +22.9 ps, hold +13.2 ps at FF), the allowance of a metal-only change.
+The release thread counts are the flow's defaults, and
+`flow/base-1.3.sha256` holds the hashes of the base DEF and netlist.
+`make handoff` rebuilt the views, which `check_handoff.py` passed (38 of
+38), and `make release` reads SIGNOFF PASS with 29 checks passed.
+
+Version 1.2 (a6606d7) is the database of run
 `2026-12-21-release-repeat`, equal byte for byte to that of run
 `2026-12-21-release` at b342d78. Against 1.1 it gains a buffer beside every
 SRAM clock pin, with each SRAM's clock lead set against the flops that
@@ -79,17 +96,29 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
 
 ## Open
 
+- Release 1.4 (`CTRL.PRED_STRICT` in metal only) is not built: the
+  netlist patch on the spares, the metal-only stage, the `[frozen]`
+  sign-off and the release run from the committed base remain. Its RTL,
+  model and bench change passes `make eco_ci` on a patched copy. There a
+  design one edge late is caught only at the clock phases where that moves
+  the write's edge past a bound (5 of 12 writes), and when a `TRAIN_EN`
+  write reaches training reports is neither specified nor tested
+  (doc/verification.rst).
 - The ECO's repair needs every corner in one session, where the SDC's
   `at_mean_arrival` takes another reference register than sign-off takes at
-  each corner alone, and it reads the SDC before the parasitics: on the
-  release database it reads hold at FF as +5.5 ps where sign-off reads
-  +5.1 ps. The margin check that decides a round reads one corner and one
-  mode a session, as sign-off does, and the hold allowance covers the
-  difference.
-- The ECO's allowances (8, 3 and 5 ps) rest on three runs. Read as
-  sign-off reads it, the release's route took 2.9 ps of the 3 ps hold
-  allowance, and hold ends 0.07 ps above its 5 ps margin (doc/flow.rst).
-  A larger hold allowance has not been run.
+  each corner alone, and it reads the SDC before the parasitics. It now also
+  times every port against each corner's own register, and still reads one
+  input (`wb_reg[13]`) 3.1 ps higher at SS than sign-off on the 1.3 route.
+  The margin check that decides a round reads one corner and one mode a
+  session, as sign-off does, and the hold allowance covers the difference.
+- The ECO's allowances (12, 6 and 5 ps) rest on five full routes. A route
+  took from 0.4 to 11.1 ps of setup from the repair's estimate (11.1 ps in
+  the first try of run `2026-12-22-release-1.3`, which then missed the
+  13 ps base margin at +10.0 ps) and up to 2.9 ps of hold. A second ECO
+  round is allowed but has not been run.
+- Release 1.3 was built by one clean clone, which moved from d58f427 to
+  12fcc24 with its stages up to detailed routing kept. No second clean
+  build of 12fcc24 has been compared with `flow/base-1.3.sha256`.
 - Routing only the nets that the ECO touches, with the other nets kept as
   routed, took over half an hour for the router's first pass on this block,
   so the ECO routes the whole database again after its repair.
