@@ -304,9 +304,9 @@ and a change made on it in metal only (release 1.4).
        setup and 8 ps of hold at every corner and mode on the final
        extraction (``BASE_SETUP_MARGIN``, ``BASE_HOLD_MARGIN``), and the
        spares include hold delay cells
-     - The final timing table of the release 1.3 run
-       (``6_final_timing.rpt``, read as sign-off reads it); the 1.4 run's
-       timing on the patched extraction
+     - Run ``2026-12-22-release-1.3``: ``6_final_timing.rpt`` and sign-off
+       read setup +22.9 ps at SS and hold +13.2 ps at FF. The 1.4 run's
+       timing on the patched extraction is still to come
    * - DR-18
      - Results repeat only at the same thread counts. The defaults were 8
        and 8 while release 1.2 ran at 7 and 12, so a clean clone builds
@@ -318,8 +318,10 @@ and a change made on it in metal only (release 1.4).
        flow's defaults, the SHA-256 of the base's ``6_final.def`` and
        ``6_final.v`` is committed (``make base_hash``), and the 1.4 build
        stops on a mismatch (``make base_check``)
-     - The release 1.3 run with the plain ``make signoff``; the 1.4 run
-       from a clean clone, and ``make base_check_fault`` on an altered DEF
+     - Run ``2026-12-22-release-1.3`` with the plain ``make signoff``,
+       which wrote ``flow/base-1.3.sha256``, and ``make base_check_fault``
+       failing on its altered DEF. The 1.4 run from a clean clone is still
+       to come
    * - DR-19
      - ``CTRL`` and the counters are ``clk`` registers in the south-west,
        where spares would be clocked by ``hclk``. ``ctrl_write`` is high for
