@@ -222,12 +222,21 @@ netlist's match, and fails on a missing hash file.
 
 The layout picture is runs/2026-12-22-release-1.3.png.
 
+Second clean clone
+------------------
+
+A second clean clone of 192bfe7 (same flow as 12fcc24), built beside the
+first with a plain ``make final`` and then ``make base_check``, ran the
+same stages with the same figures (ECO round 1 missed at -3.5 ps setup,
+round 2 met at +22.9 ps setup and +13.2 ps hold). ``make base_check``
+passed on its ``6_final.def`` and ``6_final.v``, and ``1_synth.v``,
+``3_scan.v``, ``4_cts.odb``, ``5_grt.odb``, ``5_route.odb``,
+``5_eco.odb`` and ``6_final.odb`` are byte for byte those of the release
+clone.
+
 Not done in this run
 --------------------
 
-- No second clean clone was built, so this run alone shows that the
-  committed defaults rebuild the release; the 1.4 build's ``base_check``
-  against the committed hashes is the next test of it.
 - The first try's clock-tree, route and repair figures equal those of an
   earlier start of the same clone at d58f427 on another machine of this
   kind, which was stopped during the ECO; its databases were not kept, so

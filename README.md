@@ -26,7 +26,9 @@ on the same database reads SIGNOFF PASS with 29 checks. The base holds 259
 spare cells and ends with the route allowance of a metal-only change in
 hand: setup at least 13 ps and hold at least 8 ps at every corner and
 mode. The SHA-256 of its `6_final.def` and `6_final.v` is in
-`flow/base-1.3.sha256`. `signoff/pending` is empty. Release 1.4
+`flow/base-1.3.sha256`, and a second clean clone of 192bfe7 built with a
+plain `make final` matched it, with every database from `4_cts.odb` to
+`6_final.odb` byte for byte equal to the release run's. `signoff/pending` is empty. Release 1.4
 (`CTRL.PRED_STRICT` in metal only) is open: its RTL, model and testbench
 change stands as `eco/pred_strict.patch` and passes `make eco_ci`; the
 netlist patch, the metal-only stage and its sign-off have not been built.
@@ -116,9 +118,6 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
   the first try of run `2026-12-22-release-1.3`, which then missed the
   13 ps base margin at +10.0 ps) and up to 2.9 ps of hold. A second ECO
   round is allowed but has not been run.
-- Release 1.3 was built by one clean clone, which moved from d58f427 to
-  12fcc24 with its stages up to detailed routing kept. No second clean
-  build of 12fcc24 has been compared with `flow/base-1.3.sha256`.
 - Routing only the nets that the ECO touches, with the other nets kept as
   routed, took over half an hour for the router's first pass on this block,
   so the ECO routes the whole database again after its repair.
