@@ -5,6 +5,7 @@ include flow/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/patch.mk
 
 CONFIG      ?= signoff/lsu_early.toml
 SIGNOFF_OUT ?= build/signoff
@@ -29,10 +30,14 @@ help:
 	@echo "make early       signoff --early on the placed database"
 	@echo "make vectors     regenerate tests/cases from the Python model"
 	@echo "make model       Murphi models (not in CI)"
-	@echo "make signoff     everything from a clean checkout to GDS, signoff run, the own checks and the hand-off views"
-	@echo "make handoff     hand-off views of the final database in build/handoff"
-	@echo "make release     signoff run --release on the final database"
-	@echo "make eco_ci      the release 1.4 change in a patched copy: bench, sign-off function checks, hand mutants"
+	@echo "make signoff     everything from a clean checkout to the 1.4 GDS, signoff run, the own checks and the hand-off views"
+	@echo "make handoff     hand-off views of a final database in build/handoff (FLOW_DIR, the base unless given)"
+	@echo "make release     signoff run --release on the 1.4 database"
+	@echo "make eco_mutants hand mutants of the CTRL.PRED_STRICT logic, each of which must fail the bench"
+	@echo "make final       the release 1.3 base, from base/1.3/rtl, in build/lsu_early"
+	@echo "make base_check  the base's DEF and netlist against flow/base-1.3.sha256"
+	@echo "make patch       release 1.4: the netlist patch on the base's spares and the route of its nets"
+	@echo "make patch_final release 1.4: the resynthesized netlist and the final views in build/lsu_early_1p4"
 
 # FUNCTION
 bench:
@@ -69,19 +74,21 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault eco_ci
+ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault eco_mutants
 
 # FULL SIGN-OFF
 # The flow is built first and stops the target if it fails, so that no
 # check starts it again. Every check then runs even when an earlier one
 # fails, and the target fails if any did.
 OWN_CHECKS = check_withdrawn check_spares check_spares_fault scan_sim xprop_rtl xprop_netlist physical_checks handoff check_handoff_fault
+# The release is 1.4: the 1.3 base is built and held to its hashes, the patch
+# is applied and routed in PATCH_DIR, and every check judges PATCH_DIR.
 signoff:
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory patch_final
 	@failed=""; \
 	for target in signoff_run $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target XPROP_NETLIST=$(FLOW_DIR)/6_final.v PHYSICAL_DB=$(FLOW_DIR)/6_final.odb \
-	    SCAN_NETLIST=$(FLOW_DIR)/6_final.v SPARES_NETLIST=$(FLOW_DIR)/6_final.v || failed="$$failed $$target"; \
+	  $(PATCH_MAKE) $$target XPROP_NETLIST=$(PATCH_DIR)/6_final.v PHYSICAL_DB=$(PATCH_DIR)/6_final.odb \
+	    SCAN_NETLIST=$(PATCH_DIR)/6_final.v SPARES_NETLIST=$(PATCH_DIR)/6_final.v || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

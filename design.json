@@ -54,18 +54,19 @@
     "data": [
       "tests/cases/mix_1.hex",
       "tests/cases/mix_2.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/workload.hex",
+      "tests/cases/strict.hex"
     ],
     "timescale": "1ns/1ps",
     "seconds": 10,
     "plusargs": [
       "+test=plain,fault_store",
-      "+test=flush_lookup,early,stale_op",
+      "+test=flush_lookup,early,stale_op,strict",
       "+test=violation",
       "+test=collide",
       "+test=miss,replay_miss",
-      "+test=reset_core,fill_reset",
-      "+test=ahb,reset_ahb,ahb_phase",
+      "+test=reset_core,fill_reset,strict_reset",
+      "+test=ahb,reset_ahb,ahb_phase,strict_switch",
       "+test=parity,parity_buffered",
       "+test=precise",
       "+test=mix +seed=1",

@@ -11,7 +11,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # detailed routing.
 THREADS      ?= 7
 ROUTE_THREADS ?= 12
-RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The base of release 1.3 is built from its own RTL, kept in BASE_RTL_DIR;
+# design.json names the RTL of the current release, which the patched
+# release is resynthesized from (mk/patch.mk).
+BASE_RTL_DIR ?= base/1.3/rtl
+RTL_FILES_NEW := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES    ?= $(patsubst rtl/%,$(BASE_RTL_DIR)/%,$(RTL_FILES_NEW))
 SDC_FUNC     ?= flow/constraints/lsu_early_func.sdc
 SDC_SHIFT    ?= flow/constraints/lsu_early_shift.sdc
 SRAMS        ?= fakeram_256x64 fakeram7_64x28 fakeram7_128x64
@@ -333,14 +338,15 @@ $(REPORT_DIR)/6_final_layout.png: $(FLOW_DIR)/6_final.gds flow/scripts/render.py
 	$(FLOW_ENV) IMAGE_WIDTH=800 $(STREAM_PYTHON) flow/scripts/render.py
 
 # SIGN-OFF
-# From a clean checkout through the final layout, then every sign-off check.
+# From a clean checkout through the final layout of release 1.4 (the base,
+# its hash check and the patch, mk/patch.mk), then every sign-off check.
 FULL_SIGNOFF_OUT ?= build/signoff/full
-signoff_run: final
+signoff_run: patch_final
 	signoff run signoff/lsu_early.toml -j 8 --record --out $(FULL_SIGNOFF_OUT)
 
-# The release bars on the final database, with nothing open
+# The release bars on the 1.4 database, with nothing open
 RELEASE_SIGNOFF_OUT ?= build/signoff/release
-release: final
+release: patch_final
 	signoff run signoff/lsu_early.toml -j 8 --release --out $(RELEASE_SIGNOFF_OUT)
 
 # CHECKS

@@ -8,8 +8,17 @@ MASK64 = (1 << 64) - 1
 MASK36 = (1 << 36) - 1
 GOLDEN = 0x9E3779B97F4A7C15
 
-OP_LOAD, OP_STORE, OP_ALU, OP_TRAIN, OP_FLUSH, OP_WRONG, OP_GAP, OP_MARK, OP_FINAL = range(9)
+OP_LOAD, OP_STORE, OP_ALU, OP_TRAIN, OP_FLUSH, OP_WRONG, OP_GAP, OP_MARK, OP_FINAL, OP_CTRL = range(10)
 OP_END = 15
+
+CTRL_EARLY_EN = 0x01
+CTRL_TRAIN_EN = 0x02
+CTRL_PRED_FLUSH = 0x04
+CTRL_PRED_STRICT = 0x10
+
+# aux of a window load in the strict case
+TAKES_ENTRY = 0x1
+BASE_REWRITTEN = 0x2
 
 REGION_BASE = 0x4000_0000
 REGIONS = 8
@@ -112,6 +121,45 @@ class Lsu:
                 self.mem[index] = merge(self.read(index), addr & 7, op["size"], op["data"])
 
 
+# READINESS PREDICTOR
+# The note leaves the LRU bit after a failure open, so the cases never
+# write a third PC into a set.
+class Predictor:
+    def __init__(self):
+        self.flush()
+
+    def flush(self):
+        self.sets = [{"ways": [None, None], "lru": 0} for _ in range(128)]
+
+    def find(self, pc):
+        entry = self.sets[pc & 0x7F]
+        for number, way in enumerate(entry["ways"]):
+            if way is not None and way["tag"] == pc >> 7:
+                return entry, way
+        return entry, None
+
+    def ready(self, pc, strict):
+        _, way = self.find(pc)
+        if way is None:
+            return False
+        return way["counter"] == 0 if strict else way["counter"] < 3
+
+    def train(self, pc):
+        entry, way = self.find(pc)
+        if way is None:
+            number = entry["lru"]
+            entry["ways"][number] = {"tag": pc >> 7, "counter": 0}
+        else:
+            number = entry["ways"].index(way)
+            way["counter"] = max(way["counter"] - 1, 0)
+        entry["lru"] = 1 - number
+
+    def fail(self, pc):
+        _, way = self.find(pc)
+        if way is not None:
+            way["counter"] = min(way["counter"] + 1, 3)
+
+
 # CASE FILES
 FIELDS = [
     ("kind", 0, 4), ("tag", 4, 6), ("pc", 10, 35), ("base_reg", 45, 5), ("offset", 50, 12),
@@ -176,6 +224,8 @@ class Generator:
         self.model = Lsu()
         self.tag = 0
         self.region_of = {}
+        self.predictor = Predictor()
+        self.ctrl = CTRL_EARLY_EN | CTRL_TRAIN_EN
 
     def emit(self, op):
         self.model.execute(op)
@@ -263,6 +313,27 @@ class Generator:
             self.emit(new_op(OP_TRAIN, pc=pc))
             self.emit(new_op(OP_GAP, aux=8))
 
+    def set_ctrl(self, value):
+        self.ctrl = value
+        if value & CTRL_PRED_FLUSH:
+            self.predictor.flush()
+        self.emit(new_op(OP_CTRL, aux=value))
+
+    def train(self, pc):
+        if self.ctrl & CTRL_TRAIN_EN:
+            self.predictor.train(pc)
+        self.emit(new_op(OP_TRAIN, pc=pc))
+
+    # A rewritten base flags the done entry, which counts as a failure
+    def early_load(self, reg, set_index, dword, pc, rewrite=False):
+        strict = self.ctrl & CTRL_PRED_STRICT
+        taken = bool(self.ctrl & CTRL_EARLY_EN) and self.predictor.ready(pc, strict)
+        op = self.memory_op(OP_LOAD, reg, set_index, dword, 0, 3, True, pc)
+        op["aux"] = (TAKES_ENTRY if taken else 0) | (BASE_REWRITTEN if rewrite else 0)
+        if taken and rewrite:
+            self.predictor.fail(pc)
+        return op
+
     def epilogue(self):
         for reg in range(32):
             self.emit(new_op(OP_FINAL, dst=reg, data=self.model.regs[reg]))
@@ -307,10 +378,99 @@ def make_workload():
     return gen.ops
 
 
+# Counters 0 to 3 in both ways of one set under both settings of PRED_STRICT,
+# then training reports, EARLY_EN, TRAIN_EN and PRED_FLUSH around a change of
+# setting. The four lines sit in one cache set, one per way, and are loaded
+# first, so that every early op hits.
+STRICT_PAIRS = [(0x1A00 + 0x2C, 0x2B00 + 0x2C), (0x3C00 + 0x51, 0x4D00 + 0x51)]
+STRICT_CACHE_SET = 21
+
+
+def make_strict():
+    gen = Generator(0x0057_121C)
+    r = gen.random
+    gen.prologue()
+    for reg in range(1, 5):
+        for dword in range(8):
+            gen.memory_op(OP_LOAD, reg, STRICT_CACHE_SET, dword, 0, 3, False, 0)
+    base = CTRL_EARLY_EN | CTRL_TRAIN_EN
+    strict = base | CTRL_PRED_STRICT
+
+    def load(pc, rewrite=False):
+        gen.early_load(r.range(1, 4), STRICT_CACHE_SET, r.below(8), pc, rewrite)
+
+    # Levels: A is raised to 3 with B at 0, then B with A at 3
+    first, second = STRICT_PAIRS[0]
+    gen.train(first)
+    gen.train(second)
+    for target in (first, second):
+        for count in range(4):
+            for ctrl in (base, strict):
+                gen.set_ctrl(ctrl)
+                load(first)
+                load(second)
+            if count < 3:
+                gen.set_ctrl(base)
+                load(target, rewrite=True)
+
+    # Training reports while the bit is set, and TRAIN_EN clear
+    gen.set_ctrl(strict)
+    for _ in range(3):
+        gen.train(first)
+        load(first)
+        gen.set_ctrl(base)
+        load(first)
+        gen.set_ctrl(strict)
+    load(first)
+    gen.set_ctrl(CTRL_EARLY_EN | CTRL_PRED_STRICT)
+    gen.train(second)
+    gen.set_ctrl(strict)
+    load(second)
+    gen.set_ctrl(base)
+    load(second)
+
+    # PRED_FLUSH with the bit set, and with the bit cleared by the same write
+    other, partner = STRICT_PAIRS[1]
+    gen.train(other)
+    gen.train(partner)
+    gen.set_ctrl(base)
+    load(other, rewrite=True)
+    load(partner)
+    gen.set_ctrl(strict | CTRL_PRED_FLUSH)
+    load(other)
+    load(partner)
+    gen.train(other)
+    gen.train(partner)
+    load(other)
+    gen.set_ctrl(base)
+    load(partner, rewrite=True)
+    load(partner)
+    gen.set_ctrl(strict)
+    load(partner)
+    load(other)
+    gen.set_ctrl(base | CTRL_PRED_FLUSH)
+    load(other)
+    gen.train(other)
+    load(other, rewrite=True)
+    load(other)
+    gen.set_ctrl(strict)
+    load(other)
+
+    # EARLY_EN clear with the bit set
+    gen.set_ctrl(CTRL_TRAIN_EN | CTRL_PRED_STRICT)
+    gen.train(partner)
+    load(partner)
+    gen.set_ctrl(base)
+    load(partner)
+    gen.epilogue()
+    return gen.ops
+
+
 CASES = {
     "mix_1": lambda: make_mix(1, 3000),
     "mix_2": lambda: make_mix(2, 3000),
     "workload": make_workload,
+    "strict": make_strict,
 }
 
 

@@ -20,6 +20,7 @@ module lsu_ctrl (
     input  logic        core_ready,
     output logic        early_en,
     output logic        train_en,
+    output logic        pred_strict,
     output logic        flush_start,
     output logic        par_inj,
     input  logic        flush_busy,
@@ -72,6 +73,7 @@ module lsu_ctrl (
     logic [31:0] read_data_q;
     logic        early_en_q;
     logic        train_en_q;
+    logic        pred_strict_q;  // ready only at counter 0
     logic        flush_start_q;
     logic        flush_pending_q;
     logic        flush_busy_q;
@@ -242,7 +244,7 @@ module lsu_ctrl (
     always_comb begin
         read_value = 32'd0;
         if (held_word_q == CTRL_WORD) begin
-            read_value = {28'd0, par_inj_q, flush_pending_q, train_en_q, early_en_q};
+            read_value = {27'd0, pred_strict_q, par_inj_q, flush_pending_q, train_en_q, early_en_q};
         end else if (held_word_q == STATUS_WORD) begin
             read_value = {31'd0, parity_error_q};
         end
@@ -273,6 +275,7 @@ module lsu_ctrl (
         if (!core_rst_n) begin
             early_en_q <= 1'b1;
             train_en_q <= 1'b1;
+            pred_strict_q <= 1'b0;
             flush_start_q <= 1'b0;
             flush_pending_q <= 1'b0;
             par_inj_q <= 1'b0;
@@ -282,6 +285,7 @@ module lsu_ctrl (
             if (ctrl_write) begin
                 early_en_q <= held_wdata_q[0];
                 train_en_q <= held_wdata_q[1];
+                pred_strict_q <= held_wdata_q[4];
             end
             if (ctrl_write && held_wdata_q[2]) begin
                 flush_pending_q <= 1'b1;
@@ -303,6 +307,7 @@ module lsu_ctrl (
 
     assign early_en = early_en_q;
     assign train_en = train_en_q;
+    assign pred_strict = pred_strict_q;
     assign flush_start = flush_start_q;
     assign par_inj = par_inj_q;
 

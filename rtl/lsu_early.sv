@@ -220,6 +220,7 @@ module lsu_early #(
     logic             predict_ready;
     logic             early_en;
     logic             train_en;
+    logic             pred_strict;
     logic             flush_start;
     logic             par_inj;
     logic             par_inj_used;
@@ -556,6 +557,7 @@ module lsu_early #(
         .train_valid   (trn_valid_q),
         .train_pc      (trn_pc_q),
         .train_en      (train_en),
+        .pred_strict   (pred_strict),
         .fail_valid    (fail_valid),
         .fail_pc       (fail_pc),
         .flush_start   (flush_start),
@@ -582,6 +584,7 @@ module lsu_early #(
         .core_ready    (core_ready_q),
         .early_en      (early_en),
         .train_en      (train_en),
+        .pred_strict   (pred_strict),
         .flush_start   (flush_start),
         .par_inj       (par_inj),
         .flush_busy    (pred_sweep_busy),

@@ -10,6 +10,7 @@ module lsu_predictor (
     input  logic        train_valid,
     input  logic [35:1] train_pc,
     input  logic        train_en,
+    input  logic        pred_strict,
     input  logic        fail_valid,
     input  logic [35:1] fail_pc,
 
@@ -77,6 +78,8 @@ module lsu_predictor (
     logic lookup_port;
     set_t read_set;
     logic read_parity_ok;
+    logic way0_counter_ok;
+    logic way1_counter_ok;
     logic way0_ready;
     logic way1_ready;
 
@@ -91,8 +94,11 @@ module lsu_predictor (
         end
     end
 
-    assign way0_ready = read_set.way0.valid & (read_set.way0.tag == lookup_tag_q) & (read_set.way0.counter != 2'd3);
-    assign way1_ready = read_set.way1.valid & (read_set.way1.tag == lookup_tag_q) & (read_set.way1.counter != 2'd3);
+    // Counter limit per way
+    assign way0_counter_ok = pred_strict ? (read_set.way0.counter == 2'd0) : (read_set.way0.counter != 2'd3);
+    assign way1_counter_ok = pred_strict ? (read_set.way1.counter == 2'd0) : (read_set.way1.counter != 2'd3);
+    assign way0_ready = read_set.way0.valid & (read_set.way0.tag == lookup_tag_q) & way0_counter_ok;
+    assign way1_ready = read_set.way1.valid & (read_set.way1.tag == lookup_tag_q) & way1_counter_ok;
     assign predict_ready = lookup_read_q & read_parity_ok & (way0_ready | way1_ready);
 
     // UPDATE QUEUE

@@ -38,6 +38,7 @@ module lsu_ahb_master (
   int       done_resp [int];
   logic [31:0] done_data [int];
   longint   done_hcycle [int];
+  realtime  done_time [int];     // edge at which the access ended
   realtime  addr_time [int];     // edge that took the address phase
   int       next_id;
 
@@ -176,6 +177,7 @@ module lsu_ahb_master (
     done_resp[id] = resp;
     done_data[id] = data;
     done_hcycle[id] = hcycle;
+    done_time[id] = $realtime - tick_ns;
   endfunction
 
   // EDGE AND TICK

@@ -4087,6 +4087,428 @@ module lsu_early_tb;
   endtask
 
   // ================================================================
+  // CTRL.PRED_STRICT
+  // ================================================================
+  // One PC with its failure counter at one and one at zero, each in its own
+  // predictor set. The strict setting tells them apart, EARLY_EN does not.
+  localparam logic [35:1] STRICT_PC_ONE  = 35'h2050;
+  localparam logic [35:1] STRICT_PC_ZERO = 35'h2052;
+  localparam int SWITCH_LOADS = 20;
+
+  bit toggler_on;
+  bit toggler_running;
+
+  task automatic strict_ctrl(logic [31:0] value, string what);
+    logic [31:0] data;
+    int polls;
+    ahb_write(REG_CTRL, value);
+    polls = 0;
+    do begin
+      ahb_read(REG_CTRL, data);
+      if (polls == 0 && value[2] && !data[2])
+        fail($sformatf("%s: PRED_FLUSH reads 0 right after it was written", what));
+      polls++;
+    end while (data[2] && polls < 60);
+    if (data != (value & (CTRL_EARLY_EN | CTRL_TRAIN_EN | CTRL_PRED_STRICT)))
+      fail($sformatf("%s: CTRL reads %h after a write of %h", what, data, value));
+  endtask
+
+  // Window copy at w and in-order copy sixteen edges later, with the line
+  // present, so that an entry taken is an early result
+  task automatic strict_probe(logic [35:1] pc, bit taken, string what);
+    int alloc0;
+    logic [63:0] a;
+    a = addr_of(1, 30, bench_random.below(8));
+    load(next_tag(), a, 2'd3, 0, 5'd20);
+    drain(3000);
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    early_pair(next_tag(), pc, a, 2'd3, 0, 5'd21, 16, taken ? EXPECT_EARLY : EXPECT_RES);
+    drain(300);
+    delta_expect(REG_EARLY_ALLOC, alloc0, int'(taken), what);
+  endtask
+
+  task automatic strict_pcs_setup();
+    int fail0;
+    logic [5:0] t;
+    logic [63:0] a;
+    train(STRICT_PC_ONE);
+    train_and_wait(STRICT_PC_ZERO);
+    a = addr_of(2, 30, 1);
+    load(next_tag(), a, 2'd3, 0, 5'd19);
+    drain(3000);
+    read_counter(REG_EARLY_FAIL, fail0);
+    t = next_tag();
+    window(t, STRICT_PC_ONE, 5'd2, a, 12'd0, 2'd3, 0);
+    ticks(14);
+    write_reg(0, 5'd2, a);
+    tick();
+    issue(0, t, a, 12'd0, 2'd3, 0, 5'd19, '0, EXPECT_RES, 0);
+    drain(300);
+    delta_expect(REG_EARLY_FAIL, fail0, 1, "failure that raises the counter to one");
+  endtask
+
+  // STRICT CASE FROM THE MODEL
+  // aux bit 0 of a window load: its window copy takes an entry. Bit 1: its
+  // base register is rewritten once the entry is done, so the load replays
+  // and a failure is counted.
+  task automatic strict_case_load(op_t op, int number);
+    int alloc0;
+    int fail0;
+    bit taken;
+    bit rewrite;
+    int port;
+    logic [63:0] base;
+    string what;
+    taken = op.aux[0];
+    rewrite = op.aux[1];
+    what = $sformatf("strict case window load %0d, pc %h", number, op.pc);
+    if (taken)
+      what = {what, ", takes an entry"};
+    else
+      what = {what, ", takes no entry"};
+    if (rewrite)
+      what = {what, ", base rewritten"};
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    read_counter(REG_EARLY_FAIL, fail0);
+    base = reg_arch[op.base_reg];
+    window(op.tag, op.pc, op.base_reg, base, op.offset, op.size, op.sgn);
+    ticks(14);
+    if (rewrite) begin
+      write_reg(0, op.base_reg, base);
+      tick();
+    end
+    port = (taken && !rewrite) ? EXPECT_EARLY : EXPECT_RES;
+    issue(0, op.tag, base, op.offset, op.size, op.sgn, op.dst, '0, port, port == EXPECT_EARLY ? 2 : 0);
+    drain(300);
+    delta_expect(REG_EARLY_ALLOC, alloc0, int'(taken), what);
+    delta_expect(REG_EARLY_FAIL, fail0, int'(taken && rewrite), what);
+  endtask
+
+  task automatic test_strict();
+    logic [31:0] values [6];
+    int loads;
+    int writes;
+
+    // Read-back, with the bits above 4 ignored
+    values = '{32'h10, 32'h11, 32'h12, 32'h13, 32'hFFFF_FFF3, 32'hFFFF_FFE3};
+    foreach (values[i])
+      strict_ctrl(values[i], "read-back");
+    ahb_expect(REG_STATUS, 32'h0, "STATUS next to PRED_STRICT");
+    strict_ctrl(32'h3, "read-back");
+
+    // The model starts from a register file of zeros
+    for (int r = 1; r < 32; r++) begin
+      write_reg(r % 2, 5'(r), 64'd0);
+      if (r % 2 == 0)
+        tick();
+    end
+    drain(300);
+
+    load_case("strict");
+    loads = 0;
+    writes = 0;
+    foreach (prog[i]) begin
+      op_t op;
+      op = prog[i];
+      case (op.kind)
+        OP_ALU: begin
+          write_reg(alu_lane, op.dst, op.data);
+          alu_lane = 1 - alu_lane;
+          tick();
+        end
+        OP_LOAD: begin
+          if (op.win) begin
+            strict_case_load(op, loads);
+            loads++;
+          end else begin
+            issue(0, op.tag, reg_arch[op.base_reg], op.offset, op.size, op.sgn, op.dst, '0, EXPECT_ANY, 0);
+          end
+        end
+        OP_TRAIN:
+          train_and_wait(op.pc);
+        OP_CTRL: begin
+          drain(3000);
+          strict_ctrl(32'(op.aux), $sformatf("strict case write %0d", writes));
+          writes++;
+        end
+        OP_FINAL:
+          final_value[op.dst] = op.data;
+        default:
+          fail($sformatf("strict case: op kind %0d at line %0d is not expected", op.kind, i));
+      endcase
+    end
+    if (loads == 0)
+      fail("strict case has no window loads");
+    drain(3000);
+    check_counters("strict");
+    check_final_registers();
+  endtask
+
+  // WRITES OF CTRL IN MID-TRAFFIC
+  // Window loads of one PC at consecutive edges over a write of CTRL, their
+  // in-order copies later and one at a time, so that the port of each result
+  // shows whether its window copy took an entry. The first window load
+  // decided with the new value is captured at c-1, where c is the edge at
+  // which the core side takes the write.
+  task automatic switch_round(logic [31:0] from_value, logic [31:0] to_value, logic [35:1] pc,
+                              bit ready_old, bit ready_new, string what);
+    logic [5:0]  tags [SWITCH_LOADS];
+    logic [63:0] addrs [SWITCH_LOADS];
+    realtime     captured_at [SWITCH_LOADS];
+    bit          took [SWITCH_LOADS];
+    int          id;
+    int          resp;
+    int          alloc0;
+    int          valid0;
+    int          old_count;
+    int          taken_count;
+    realtime     take_time;
+    logic [31:0] unused;
+
+    ahb_write(REG_CTRL, from_value);
+    read_counter(REG_EARLY_ALLOC, alloc0);
+    read_counter(REG_EARLY_VALID, valid0);
+    u_ahb.idle(12);
+    tick();
+
+    // Burst from the edge after the address phase on
+    id = u_ahb.post(1'b1, REG_CTRL, to_value, 3'd2, 2'b10);
+    while (!u_ahb.data_valid)
+      tick();
+    for (int n = 0; n < SWITCH_LOADS; n++) begin
+      tags[n] = next_tag();
+      addrs[n] = addr_of(n % 4, 24, n / 4);
+      set_window(tags[n], pc, addrs[n]);
+      tick();
+      if (!win_captured)
+        fail($sformatf("%s: window load %0d not captured", what, n));
+      captured_at[n] = $realtime - tick_ns;
+      win_valid = 0;
+    end
+    u_ahb.wait_done(id, resp, unused);
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s: write of CTRL answered %0d", what, resp));
+    ticks(30);
+
+    // In-order copies nine edges apart, so that no result meets another
+    taken_count = 0;
+    for (int n = 0; n < SWITCH_LOADS; n++) begin
+      issue(0, tags[n], addrs[n], 12'd0, 2'd3, 0, 5'(8 + n), '0, EXPECT_ANY, 0);
+      took[n] = 0;
+      for (int k = 0; k < 8; k++) begin
+        tick();
+        if (early_seen && last_result_tag == tags[n])
+          took[n] = 1;
+      end
+      taken_count += int'(took[n]);
+    end
+    drain(300);
+    delta_expect(REG_EARLY_ALLOC, alloc0, taken_count, what);
+    delta_expect(REG_EARLY_VALID, valid0, taken_count, what);
+
+    old_count = 0;
+    while (old_count < SWITCH_LOADS && took[old_count] == ready_old)
+      old_count++;
+    for (int n = old_count; n < SWITCH_LOADS; n++)
+      if (took[n] != ready_new) begin
+        fail($sformatf("%s: window load %0d was decided with the old value after load %0d had the new one",
+                       what, n, old_count));
+        return;
+      end
+    if (ready_old == ready_new)
+      return;
+    if (old_count == 0) begin
+      fail($sformatf("%s: every window load of the burst saw the new value", what));
+      return;
+    end
+    if (old_count == SWITCH_LOADS) begin
+      fail($sformatf("%s: no window load of the burst saw the new value", what));
+      return;
+    end
+
+    // The take edge against the handshake bounds of the note
+    take_time = captured_at[old_count] + period_ns;
+    if (trace_on)
+      $display("%0d SWITCH %s: c %0.3f ns after the address phase, %0.3f ns before the end", cycle, what,
+               take_time - u_ahb.addr_time[id], u_ahb.done_time[id] - take_time);
+    if (take_time <= u_ahb.addr_time[id] + HCLK_NS + 2 * period_ns)
+      fail($sformatf("%s: new value used from edge c at %0.3f ns, not more than one hclk and two clk cycles after the address phase at %0.3f ns",
+                     what, take_time, u_ahb.addr_time[id]));
+    if (take_time >= u_ahb.done_time[id] - 3 * HCLK_NS)
+      fail($sformatf("%s: new value used from edge c at %0.3f ns, not more than three hclk cycles before the write ended at %0.3f ns",
+                     what, take_time, u_ahb.done_time[id]));
+  endtask
+
+  task automatic strict_toggler();
+    toggler_running = 1;
+    while (toggler_on) begin
+      ahb_write(REG_CTRL, CTRL_EARLY_EN | CTRL_TRAIN_EN | CTRL_PRED_STRICT);
+      u_ahb.idle(bench_random.range(2, 60));
+      ahb_write(REG_CTRL, CTRL_EARLY_EN | CTRL_TRAIN_EN);
+      u_ahb.idle(bench_random.range(2, 60));
+    end
+    toggler_running = 0;
+  endtask
+
+  task automatic test_strict_switch();
+    logic [31:0] base;
+    logic [31:0] strict;
+
+    base = CTRL_EARLY_EN | CTRL_TRAIN_EN;
+    strict = base | CTRL_PRED_STRICT;
+    for (int n = 0; n < 4; n++)
+      load(next_tag(), addr_of(n, 24, 0), 2'd3, 0, 5'd8);
+    drain(3000);
+    strict_pcs_setup();
+
+    for (int round = 0; round < 6; round++) begin
+      switch_round(base, strict, STRICT_PC_ONE, 1, 0, $sformatf("PRED_STRICT set, round %0d", round));
+      u_ahb.idle(round % 3);
+      switch_round(strict, base, STRICT_PC_ONE, 0, 1, $sformatf("PRED_STRICT cleared, round %0d", round));
+      u_ahb.idle(round % 2);
+    end
+    switch_round(base, strict, STRICT_PC_ZERO, 1, 1, "PRED_STRICT set, counter at zero");
+    switch_round(strict, base, STRICT_PC_ZERO, 1, 1, "PRED_STRICT cleared, counter at zero");
+    switch_round(strict, CTRL_TRAIN_EN | CTRL_PRED_STRICT, STRICT_PC_ZERO, 1, 0, "EARLY_EN cleared with PRED_STRICT set");
+    switch_round(CTRL_TRAIN_EN | CTRL_PRED_STRICT, strict, STRICT_PC_ZERO, 0, 1, "EARLY_EN set with PRED_STRICT set");
+    ahb_write(REG_CTRL, base);
+
+    // Random traffic with window copies while the bit flips
+    for (int n = 0; n < 16; n++)
+      train(35'(24'h800 + n * 2));
+    traffic_sets = '{8, 9, 10};
+    traffic_settings(4, 25, 4, 85);
+    win_ahead_min = 3;
+    win_ahead_max = 12;
+    toggler_on = 1;
+    fork
+      strict_toggler();
+    join_none
+    traffic(900, 60000);
+    toggler_on = 0;
+    while (toggler_running)
+      tick();
+    ahb_write(REG_CTRL, base);
+    check_counters("strict_switch");
+    check_final_registers();
+  endtask
+
+  // EACH RESET ALONE WITH THE BIT SET
+  task automatic strict_traffic(int count);
+    prog.delete();
+    traffic_prologue();
+    make_traffic(count);
+    engine_start();
+  endtask
+
+  task automatic test_strict_reset();
+    logic [31:0] data;
+    logic [31:0] unused;
+    int resp;
+    int id;
+    int id_read;
+    int id_write;
+    logic [31:0] base;
+    logic [31:0] strict;
+
+    base = CTRL_EARLY_EN | CTRL_TRAIN_EN;
+    strict = base | CTRL_PRED_STRICT;
+    u_l2.stray_percent = 0;
+    for (int n = 0; n < 16; n++)
+      train(35'(24'h800 + n * 2));
+    traffic_sets = '{12, 20};
+    traffic_settings(6, 35, 3, 60);
+    win_ahead_min = 3;
+    win_ahead_max = 12;
+
+    // rst_n alone in mid-traffic, then a load and an AHB read in the first cycle after the readies rise
+    strict_ctrl(strict, "before rst_n");
+    strict_traffic(3000);
+    ticks(400);
+    core_reset(6);
+    fork
+      read_after_core_ready(REG_CTRL, 32'h3, "CTRL after rst_n alone with PRED_STRICT set");
+      first_access_after_reset();
+    join
+    check_counters("after rst_n alone with PRED_STRICT set");
+    strict_pcs_setup();
+    strict_probe(STRICT_PC_ONE, 1, "counter at one after rst_n alone");
+
+    // rst_n alone inside the request window of a write that sets the bit
+    for (int delay = 0; delay < 6; delay++) begin
+      id = u_ahb.post(1'b1, REG_CTRL, strict, 3'd2, 2'b10);
+      while (!u_ahb.data_valid)
+        tick();
+      ticks(delay * 2);
+      core_reset(6);
+      u_ahb.wait_done(id, resp, unused);
+      if (resp == RESP_LOST)
+        fail("write of PRED_STRICT lost in a core reset");
+      first_access_after_reset();
+      ahb_until_okay(REG_CTRL, data, 20);
+      if (data != 32'h3)
+        fail($sformatf("CTRL reads %h after rst_n inside the request window of a write of PRED_STRICT", data));
+    end
+    strict_pcs_setup();
+    strict_probe(STRICT_PC_ONE, 1, "counter at one after rst_n inside a write of PRED_STRICT");
+    strict_probe(STRICT_PC_ZERO, 1, "counter at zero after rst_n inside a write of PRED_STRICT");
+
+    // hresetn alone in mid-traffic, then a read and a write in the first cycle after it
+    strict_ctrl(strict, "before hresetn");
+    strict_traffic(1500);
+    ticks(300);
+    u_ahb.pulse_reset(4);
+    id_read = u_ahb.post(1'b0, REG_CTRL, '0, 3'd2, 2'b10);
+    id_write = u_ahb.post(1'b1, REG_PARITY, 32'h21, 3'd2, 2'b10);
+    u_ahb.wait_done(id_read, resp, data);
+    if (resp != RESP_OKAY || data != strict)
+      fail($sformatf("CTRL after hresetn alone: response %0d, value %h, expected %h", resp, data, strict));
+    u_ahb.wait_done(id_write, resp, unused);
+    if (resp != RESP_OKAY)
+      fail($sformatf("write in the first cycle after hresetn answered %0d", resp));
+    while (!engine_done)
+      tick();
+    engine_on = 0;
+
+    // A program that ends with a flush op leaves win_flush high
+    win_flush = 0;
+    drain(6000);
+    ahb_expect(REG_PARITY, 32'h21, "write in the first cycle after hresetn");
+    strict_probe(STRICT_PC_ONE, 0, "counter at one after hresetn alone");
+    strict_probe(STRICT_PC_ZERO, 1, "counter at zero after hresetn alone");
+
+    // hresetn alone inside the request window of a write that flips the bit.
+    // The write may or may not take effect, and the predictor must follow
+    // what CTRL reads.
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = (delay % 2 == 0) ? base : strict;
+      new_value = old_value ^ CTRL_PRED_STRICT;
+      ahb_write(REG_CTRL, old_value);
+      id = u_ahb.post(1'b1, REG_CTRL, new_value, 3'd2, 2'b10);
+      @(posedge hclk);
+      while (!u_ahb.data_valid)
+        @(posedge hclk);
+      u_ahb.idle(delay);
+      u_ahb.pulse_reset(4);
+      id_read = u_ahb.post(1'b0, REG_CTRL, '0, 3'd2, 2'b10);
+      u_ahb.wait_done(id_read, resp, data);
+      tick();
+      if (resp != RESP_OKAY || (data != old_value && data != new_value)) begin
+        fail($sformatf("CTRL after hresetn %0d hclk into a write of %h over %h: response %0d, value %h",
+                       delay, new_value, old_value, resp, data));
+      end else begin
+        strict_probe(STRICT_PC_ONE, !data[4], $sformatf("counter at one, CTRL reads %h after hresetn %0d hclk into its write",
+                                                       data, delay));
+      end
+    end
+    ahb_write(REG_CTRL, base);
+    check_counters("strict_reset");
+    check_final_registers();
+  endtask
+
+  // ================================================================
   // RANDOM MIXES AND THE WORKLOAD FROM THE MODEL
   // ================================================================
   task automatic test_case(string name, int limit);
@@ -4199,6 +4621,9 @@ module lsu_early_tb;
       "stale_op":        test_stale_op();
       "fill_reset":      test_fill_reset();
       "ahb_phase":       test_ahb_phase();
+      "strict":          test_strict();
+      "strict_switch":   test_strict_switch();
+      "strict_reset":    test_strict_reset();
       default:           fail($sformatf("unknown test %s", name));
     endcase
   endtask

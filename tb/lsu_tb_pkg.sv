@@ -19,6 +19,7 @@ package lsu_tb_pkg;
   localparam logic [31:0] CTRL_TRAIN_EN   = 32'h2;
   localparam logic [31:0] CTRL_PRED_FLUSH = 32'h4;
   localparam logic [31:0] CTRL_PAR_INJ    = 32'h8;
+  localparam logic [31:0] CTRL_PRED_STRICT = 32'h10;
 
   // AHB master outcome of one access
   localparam int RESP_OKAY  = 0;
@@ -36,6 +37,7 @@ package lsu_tb_pkg;
     OP_GAP   = 4'd6,
     OP_MARK  = 4'd7,
     OP_FINAL = 4'd8,   // expected final register value
+    OP_CTRL  = 4'd9,   // write of CTRL with the value in aux
     OP_END   = 4'd15
   } op_kind_e;
 
