@@ -728,6 +728,76 @@ shown to the router as special wiring, which left corner-spacing markers
 release run of version 1.0 (runs/2026-12-20-release.rst), because the router
 does not check that rule against special wiring.
 
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 adds ``CTRL.PRED_STRICT`` to the signed-off base of release 1.3
+in metal only (``mk/patch.mk``). The base is built in ``build/lsu_early``
+from its own RTL, kept in ``base/1.3/rtl``, at the committed thread counts,
+and ``scripts/base_hash.py`` stops the build unless its ``6_final.def`` and
+``6_final.v`` match ``flow/base-1.3.sha256`` (DR-18). The patch and the
+views of release 1.4 are built in ``build/lsu_early_1p4``.
+
+**The patch** (``metal_patch.py``, ``make patch``) reads the base DEF in
+``openroad -python`` and finds what it reads and cuts by function, not by
+name: ``netsim.py`` evaluates the netlist with the kit's Liberty functions
+on 4,096 random patterns of the registers, the SRAM outputs and the ports,
+in which a compare (the CTRL word, each predictor way's tag) sees a match
+in a quarter of the patterns and a match but for one bit in another, so
+that a net that compares only some of the bits is told apart. It is
+written by hand at a cut point (DR-20), in the library's complex gates
+(DR-21):
+
+- ``PRED_STRICT`` is a ``clk`` spare flop of an ``ahb`` cluster (DR-19).
+  Its ``QN`` is the inverse of the bit. ``D`` is
+  ``AOI221(A1 = write, A2 = ~wdata[4], B1 = ~write, B2 = QN, C = reset)``:
+  0 while ``core_rst_n`` is low, ``held_wdata_q[4]`` on a CTRL write, held
+  otherwise, where ``write`` is an ``INVx2`` of the net that computes the
+  inverse of the core's CTRL write.
+- The read-back: ``t = NAND2(load, word 0)``, and the next state of
+  ``read_data_q[4]`` becomes ``OAI21(A1 = t, A2 = QN, B = INV(D4))``,
+  where ``D4`` is its old next state and ``load`` a served read.
+- The predictor: synthesis spreads each way's tag compare over several
+  nets, so no net holds one way's decision. The script finds the nets that
+  hold the decision of both ways, and the gates of their cone. The counter
+  reaches that decision only as "both counter bits set", so the counter
+  pins inside the cone are moved to
+  ``x = AO22(c1, c0, k, k)`` with ``k = NOR2(QN, NOR2(c1, c0))``, which
+  is "counter is 3, or strict and not 0": the cone then decides with the
+  new limit, whatever its inner structure. The script stops if a gate
+  behind those pins feeds anything but the decision.
+
+Among nets of the same function it reads the one near the cluster with the
+fewest pins, since a net that gains a load is routed again whole. It then
+simulates the patched netlist on the same patterns and stops unless the
+bit, its read-back, both ways' limits and every net of the old decision
+compute the new function. Sign-off's equivalence proof against the
+resynthesized RTL is the full check. Used spares leave ``spares.txt``, and
+the nets whose pins changed lose their wires.
+
+**The route** (``metal_route.py``): the detailed router moves neighbours
+and clock trunks even when they are marked fixed, so in a scratch session
+read from the patched DEF every other routed net is made special, with its
+wires and vias as special shapes, which the routers only avoid. The changed
+nets are routed globally and in detail on ``PATCH_LAYERS`` (M2 to M4), and
+their entries alone are spliced into the DEF: every other net keeps the
+text of the base DEF. ``metal_db.tcl`` reads the result as ``7_metal.odb``
+and checks it with the detailed router's own rule check over the whole
+die, since the router does not check corner spacing against special
+wiring (release 1.0 left 24 such markers). ``scripts/def_layer_diff.py``
+then shows that every DEF section but the nets is unchanged and lists the
+layers that the old and new wiring of the changed nets use: those are the
+masks that change.
+
+**The final views** come from the flow's own final stage, run in
+``build/lsu_early_1p4`` with ``FINAL_SOURCE=7_metal``, which adds no fill
+and repairs nothing, and its timing is judged against ``ECO_SETUP_MARGIN``,
+``ECO_HOLD_MARGIN`` and ``ECO_CLOCK_SLEW``. The resynthesized netlist of the
+new RTL is ``build/lsu_early_1p4/1_synth.v``, sign-off's ``files.synth``.
+Sign-off's ``[frozen]`` starts from the base DEF and keeps the ports, pins
+and their order, the outline, the clock tree, the placement and the base
+layers, with every layer above M4 unchanged.
+
 Placement
 ---------
 

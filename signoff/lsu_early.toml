@@ -2,10 +2,22 @@ include = "signoff/lsu_early.limits.toml"
 design = "design.json"
 patience = 4
 
+# Release 1.4 is release 1.3 with CTRL.PRED_STRICT patched in metal only
+# (mk/patch.mk). Its equivalence proof runs against the resynthesized new RTL.
 [files]
-synth = "build/lsu_early/1_synth.v"
-odb = "build/lsu_early/6_final.odb"
-gds = "build/lsu_early/6_final.gds"
+synth = "build/lsu_early_1p4/1_synth.v"
+odb = "build/lsu_early_1p4/6_final.odb"
+gds = "build/lsu_early_1p4/6_final.gds"
+
+# METAL-ONLY CHANGE
+# The patch rewires spare cells that the 1.3 base already holds and routes
+# the changed nets on M2 to M4, so the base layers, the pins, the ports, the
+# outline and the clock tree stay as signed off, and so do the layers above.
+[frozen]
+start = "build/lsu_early/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.4 adds CTRL.PRED_STRICT on the spare cells of the release 1.3 base, in metal only"
 
 [[mode]]
 name = "func"
