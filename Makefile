@@ -80,7 +80,8 @@ ci: vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench
 # The flow is built first and stops the target if it fails, so that no
 # check starts it again. Every check then runs even when an earlier one
 # fails, and the target fails if any did.
-OWN_CHECKS = check_withdrawn check_spares check_spares_fault scan_sim xprop_rtl xprop_netlist physical_checks handoff check_handoff_fault
+OWN_CHECKS = check_withdrawn check_spares check_spares_fault scan_sim xprop_rtl xprop_netlist physical_checks \
+  patch_layers patch_layers_fault patch_paths handoff check_handoff_fault
 # The release is 1.4: the 1.3 base is built and held to its hashes, the patch
 # is applied and routed in PATCH_DIR, and every check judges PATCH_DIR.
 signoff:
@@ -90,5 +91,6 @@ signoff:
 	  $(PATCH_MAKE) $$target XPROP_NETLIST=$(PATCH_DIR)/6_final.v PHYSICAL_DB=$(PATCH_DIR)/6_final.odb \
 	    SCAN_NETLIST=$(PATCH_DIR)/6_final.v SPARES_NETLIST=$(PATCH_DIR)/6_final.v || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) --no-print-directory base_check_fault || failed="$$failed base_check_fault"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

@@ -748,8 +748,12 @@ that a net that compares only some of the bits is told apart. It is
 written by hand at a cut point (DR-20), in the library's complex gates
 (DR-21):
 
-- ``PRED_STRICT`` is a ``clk`` spare flop of an ``ahb`` cluster (DR-19).
-  Its ``QN`` is the inverse of the bit. ``D`` is
+- ``PRED_STRICT`` is a ``clk`` spare flop on a ``clk`` chain (DR-19),
+  beside the predictor's decision, which it feeds on the block's tightest
+  paths: the decision ends at the entries' clock gates, whose clock is
+  about 200 ps earlier than the flops'. Its ``QN`` is the inverse of the
+  bit, and a spare ``BUFx4`` of its cluster drives it to the CTRL gates of
+  an ``ahb`` cluster, whose paths take a whole cycle. ``D`` is
   ``AOI221(A1 = write, A2 = ~wdata[4], B1 = ~write, B2 = QN, C = reset)``:
   0 while ``core_rst_n`` is low, ``held_wdata_q[4]`` on a CTRL write, held
   otherwise, where ``write`` is an ``INVx2`` of the net that computes the
@@ -762,10 +766,19 @@ written by hand at a cut point (DR-20), in the library's complex gates
   hold the decision of both ways, and the gates of their cone. The counter
   reaches that decision only as "both counter bits set", so the counter
   pins inside the cone are moved to
-  ``x = AO22(c1, c0, k, k)`` with ``k = NOR2(QN, NOR2(c1, c0))``, which
-  is "counter is 3, or strict and not 0": the cone then decides with the
-  new limit, whatever its inner structure. The script stops if a gate
-  behind those pins feeds anything but the decision.
+  ``x = OAI21(A1 = QN, A2 = NOR2(c1, c0), B = NAND2(c1, c0))``, which is
+  "counter is 3, or strict and not 0": the cone then decides with the new
+  limit, whatever its inner structure, and the bit passes one gate on its
+  way to the decision. The script stops if a gate behind those pins feeds
+  anything but the decision.
+
+The first builds (run ``2026-12-22-patch-trial``) placed the flop in the
+``ahb`` cluster, where its ``QN`` drove 20 fF at 320 ps of slew and the
+decision missed setup by 139 ps, and then computed each limit as
+``AO22(c1, c0, k, k)`` with ``k = NOR2(QN, NOR2(c1, c0))``, two gates
+after the flop, which missed by 9.6 ps. The plan's count, two ``NOR2x1``
+and an ``AO22x1`` a way, became a ``NOR2x1``, a ``NAND2x1`` and an
+``OAI21x1``, from the same control mix.
 
 Among nets of the same function it reads the one near the cluster with the
 fewest pins, since a net that gains a load is routed again whole. It then
@@ -782,9 +795,15 @@ wires and vias as special shapes, which the routers only avoid. The changed
 nets are routed globally and in detail on ``PATCH_LAYERS`` (M2 to M4), and
 their entries alone are spliced into the DEF: every other net keeps the
 text of the base DEF. ``metal_db.tcl`` reads the result as ``7_metal.odb``
-and checks it with the detailed router's own rule check over the whole
-die, since the router does not check corner spacing against special
-wiring (release 1.0 left 24 such markers). ``scripts/def_layer_diff.py``
+and checks it with the detailed router's own rule check over the box of
+the changed nets' pins, 3 um wider (over the whole die it ran out of
+memory beside a detailed route), since the router does not check corner
+spacing against special wiring (release 1.0 left 24 such markers). A marker that the same check
+on the base DEF over the same box lacks (``new_markers.py``; the check
+finds 148 markers in that box on the signed-off base itself, on its
+database and its DEF alike, in run ``2026-12-22-patch-trial``) becomes a keep-out on its layer, and the changed nets are
+routed again around the keep-outs of every earlier round, at most
+``PATCH_DRC_ROUNDS`` (3) times. ``scripts/def_layer_diff.py``
 then shows that every DEF section but the nets is unchanged and lists the
 layers that the old and new wiring of the changed nets use: those are the
 masks that change.
@@ -796,7 +815,9 @@ and repairs nothing, and its timing is judged against ``ECO_SETUP_MARGIN``,
 new RTL is ``build/lsu_early_1p4/1_synth.v``, sign-off's ``files.synth``.
 Sign-off's ``[frozen]`` starts from the base DEF and keeps the ports, pins
 and their order, the outline, the clock tree, the placement and the base
-layers, with every layer above M4 unchanged.
+layers, with every layer above M4 unchanged. ``make patch_paths`` reports
+the worst setup (SS) and hold (FF) slack through every changed net on the
+base and on the patched database, one corner a session.
 
 Placement
 ---------

@@ -19,6 +19,106 @@ map, the supply straps and the model columns of the clock insertion table
 come from run ``2026-12-21-signoff`` of release 1.1, whose floorplan, pins
 and straps releases 1.2 and 1.3 keep, and each table names its source.
 
+Registers
+---------
+
+The AHB register map is specified in doc/interface.rst (Registers). Release
+1.4 adds one bit to ``CTRL`` (word 0, offset 0x000):
+
+.. list-table:: ``CTRL`` from release 1.4
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0
+     - ``EARLY_EN``
+     - RW
+     - 1
+     - Window loads may take early entries
+   * - 1
+     - ``TRAIN_EN``
+     - RW
+     - 1
+     - Training reports are taken
+   * - 2
+     - ``PRED_FLUSH``
+     - RW
+     - 0
+     - Writing 1 clears every predictor entry; reads 1 until done
+   * - 3
+     - ``PAR_INJ``
+     - RW
+     - 0
+     - Writing 1 inverts the parity of the next tag write; reads 1 until used
+   * - 4
+     - ``PRED_STRICT``
+     - RW
+     - 0 (``rst_n`` only)
+     - Window loads are predicted ready only with a failure counter of 0.
+       Releases up to 1.3 read 0 here
+   * - 31:5
+     - reserved
+     - RO
+     - 0
+     - Read 0, writes ignored
+
+``PRED_STRICT`` is reset by ``rst_n`` alone, as the other ``CTRL`` bits
+are: an ``hresetn`` on its own keeps it. Window loads captured at edge c-1
+or later of a ``CTRL`` write see the new value (doc/interface.rst, Writes
+of CTRL).
+
+Spare cells after release 1.4
+-----------------------------
+
+Release 1.4 used 13 of the 259 spare cells of release 1.3 (the patch's
+cells are listed in its run record); 246 are left, with their inputs tied
+and no load, in ``build/lsu_early_1p4/spares.txt``:
+
+.. list-table:: Spare cells left, by cluster
+   :header-rows: 1
+
+   * - Clusters
+     - Left
+     - Used by release 1.4
+   * - ``spare_0_ahb`` to ``spare_2_ahb``
+     - 16 each (a ``clk`` and an ``hclk`` flop each)
+     - none
+   * - ``spare_3_ahb``
+     - 11
+     - ``AOI221x1``, two ``INVx2``, ``NAND2x1``, ``OAI21x1``
+   * - ``spare_4_predictor``
+     - 10 (no flop)
+     - the ``clk`` flop, ``BUFx4``, ``NOR2x1``, ``NAND2x1``, ``OAI21x1``
+   * - ``spare_5_predictor``
+     - 15
+     - none
+   * - ``spare_6_predictor``
+     - 12
+     - ``NOR2x1``, ``NAND2x1``, ``OAI21x1``
+   * - ``spare_7_check`` to ``spare_9_check``
+     - 15 each
+     - none
+   * - ``spare_10_result`` to ``spare_12_result``
+     - 15 each
+     - none
+   * - ``spare_13_fabric`` to ``spare_24_fabric``
+     - 5 each
+     - none
+
+Masks changed by release 1.4
+----------------------------
+
+Against release 1.3, release 1.4 changes the wiring of 26 nets (12 of them
+new) on M1, V1, M2, V2, M3, V3 and M4 (``scripts/def_layer_diff.py`` on the
+two DEFs, ``build/lsu_early_1p4/reports/7_layers.rpt``). Every other
+section of the DEF, cells, fill, pins, rows and the power grid, is
+unchanged, and so are V4 to V9 and M5 to M9. Only the masks of M1 to M4 and
+V1 to V3 are made again; the base layers (wells, implants, active, gate
+and V0) are those of release 1.3.
+
 Hand-off views
 --------------
 

@@ -93,3 +93,16 @@ patch_layers_fault: $(PATCH_DIR)/7_metal.odb
 	fi; \
 	grep "^FAIL section COMPONENTS differs" $(PATCH_LAYERS_FAULT_DIR)/check.log && \
 	  echo "def_layer_diff failed on the moved cell as expected"
+
+# TIMING OF THE TOUCHED PATHS
+# The worst setup (SS) and hold (FF) slack through each changed net, on the
+# base and on the patched database, one session each.
+.PHONY: patch_paths
+patch_paths: $(PATCH_DIR)/6_final.odb
+	pids=; for dir in $(PATCH_BASE_DIR) $(PATCH_DIR); do for corner in SS FF; do \
+	  $(FLOW_ENV) FLOW_DIR=$$dir REPORT_DIR=$$dir/reports TIMING_STAGE=6_final TIMING_MODE=func TIMING_CORNER=$$corner \
+	    PATCH_NETS=$(PATCH_DIR)/7_patch_nets.txt openroad -no_init -no_splash -exit -threads 1 \
+	    -log $(PATCH_LOGS)/patch_paths_$$(basename $$dir)_$$corner.log flow/scripts/patch_paths.tcl > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || exit 1; done
+	python3 flow/scripts/patch_paths.py $(PATCH_BASE_DIR) $(PATCH_DIR) $(PATCH_DIR)/reports/7_patch_paths.rpt
