@@ -744,8 +744,13 @@ name: ``netsim.py`` evaluates the netlist with the kit's Liberty functions
 on 4,096 random patterns of the registers, the SRAM outputs and the ports,
 in which a compare (the CTRL word, each predictor way's tag) sees a match
 in a quarter of the patterns and a match but for one bit in another, so
-that a net that compares only some of the bits is told apart. It is
-written by hand at a cut point (DR-20), in the library's complex gates
+that a net that compares only some of the bits is told apart. Random
+patterns only find candidates: a net of the CTRL side is taken only if the
+registers it reads are among those of its function (at most 14) and it
+equals the function on every one of their values. In a development build a
+net that matched "reset" on all 4,096 random patterns was also high for a
+CTRL write to word 7, and sign-off's equivalence proof found it. The patch
+is written by hand at a cut point (DR-20), in the library's complex gates
 (DR-21):
 
 - ``PRED_STRICT`` is a ``clk`` spare flop on a ``clk`` chain (DR-19),
@@ -779,6 +784,12 @@ decision missed setup by 139 ps, and then computed each limit as
 after the flop, which missed by 9.6 ps. The plan's count, two ``NOR2x1``
 and an ``AO22x1`` a way, became a ``NOR2x1``, a ``NAND2x1`` and an
 ``OAI21x1``, from the same control mix.
+
+The flop takes the register's instance name from the resynthesized
+netlist (``pred_strict$_SDFFE_PN0P_``), since equivalence partners
+registers by name and an unused spare flop behaves like the new bit until a
+CTRL write sets it; ``7_renamed.txt`` records the change, which is on no
+mask, and ``[frozen]`` lists both names under ``except``.
 
 Among nets of the same function it reads the one near the cluster with the
 fewest pins, since a net that gains a load is routed again whole. It then

@@ -310,11 +310,11 @@ predictor's update latency and not its rate.
 Release 1.4 change
 ~~~~~~~~~~~~~~~~~~
 
-The ``CTRL.PRED_STRICT`` change of release 1.4 is kept as a patch,
-``eco/pred_strict.patch``, which ``make eco_tree`` applies to a copy of the
-project in ``build/eco/tree``, so that the base keeps its sources. The patch
-holds the RTL, the model's predictor and ``CTRL`` writes, the case file
-``tests/cases/strict.hex`` that the model writes, and three tests. Sign-off
+The ``CTRL.PRED_STRICT`` change of release 1.4 is in the RTL, the model's
+predictor and ``CTRL`` writes, the case file ``tests/cases/strict.hex`` that
+the model writes, and three tests. Until release 1.3 was signed off it was
+kept as a patch applied to a copy of the project; the base now keeps its own
+RTL in ``base/1.3/rtl``. Sign-off
 takes no more than twelve runs, so they ride along with runs on the same
 subject:
 
@@ -344,14 +344,13 @@ subject:
        kept; ``hresetn`` at eight offsets inside a write that flips the bit,
        where the predictor must follow the value read back
 
-``make eco_bench`` checks the vectors and runs every run of the copy with
-RTL assertions and at the CI seeds, ``make eco_function`` runs sign-off's
-design, bench, coverage and mutants checks on it, and ``make eco_mutants``
-applies each of the twelve hand mutants in ``eco/mutants/`` (a select
-removed in either way, the strict test as below 2, either way at 0, the bit
-reset to 1, a lost write, the wrong data bit, a stuck read-back, ``hresetn``
-clearing the bit, and the bit one edge early or late) and expects a run to
-fail. ``make eco_ci`` runs all three, and CI runs it.
+CI's vector check, assertion runs, seed runs and sign-off's design, bench,
+coverage and mutants checks run these tests with the rest, and
+``make eco_mutants`` applies each of the twelve hand mutants in
+``eco/mutants/`` (a select removed in either way, the strict test as below
+2, either way at 0, the bit reset to 1, a lost write, the wrong data bit, a
+stuck read-back, ``hresetn`` clearing the bit, and the bit one edge early or
+late) to a copy of ``rtl/`` and expects a run to fail. CI runs it.
 
 On the base RTL only the three runs that carry the new tests fail, each on
 ``PRED_STRICT``. The bench cannot see edge c at the ports, so

@@ -11,7 +11,7 @@ PATCH_LAYERS   ?= M2-M4
 PATCH_DRC_ROUNDS ?= 3
 PATCH_STAMPS    = $(PATCH_DIR)/stamps
 PATCH_LOGS      = $(PATCH_DIR)/logs
-PATCH_ENV = $(FLOW_ENV) PATCH_DIR='$(PATCH_DIR)' PATCH_BASE_DEF='$(PATCH_BASE_DIR)/6_final.def' PATCH_LAYERS='$(PATCH_LAYERS)'
+PATCH_ENV = $(FLOW_ENV) PATCH_DIR='$(PATCH_DIR)' PATCH_BASE_DEF='$(PATCH_BASE_DIR)/6_final.def' PATCH_LAYERS='$(PATCH_LAYERS)' PATCH_SYNTH='$(PATCH_DIR)/1_synth.v'
 # Every target of the patched design, run by make in PATCH_DIR
 PATCH_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(PATCH_DIR) FINAL_SOURCE=7_metal RTL_FILES='$(RTL_FILES_NEW)' \
   BASE_SETUP_MARGIN=$(ECO_SETUP_MARGIN) BASE_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
@@ -28,9 +28,17 @@ run_patch_python = mkdir -p $(PATCH_LOGS) $(PATCH_DIR)/reports && \
 $(PATCH_BASE_DIR)/6_final.def: $(PATCH_BASE_DIR)/6_final.odb ;
 
 # THE NETLIST PATCH
-patch: $(PATCH_DIR)/7_metal.odb
+# It reads the resynthesized netlist of the new RTL for the name of the new
+# register, so that netlist is made first, by make in PATCH_DIR.
+patch:
+	$(PATCH_MAKE) $(PATCH_DIR)/1_synth.v
+	$(MAKE) --no-print-directory $(PATCH_DIR)/7_metal.odb
 
-PATCH_INPUTS = $(PATCH_BASE_DIR)/6_final.def $(PATCH_BASE_DIR)/6_final.v $(PATCH_BASE_DIR)/spares.txt $(BASE_HASHES) \
+ifneq ($(FLOW_DIR),$(PATCH_DIR))
+$(PATCH_DIR)/1_synth.v: ;
+endif
+
+PATCH_INPUTS = $(PATCH_BASE_DIR)/6_final.def $(PATCH_BASE_DIR)/6_final.v $(PATCH_BASE_DIR)/spares.txt $(BASE_HASHES) $(PATCH_DIR)/1_synth.v \
   scripts/base_hash.py flow/scripts/load.tcl flow/scripts/netsim.py flow/scripts/session.py flow/scripts/metal_patch.py
 $(PATCH_STAMPS)/7_patch.in: $(PATCH_INPUTS) FORCE
 	@$(call stamp,$@,$(PATCH_INPUTS),$(SYNTH_VT) $(SRAMS) $(TIELO_CELL_AND_PORT))
@@ -40,10 +48,10 @@ $(PATCH_DIR)/7_patch.def: $(PATCH_STAMPS)/7_patch.in
 	$(call run_patch_python,7_patch,metal_patch.py)
 	cat $(PATCH_DIR)/reports/7_patch.rpt
 
-$(PATCH_DIR)/7_patch_nets.txt $(PATCH_DIR)/spares.txt: $(PATCH_DIR)/7_patch.def ;
+$(PATCH_DIR)/7_patch_nets.txt $(PATCH_DIR)/7_renamed.txt $(PATCH_DIR)/spares.txt: $(PATCH_DIR)/7_patch.def ;
 
 # THE ROUTE OF THE CHANGED NETS
-ROUTE_PATCH_INPUTS = $(PATCH_DIR)/7_patch.def $(PATCH_DIR)/7_patch_nets.txt flow/scripts/load.tcl flow/scripts/session.py flow/scripts/metal_route.py \
+ROUTE_PATCH_INPUTS = $(PATCH_DIR)/7_patch.def $(PATCH_DIR)/7_patch_nets.txt $(PATCH_DIR)/7_renamed.txt flow/scripts/load.tcl flow/scripts/session.py flow/scripts/metal_route.py \
   flow/scripts/metal_db.tcl flow/scripts/metal_base_drc.tcl flow/scripts/new_markers.py
 $(PATCH_STAMPS)/7_metal.in: $(ROUTE_PATCH_INPUTS) FORCE
 	@$(call stamp,$@,$(ROUTE_PATCH_INPUTS),$(PATCH_LAYERS) $(PATCH_DRC_ROUNDS) $(DR_END_ITER) $(ROUTE_THREADS) $(SYNTH_VT) $(SRAMS))
@@ -70,7 +78,7 @@ $(PATCH_DIR)/7_metal.odb: $(PATCH_STAMPS)/7_metal.in
 
 # THE RESYNTHESIZED NETLIST AND THE FINAL VIEWS
 patch_final: patch
-	$(PATCH_MAKE) $(PATCH_DIR)/1_synth.v final
+	$(PATCH_MAKE) final
 
 # THE MASKS THAT THE CHANGE TOUCHED
 # Every DEF section but the nets must equal the base's, and the layers of the
@@ -81,13 +89,14 @@ PATCH_LAYERS_FAULT_DIR ?= $(PATCH_DIR)/layers_fault
 .PHONY: patch_layers patch_layers_fault
 patch_layers: $(PATCH_DIR)/7_metal.odb
 	python3 scripts/def_layer_diff.py $(PATCH_BASE_DIR)/6_final.def $(PATCH_DIR)/7_metal.def --tech-lef $(TECH_LEF) \
-	  --out $(PATCH_DIR)/reports/7_layers.rpt
+	  --renamed $(PATCH_DIR)/7_renamed.txt --out $(PATCH_DIR)/reports/7_layers.rpt
 
 patch_layers_fault: $(PATCH_DIR)/7_metal.odb
 	rm -rf $(PATCH_LAYERS_FAULT_DIR) && mkdir -p $(PATCH_LAYERS_FAULT_DIR)
 	sed '0,/+ PLACED ( \([0-9]*\)0 /s//+ PLACED ( \11 /' $(PATCH_DIR)/7_metal.def > $(PATCH_LAYERS_FAULT_DIR)/moved.def
 	@if cmp -s $(PATCH_DIR)/7_metal.def $(PATCH_LAYERS_FAULT_DIR)/moved.def; then echo "patch_layers_fault: the copy was not altered"; exit 1; fi
 	@if python3 scripts/def_layer_diff.py $(PATCH_BASE_DIR)/6_final.def $(PATCH_LAYERS_FAULT_DIR)/moved.def --tech-lef $(TECH_LEF) \
+	    --renamed $(PATCH_DIR)/7_renamed.txt \
 	    > $(PATCH_LAYERS_FAULT_DIR)/check.log 2>&1; then \
 	  cat $(PATCH_LAYERS_FAULT_DIR)/check.log; echo "def_layer_diff passed a DEF with a moved cell"; exit 1; \
 	fi; \

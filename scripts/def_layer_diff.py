@@ -21,6 +21,7 @@ parser.add_argument("base", help="DEF of the base")
 parser.add_argument("changed", help="DEF of the change")
 parser.add_argument("--tech-lef", required=True, help="technology LEF, for the layers of its vias")
 parser.add_argument("--out", help="report file")
+parser.add_argument("--renamed", help="file of 'OLD NEW' instance names that the change renamed")
 arguments = parser.parse_args()
 
 
@@ -77,6 +78,16 @@ def via_layers(tech_lef, def_vias):
 
 base = sections(arguments.base)
 changed = sections(arguments.changed)
+# A renamed instance is compared under its new name: names are on no mask.
+renames = []
+if arguments.renamed:
+    renames = [line.split() for line in open(arguments.renamed) if line.strip()]
+for old_name, new_name in renames:
+    for name in ("COMPONENTS", "NETS"):
+        count = base[name].count(f"- {old_name} ") + base[name].count(f"( {old_name} ")
+        if name == "COMPONENTS" and count != 1:
+            sys.exit(f"def_layer_diff: the base has {count} components named {old_name}")
+        base[name] = base[name].replace(f"- {old_name} ", f"- {new_name} ").replace(f"( {old_name} ", f"( {new_name} ")
 lines = []
 failed = False
 for name in sorted(set(base) | set(changed)):
@@ -125,6 +136,8 @@ for name in touched:
             for layer in vias[token]:
                 layers.setdefault(layer, set()).add(name)
 added = sorted(set(new_nets) - set(old_nets))
+for old_name, new_name in renames:
+    lines.append(f"instance {old_name} renamed {new_name}")
 lines.append(f"nets whose entry changed: {len(touched)} ({len(added)} new)")
 for layer in sorted(layers, key=lambda l: (l[0], int(re.sub(r'\D', '', l) or 0))):
     lines.append(f"layer {layer}: wiring of {len(layers[layer])} changed nets")

@@ -17,7 +17,8 @@ gds = "build/lsu_early_1p4/6_final.gds"
 start = "build/lsu_early/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.4 adds CTRL.PRED_STRICT on the spare cells of the release 1.3 base, in metal only"
+except = ["spare_4_predictor_flop_clk", "pred_strict$_SDFFE_PN0P_"]
+reason = "release 1.4 adds CTRL.PRED_STRICT on the spare cells of the release 1.3 base, in metal only; the spare flop that holds the bit keeps its place, master and clock but takes the register's name from the resynthesized netlist, for the equivalence proof, and instance names are on no mask"
 
 [[mode]]
 name = "func"

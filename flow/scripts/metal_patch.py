@@ -35,6 +35,7 @@ function. The equivalence proof of sign-off is the full check.
 import json
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -351,17 +352,90 @@ def nearest_cluster(wanted, places, used, skip=()):
 report = {"base_def": BASE_DEF, "patterns": WIDTH, "signals": {}, "cells": [], "nets": {}}
 
 
-def signal(name, target, polarity_free=True):
+def support(net):
+    """The registers, ports and macro pins that a net's logic reads."""
+    found, seen, stack = set(), set(), [net]
+    while stack:
+        name = stack.pop()
+        if name in seen or name in before.constants:
+            continue
+        seen.add(name)
+        if name not in drivers:
+            found.add(name)  # a port
+            continue
+        inst, _ = drivers[name]
+        master, pins = before.insts[inst]
+        cell = cells.get(master)
+        if cell is None or cell["state"] or inst in opaque:
+            found.add(inst)
+            continue
+        stack.extend(pins[p] for p in cell["inputs"] if pins.get(p))
+    return found
+
+
+def proven(name, nets, names, function, polarity):
+    """The nets of `nets` that read only the registers `names` and equal
+    `function` of them (or its inverse, polarity 0) on every one of their
+    2^n values. Random patterns find the candidates; this proves them."""
+    flops = {register: flop(register) for register in names}
+    exact = netsim.Simulator(before, width=1 << len(names), seed=15)
+    mask = exact.mask
+    for name_ in exact.sequential:
+        exact.state[name_] = 0
+    values_of = {}
+    for index, register in enumerate(names):
+        period = 1 << (index + 1)
+        unit = ((1 << (1 << index)) - 1) << (1 << index)
+        vector = 0
+        for repeat in range((1 << len(names)) // period):
+            vector |= unit << (repeat * period)
+        values_of[register] = vector
+        exact.set_register(flops[register], vector)
+    result = exact.run({net: 0 for net in inputs})
+    target = function(values_of, mask)
+    if not polarity:
+        target = ~target & mask
+    good = [net for net in nets if support(net) <= set(flops.values()) and result[net] == target]
+    report["signals"][name] = {"candidates": len(nets), "proven": len(good)}
+    if not good:
+        fail(f"none of the {len(nets)} nets that compute {name} on random patterns reads only "
+             f"{len(names)} registers {sorted(names)[:3]}... and equals it on all their values")
+    return good
+
+
+opaque = {name for name, (master, _) in before.insts.items()
+          if master not in cells or cells[master]["state"] or None in cells[master]["outputs"].values()}
+
+
+def signal(name, target):
     equal, inverse = candidates(target)
     report["signals"][name] = {"equal": len(equal), "inverse": len(inverse)}
     return equal, inverse
 
 
-write_eq, write_inv = signal("write", write)
-load_eq, _ = signal("load", load)
-word_eq, _ = signal("ctrl_word", ctrl_word)
-reset_eq, _ = signal("reset", reset)
-_, wdata4_inv = signal("wdata4", wdata4)
+WORD = [f"u_ctrl.held_word_q[{i}]" for i in range(10)]
+HANDSHAKE = ["u_ctrl.ready_q", "u_ctrl.ack_q", "u_ctrl.request_seen", "u_ctrl.held_write_q"]
+
+
+def word_zero(v, m):
+    out = m
+    for register in WORD:
+        out &= ~v[register] & m
+    return out
+
+
+def served(v, m):
+    return v["u_ctrl.ready_q"] & ~v["u_ctrl.ack_q"] & m & v["u_ctrl.request_seen"]
+
+
+write_inv = proven("~write", candidates(write)[1], HANDSHAKE + WORD,
+                   lambda v, m: served(v, m) & v["u_ctrl.held_write_q"] & word_zero(v, m), 0)
+load_eq = proven("load", candidates(load)[0], HANDSHAKE,
+                 lambda v, m: served(v, m) & ~v["u_ctrl.held_write_q"] & m, 1)
+word_eq = proven("word 0", candidates(ctrl_word)[0], WORD, word_zero, 1)
+reset_eq = proven("reset", candidates(reset)[0], ["core_rst_n"], lambda v, m: ~v["core_rst_n"] & m, 1)
+wdata4_inv = proven("~wdata[4]", candidates(wdata4)[1], ["u_ctrl.held_wdata_q[4]"],
+                    lambda v, m: v["u_ctrl.held_wdata_q[4]"], 0)
 for name, found in (("~write", write_inv), ("load", load_eq), ("word 0", word_eq),
                     ("reset", reset_eq), ("~wdata[4]", wdata4_inv)):
     if not found:
@@ -403,8 +477,6 @@ equal, inverse = signal("decision of both ways", decision)
 decision_roots = roots(set(equal) | set(inverse))
 if not decision_roots:
     fail("no net computes the decision of both predictor ways")
-opaque = {name for name, (master, _) in before.insts.items()
-          if master not in cells or cells[master]["state"] or None in cells[master]["outputs"].values()}
 cone = set()
 stack = [drivers[net][0] for net in decision_roots]
 while stack:
@@ -577,10 +649,24 @@ for way, (cluster, (nor_zero, nand_three, oai21_limit)) in enumerate(ways):
     for inst, pin in counter_pins[way]:
         connect(block.findInst(inst), pin, limit)
 
+# THE REGISTER'S NAME
+# Equivalence partners registers by name, and an unused spare flop behaves
+# like the new bit until a CTRL write sets it, so the flop takes the name
+# that synthesis gives the RTL register in the resynthesized netlist
+# (PATCH_SYNTH). Instance names are not drawn on any mask.
+synth_names = re.findall(r"^\s*\w+\s+\\?((?:pred_strict|u_ctrl\.pred_strict_q)\$\S*)\s*\(",
+                         open(ENV["PATCH_SYNTH"]).read(), re.M)
+if len(synth_names) != 1:
+    fail(f"the resynthesized netlist has {len(synth_names)} registers of PRED_STRICT: {synth_names}")
+renamed = {flop_inst.getName(): synth_names[0]}
+flop_inst.rename(synth_names[0])
+
 # CHECK BY SIMULATION
 after = netlist_of(block)
 check = netsim.Simulator(after, width=WIDTH, seed=14)
 check.state = dict(sim.state)
+for old_name, new_name in renamed.items():
+    check.state[new_name] = check.state.pop(old_name)
 for name in check.sequential:
     if name not in check.state:
         fail(f"flop {name} is new")
@@ -606,9 +692,10 @@ for net in watched:
     want = decision_new if values[net] == decision else ~decision_new & M
     if new_values.get(net) != want:
         fail(f"net {net} computed the old decision and does not compute the new one")
+back = {new_name: old_name for old_name, new_name in renamed.items()}
 changed_flops = sorted(name for name in check.sequential
                        if check.netlist.insts[name][1].get("D") and
-                       new_values[check.netlist.insts[name][1]["D"]] != values.get(before.insts[name][1]["D"]))
+                       new_values[check.netlist.insts[name][1]["D"]] != values.get(before.insts[back.get(name, name)][1]["D"]))
 
 # WIRES OF THE CHANGED NETS
 for name in sorted(changed):
@@ -620,6 +707,9 @@ for name in sorted(changed):
 
 # OUTPUTS
 tcl(f"write_def {OUT}/7_patch.def")
+with open(os.path.join(OUT, "7_renamed.txt"), "w") as handle:
+    for old_name, new_name in renamed.items():
+        handle.write(f"{old_name} {new_name}\n")
 with open(os.path.join(OUT, "7_patch_nets.txt"), "w") as handle:
     for name in sorted(changed):
         handle.write(name + "\n")
@@ -664,6 +754,8 @@ with open(os.path.join(REPORTS, "7_patch.rpt"), "w") as handle:
     handle.write("\nnets read or cut\n")
     for role, name in report["nets"]["read"].items():
         handle.write(f"  {role:<20} {name if isinstance(name, str) else ' '.join(name)}\n")
+    for old_name, new_name in renamed.items():
+        handle.write(f"\n{old_name} is renamed {new_name}, the register's name in the resynthesized netlist\n")
     handle.write(f"\n{len(changed)} nets change their pins ({len(new_nets)} new): {' '.join(sorted(changed))}\n")
     handle.write(f"\nsimulation: {WIDTH} patterns; the new bit, its read-back and both ways compute the new function; "
                  f"{len(watched)} nets of the old decision of both ways compute the new one; "

@@ -135,6 +135,13 @@ missing = [name for name in plain if name not in routed]
 if missing:
     fail(f"the scratch DEF has no regular net {missing[:5]}")
 order += sorted(name for name in plain if name not in base)
+# An instance that the patch renamed keeps its pins on held nets (its clock
+# and scan enable), whose base text names it the old way.
+renames = [line.split() for line in open(os.path.join(OUT, "7_renamed.txt")) if line.strip()]
+for name in order:
+    if name in base and name not in plain:
+        for old_name, new_name in renames:
+            base[name] = base[name].replace(f"( {old_name} ", f"( {new_name} ")
 head = re.sub(r"(?m)^NETS \d+ ;$", f"NETS {len(order)} ;", head)
 with open(os.path.join(OUT, "7_metal.def"), "w") as handle:
     handle.write(head)
