@@ -64,3 +64,28 @@ way still computed ``k = NOR2(QN, NOR2(c1, c0))`` and
 The limit is now ``x = OAI21(A1 = QN, A2 = NOR2(c1, c0), B = NAND2(c1, c0))``
 ("counter is 3, or strict and not 0"), so the bit passes one gate on its
 way to the decision, and the counter two.
+
+Third try: sign-off's equivalence proof
+---------------------------------------
+
+The second try's layout, with the limit as above, met the ECO margins
+(setup +22.9 ps at SS, hold +13.2 ps at FF, the base's own figures), and a
+development ``signoff run`` passed every check but three: ``equiv`` and
+``rtl`` failed on some two thousand registers, and ``record`` read 1,448
+excepted endpoints against the 1,444 recorded for release 1.3 (``make
+signoff`` records the new figures). ``frozen`` passed all 19 items, and
+``routing``, ``drc`` and ``lvs`` passed.
+
+The proofs did not partner the bit's flop with the RTL register: until a
+CTRL write sets it, it behaves like every unused spare flop. With the flop
+renamed to the register's name in the resynthesized netlist
+(``pred_strict$_SDFFE_PN0P_``), ``equiv`` partnered every register and
+failed only ``pred_strict``'s next state. Simulating that next state in both
+netlists over all 2^17 values of the registers it reads found two values
+that differ: with ``held_word_q`` at 7, a write served and ``core_rst_n``
+high, the patched flop cleared. The net taken as "reset" (``_19088_``)
+had matched the inverse of ``core_rst_n`` on all 4,096 random patterns,
+but is not that inverse. ``metal_patch.py`` now takes a CTRL-side net only
+if the registers it reads are among its function's and it equals the
+function on all their values; it took ``_00087_`` for reset, and on that
+patched netlist (before its route) ``equiv`` and ``rtl`` both passed.

@@ -111,6 +111,12 @@ for name in sorted(set(base) | set(changed)):
         if len(new) > len(old):
             lines.append(f"vias defined by the change: {len(new) - len(old)}")
         continue
+    if name == "COMPONENTS":
+        # a renamed instance may be written elsewhere in the list
+        if sorted(base[name].splitlines()) != sorted(changed.get(name, "").splitlines()):
+            lines.append(f"FAIL section {name} differs")
+            failed = True
+        continue
     if base.get(name) != changed.get(name):
         lines.append(f"FAIL section {name} differs")
         failed = True
