@@ -305,8 +305,11 @@ and a change made on it in metal only (release 1.4).
        extraction (``BASE_SETUP_MARGIN``, ``BASE_HOLD_MARGIN``), and the
        spares include hold delay cells
      - Run ``2026-12-22-release-1.3``: ``6_final_timing.rpt`` and sign-off
-       read setup +22.9 ps at SS and hold +13.2 ps at FF. The 1.4 run's
-       timing on the patched extraction is still to come
+       read setup +22.9 ps at SS and hold +13.2 ps at FF. Run
+       ``2026-12-23-release-1.4``: on the extraction of the patched wires the
+       same +22.9 ps and +13.2 ps, and through the changed nets at worst
+       +52.6 ps of setup at SS and +40.4 ps of hold at FF
+       (``7_patch_paths.rpt``), with no buffer added and no Vt swapped
    * - DR-18
      - Results repeat only at the same thread counts. The defaults were 8
        and 8 while release 1.2 ran at 7 and 12, so a clean clone builds
@@ -320,8 +323,11 @@ and a change made on it in metal only (release 1.4).
        stops on a mismatch (``make base_check``)
      - Run ``2026-12-22-release-1.3`` with the plain ``make signoff``,
        which wrote ``flow/base-1.3.sha256``, and ``make base_check_fault``
-       failing on its altered DEF. The 1.4 run from a clean clone is still
-       to come
+       failing on its altered DEF. Run ``2026-12-23-release-1.4``: a clean
+       clone rebuilt the base from ``base/1.3/rtl`` at the default thread
+       counts, its DEF and netlist matched the committed hashes before the
+       patch, and ``base_check_fault`` failed on the altered DEF in the same
+       ``make signoff``
    * - DR-19
      - ``CTRL`` and the counters are ``clk`` registers in the south-west,
        where spares would be clocked by ``hclk``. ``ctrl_write`` is high for
@@ -331,9 +337,12 @@ and a change made on it in metal only (release 1.4).
      - high
      - Every ``ahb`` cluster holds a flop of each clock, and
        ``PRED_STRICT`` is mapped onto a ``clk`` spare on a ``clk`` chain
-     - ``spares.txt`` and ``make scan_sim`` of the base; equivalence of the
-       patched netlist, and the bench's writes of ``PRED_STRICT`` in
-       mid-traffic
+     - ``spares.txt`` and ``make scan_sim`` of the base; the bench's writes
+       of ``PRED_STRICT`` in mid-traffic. Run ``2026-12-23-release-1.4``:
+       the bit is ``spare_4_predictor_flop_clk``, a ``clk`` flop on a
+       ``clk`` chain (renamed to the register's name), sign-off's ``equiv``
+       and ``rtl`` pass, and ``make scan_sim`` shifts through all 8 chains
+       of the patched netlist
    * - DR-20
      - ``predict_ready`` feeds allocation in the same cycle, so the
        registers whose next state changes are every early entry's state,
@@ -343,8 +352,11 @@ and a change made on it in metal only (release 1.4).
      - The patch is written by hand at a cut point (the ``CTRL`` bit, its
        read-back, one select per predictor way), and the resynthesized
        netlist serves only as the equivalence reference
-     - Equivalence against the resynthesized RTL and the rtl check on the
-       patched netlist (release 1.4)
+     - Run ``2026-12-23-release-1.4``: 13 spare cells and 26 nets, ``equiv``
+       against the resynthesized RTL and ``rtl`` against the new RTL pass.
+       The CTRL-side nets are proven over all values of the registers they
+       read, after a net found by random patterns alone failed the proof
+       (run ``2026-12-22-patch-trial``)
    * - DR-21
      - The 7.5-track library has no multiplexer and no flop with enable or
        reset, so planned multiplexer spares do not exist, and a select or a
@@ -354,4 +366,6 @@ and a change made on it in metal only (release 1.4).
        inverters, and the change is counted in those cells (one flop and
        ten gates)
      - The spare-cell table in doc/flow.rst and the patch's cell list in
-       the 1.4 run record
+       run ``2026-12-23-release-1.4``: one flop, a ``BUFx4``, an
+       ``AOI221x1``, two ``INVx2``, three ``NAND2x1``, two ``NOR2x1`` and
+       three ``OAI21x1``

@@ -8,16 +8,23 @@ on the west and the integer cluster on the east. Each copy has its own
 behaviour is specified in doc/interface.rst and the implementation in
 doc/plan.rst.
 
-The block is signed off at release 1.3 (run ``2026-12-22-release-1.3``,
-RTL 109d14a, flow 12fcc24, runs/2026-12-22-release-1.3.rst), which ended in
-SIGNOFF PASS with 28 checks passed, 29 with the release bars, and the
-project's own scripts and the hand-off check passed with it. Release 1.3 is
-release 1.2 with 259 spare cells in its base layers (doc/flow.rst, Spare
-cells) and the route allowance of a metal-only change in hand. The port
-arcs, the clock means, power and IR drop below come from that run. The pin
-map, the supply straps and the model columns of the clock insertion table
-come from run ``2026-12-21-signoff`` of release 1.1, whose floorplan, pins
-and straps releases 1.2 and 1.3 keep, and each table names its source.
+The block is signed off at release 1.4 (run ``2026-12-23-release-1.4``,
+commit b500106, runs/2026-12-23-release-1.4.rst), which ended in SIGNOFF
+PASS, with the release bars passed and the project's own scripts and the
+hand-off check passed with it (the masks check after a fix of its DEF
+reader, a79ae2b, on the same database). Release 1.4 is release 1.3 with
+``CTRL.PRED_STRICT`` added in metal only: the same cells in the same places,
+pins, power grid, clock tree and fill, with M1 to M4 and V1 to V3 changed
+(below). Release 1.3 (run ``2026-12-22-release-1.3``, RTL 109d14a, flow
+12fcc24) is release 1.2 with 259 spare cells in its base layers
+(doc/flow.rst, Spare cells). The port arcs and the clock means below come from run
+``2026-12-22-release-1.3``; release 1.4 rebuilt the hand-off views, which
+``check_handoff.py`` passed (38 of 38), but its arcs were not compared with
+these tables. Power (58.13 mW) and IR drop (2.06%) read the same in both
+runs. The pin map, the supply straps and the
+model columns of the clock insertion table come from run
+``2026-12-21-signoff`` of release 1.1, whose floorplan, pins and straps the
+later releases keep, and each table names its source.
 
 Registers
 ---------
@@ -83,10 +90,10 @@ and no load, in ``build/lsu_early_1p4/spares.txt``:
    * - Clusters
      - Left
      - Used by release 1.4
-   * - ``spare_0_ahb`` to ``spare_2_ahb``
+   * - ``spare_0_ahb``, ``spare_1_ahb``, ``spare_3_ahb``
      - 16 each (a ``clk`` and an ``hclk`` flop each)
      - none
-   * - ``spare_3_ahb``
+   * - ``spare_2_ahb``
      - 11
      - ``AOI221x1``, two ``INVx2``, ``NAND2x1``, ``OAI21x1``
    * - ``spare_4_predictor``

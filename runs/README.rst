@@ -227,3 +227,31 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 0 router markers after routing and after the ECO, 0 deck errors
      - 5,400 (routed)
      - 33,462 (routed)
+   * - `2026-12-22-patch-trial <2026-12-22-patch-trial.rst>`_
+     - 95b87c7 (base), patch scripts uncommitted
+     - development builds of the 1.4 patch on the rebuilt 1.3 base: the
+       flop by the CTRL gates missed setup by 139.4 ps, NOR2 then AO22
+       after it by 9.6 ps; a net found by random patterns alone failed
+       the equivalence proof
+     - -139.4, -9.6, then +22.9 (extracted)
+     - -2,251.0, -25.6, 0
+     - +13.2 (FF)
+     - 0
+     - 0 router markers; 6, 2 and 7 corner-spacing markers turned into
+       keep-outs by the rule-check rounds
+     - 5,400 (routed)
+     - 33,462 (routed)
+   * - `2026-12-23-release-1.4 <2026-12-23-release-1.4.rst>`_
+     - b500106 (release 1.4; a79ae2b for ``patch_layers``)
+     - clean clone, plain ``make signoff``: 1.3 base from
+       ``base/1.3/rtl`` held to its hashes, 13 spares and 26 nets patched
+       on M1 to M4 and V1 to V3; SIGNOFF PASS with ``[frozen]``, equiv
+       and rtl; release bars passed
+     - +22.9 (extracted); +52.6 through the changed nets
+     - 0
+     - +13.2 (FF); +40.4 through the changed nets
+     - 0
+     - 0 router markers, 0 deck errors, no rule-check marker that the
+       base lacks
+     - 5,400 (routed)
+     - 33,462 (routed)

@@ -14,49 +14,70 @@ counters on a 32-bit AHB-Lite slave on the south. It is built for ASAP7 at
 
 ## Status
 
-Release 1.3 is **signed off**. A plain `make signoff` (committed thread
-defaults 7 and 12) ran in a clean clone beside the project folder and ended
-in **SIGNOFF PASS** with 28 checks passed and every own script and the
-hand-off check passing (run `2026-12-22-release-1.3`, commit 12fcc24, RTL
-109d14a, runs/2026-12-22-release-1.3.rst). The clone started at d58f427,
-whose ECO left setup at +10.0 ps against the 13 ps base margin; at 12fcc24,
-with the same stamps up to detailed routing, make kept those stages and ran
-the ECO, the final stage, sign-off and the own checks again. `make release`
-on the same database reads SIGNOFF PASS with 29 checks. The base holds 259
-spare cells and ends with the route allowance of a metal-only change in
-hand: setup at least 13 ps and hold at least 8 ps at every corner and
-mode. The SHA-256 of its `6_final.def` and `6_final.v` is in
-`flow/base-1.3.sha256`, and a second clean clone of 192bfe7 built with a
-plain `make final` matched it, with every database from `4_cts.odb` to
-`6_final.odb` byte for byte equal to the release run's. `signoff/pending` is empty. Release 1.4
-(`CTRL.PRED_STRICT` in metal only) is open: its RTL, model and testbench
-change stands as `eco/pred_strict.patch` and passes `make eco_ci`; the
-netlist patch, the metal-only stage and its sign-off have not been built.
-The figures below come from run `2026-12-22-release-1.3` unless the row
-names another.
+Release 1.4 is **signed off**. It is release 1.3 with `CTRL.PRED_STRICT`
+(bit 4) added in metal only, on spare cells that the base layers of 1.3
+already hold. A plain `make signoff` ran in a clean clone beside the project
+folder (run `2026-12-23-release-1.4`, commit b500106,
+runs/2026-12-23-release-1.4.rst; the clone started at ccc22bd and moved to
+b500106 once its base was built, as the record says): it built the 1.3 base from
+`base/1.3/rtl` at the committed thread counts, checked its DEF and netlist
+against `flow/base-1.3.sha256`, patched the netlist onto 13 spare cells,
+routed the 26 changed nets on M2 to M4 with every other wire kept, and
+ended in **SIGNOFF PASS** with the `[frozen]` check from the 1.3 DEF,
+`equiv` against the resynthesized RTL and `rtl` against the new RTL. Only
+M1 to M4 and V1 to V3 change. Timing on the extraction of the patched wires
+is the base's (setup +22.9 ps at SS, hold +13.2 ps at FF); through the
+changed nets the worst is +52.6 ps of setup and +40.4 ps of hold. `make
+release` on the same database reads SIGNOFF PASS with 29 checks. Every own
+check and the hand-off check (38 of 38) passed in the same run, except
+`patch_layers`, whose DEF reader compared the component list as text and
+failed on the renamed flop's new position in it; at a79ae2b it compares
+the components as a set and passed on the same database. `signoff/pending` is
+empty. The figures below come from run `2026-12-23-release-1.4` unless the
+row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | +22.9 ps routed and extracted, TNS 0 | 2026-12-22-release-1.3 (12fcc24) |
-| Hold | 8 ps uncertainty | +13.2 ps at FF, +30.2 ps at SS, +21.1 ps at TT | 2026-12-22-release-1.3 (12fcc24) |
-| Slew | 0.32 ns | no pin over at any corner | 2026-12-22-release-1.3 (12fcc24) |
-| Clock slew, TT | 60 ps | flops 42.5 ps at worst, SRAM clock pins 28.7 ps; 52.4 ps on the route before the ECO | 2026-12-22-release-1.3 (12fcc24) |
-| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes | 2026-12-22-release-1.3 (12fcc24) |
-| Power, IR drop | 2.5% drop | 58.13 mW on the workload at TT; drop 2.06% | 2026-12-22-release-1.3 (12fcc24) |
-| Equivalence, gate simulation, crossings | pass | pass on the final netlist | 2026-12-22-release-1.3 (12fcc24) |
-| Load-to-use | at most 5 cycles | 5 | 2026-12-22-release-1.3 (12fcc24), bench |
-| Loads per cycle | 1.0 | 1.00 | 2026-12-22-release-1.3 (12fcc24), bench |
-| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-22-release-1.3 (12fcc24) |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 2026-12-22-release-1.3 (12fcc24) |
-| Planned size | 52,000 cells (limits) | 26,289 synthesized, 24,916 logic cells, 33,462 placed at the end with 259 spares (5,399.8 um2) | 2026-12-22-release-1.3 (12fcc24) |
-| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 57.8% at the end | 2026-12-22-release-1.3 (12fcc24) |
-| Port registers | within 5% of the period of the mean clock arrival | 42.4 ps off the mean (limit 58.8) | 2026-12-22-release-1.3 (12fcc24) |
-| SLVT share | at most 28% | 6.8% | 2026-12-22-release-1.3 (12fcc24) |
-| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow | 2026-12-22-release-1.3 (12fcc24) |
-| Withdrawn `fakeram_256x128` | never instantiated | passes on 1_synth.v, 3_scan.v, 6_final.v and the hand-off netlist, fails on the fixture | 2026-12-22-release-1.3 (12fcc24) |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +22.9 ps routed and extracted, TNS 0; +52.6 ps at worst through the changed nets | 2026-12-23-release-1.4 (b500106) |
+| Hold | 8 ps uncertainty | +13.2 ps at FF, +30.2 ps at SS, +21.1 ps at TT; +40.4 ps at FF at worst through the changed nets | 2026-12-23-release-1.4 (b500106) |
+| Slew | 0.32 ns | no pin over at any corner | 2026-12-23-release-1.4 (b500106) |
+| Clock slew, TT | 60 ps | flops 42.5 ps at worst, SRAM clock pins 28.7 ps (the tree is the base's) | 2026-12-23-release-1.4 (b500106) |
+| DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors in the windows checked, LVS passes; the router's rule check finds no marker around the changed nets that the base lacks | 2026-12-23-release-1.4 (b500106) |
+| Power, IR drop | 2.5% drop | 58.13 mW on the workload at TT; drop 2.06% | 2026-12-23-release-1.4 (b500106) |
+| Equivalence, gate simulation, crossings | pass | pass on the patched netlist: equiv against the resynthesized RTL, rtl against the new RTL | 2026-12-23-release-1.4 (b500106) |
+| Load-to-use | at most 5 cycles | 5 | 2026-12-23-release-1.4 (b500106), bench |
+| Loads per cycle | 1.0 | 1.00 | 2026-12-23-release-1.4 (b500106), bench |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.4% branches | 2026-12-23-release-1.4 (b500106) |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; 12 of 12 hand mutants of the PRED_STRICT logic killed | 2026-12-23-release-1.4 (b500106) |
+| Planned size | 52,000 cells (limits) | 25,838 resynthesized, 24,471 logic cells; 33,462 placed as in 1.3, 246 spares left (5,399.8 um2) | 2026-12-23-release-1.4 (b500106) |
+| Outline | die at most 21,200 um2, about 2:1, 53% starting utilization | core 204.336 x 100.440 um fixed, die 21,186 um2; 57.8% at the end | 2026-12-23-release-1.4 (b500106) |
+| Port registers | within 5% of the period of the mean clock arrival | 42.4 ps off the mean (limit 58.8) | 2026-12-23-release-1.4 (b500106) |
+| SLVT share | at most 28% | 6.8% | 2026-12-23-release-1.4 (b500106) |
+| Layers | signals M1 to M7 | M2 to M7, no global-routing overflow; 1.4 changes M1 to M4 and V1 to V3 only | 2026-12-23-release-1.4 (b500106) |
+| Withdrawn `fakeram_256x128` | never instantiated | passes on the resynthesized and final netlists and the hand-off netlist, fails on the fixture | 2026-12-23-release-1.4 (b500106) |
 | Bench seeds | valid at every seed | 1,200 runs at seeds 1 to 100 and 3,600 at 101 to 400 pass | make seed_sweep and bench_seeds (65d4c3d) |
 
 ## Release
+
+Version 1.4 is commit b500106 (with a79ae2b, which only corrects an own
+check's reading of the DEF), the database of run `2026-12-23-release-1.4`.
+Against 1.3 it adds `CTRL.PRED_STRICT` (doc/interface.rst): the RTL, model
+and bench of the change, and a metal-only layout made by `mk/patch.mk` from
+the 1.3 base, which a clean clone rebuilds from `base/1.3/rtl` and holds to
+`flow/base-1.3.sha256`. `metal_patch.py` finds the nets it reads by
+simulation and proves the CTRL-side ones over all values of the registers
+they read, and rewires 13 spares: the bit on a `clk` spare flop beside the
+predictor's decision, renamed to the register's name, with a `BUFx4` to
+the CTRL gates, its hold, write and reset select (`AOI221x1`, `INVx2`), its
+read-back (`NAND2x1`, `INVx2`, `OAI21x1`), and on each predictor way the
+limit "counter is 3, or strict and not 0" (`NOR2x1`, `NAND2x1`,
+`OAI21x1`) on the counter pins inside the decision's cone.
+`metal_route.py` routes the 26 changed nets on M2 to M4 with every other
+wire held, and the router's rule check against the base's turned 7 corner
+spacings into keep-outs over three rounds. Only M1 to M4 and V1 to V3
+change (doc/integration.rst lists the spares left and the masks).
+`make handoff` rebuilt the views from the 1.4 database, and `make release`
+reads SIGNOFF PASS.
 
 Version 1.3 is commit 12fcc24, the database of run
 `2026-12-22-release-1.3`. Against 1.2 it adds 259 spare cells in 25
@@ -98,14 +119,26 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
 
 ## Open
 
-- Release 1.4 (`CTRL.PRED_STRICT` in metal only) is not built: the
-  netlist patch on the spares, the metal-only stage, the `[frozen]`
-  sign-off and the release run from the committed base remain. Its RTL,
-  model and bench change passes `make eco_ci` on a patched copy. There a
-  design one edge late is caught only at the clock phases where that moves
-  the write's edge past a bound (5 of 12 writes), and when a `TRAIN_EN`
-  write reaches training reports is neither specified nor tested
-  (doc/verification.rst).
+- The `CTRL.PRED_STRICT` bench catches a design one edge late only at the
+  clock phases where that moves the write's edge past a bound (5 of 12
+  writes), and when a `TRAIN_EN` write reaches training reports is neither
+  specified nor tested (doc/verification.rst).
+- The patch script proves its CTRL-side nets over all values of the
+  registers they read, but finds the predictor's decision and its counter
+  pins by 4,096 random patterns with near misses; only sign-off's
+  equivalence proof holds that part. A net found by random patterns alone
+  was wrong once (run `2026-12-22-patch-trial`).
+- The metal-only route holds every other wire as special wiring, against
+  which the router checks no corner spacing. Its own rule check is compared
+  with the same check on the base, which finds 148 markers in the changed
+  nets' box on the signed-off base itself, so only new markers count; over
+  the whole die that check ran out of memory beside a detailed route. Each
+  of its rounds takes about 8.5 minutes for 26 nets, mostly the router's
+  set-up.
+- The bit's spare flop is renamed to the register's name so that the
+  equivalence proof partners it (an unused spare flop behaves like the bit
+  until a CTRL write sets it); `[frozen]` lists the two names under
+  `except`.
 - The ECO's repair needs every corner in one session, where the SDC's
   `at_mean_arrival` takes another reference register than sign-off takes at
   each corner alone, and it reads the SDC before the parasitics. It now also
