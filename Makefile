@@ -7,6 +7,7 @@ endif
 include flow/flow.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/floorplan.mk
 include mk/eco.mk
 include mk/patch.mk
 include mk/release_inputs.mk
@@ -81,7 +82,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_J) --early $(FLOW_DIR)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # CI
-ci: release_inputs_check release_inputs_check_fault vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_spares check_spares_fault eco_mutants grade_ci
+ci: release_inputs_check release_inputs_check_fault vectors_check check_withdrawn_fixture check_margins_fault bench_assert bench_seeds xprop_rtl function place check_withdrawn early check_floorplan check_floorplan_utilization_fault check_spares check_spares_fault eco_mutants grade_ci
 
 # FULL SIGN-OFF
 # The flow is built first and stops the target if it fails, so that no

@@ -10,11 +10,16 @@ import tomllib
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 WORKER = ROOT / "scripts" / "check_floorplan.tcl"
 SETTINGS = ("SDC_FUNC", "SDC_SHIFT", "PLATFORM_DIR", "KIT_DIR", "SYNTH_VT", "SRAMS", "MACRO_HALO",
-            "BANK_CHANNEL", "MAX_ROUTING_LAYER", "CORE_UTILIZATION", "CORE_ASPECT", "CORE_WIDTH", "CORE_HEIGHT")
+            "BANK_CHANNEL", "MAX_ROUTING_LAYER")
 CHECK = re.compile(r"^CHECK (\S+) (PASS|FAIL|SKIP) ?(.*)$")
 FIGURE = re.compile(r"^FIGURE (\S+) (.*)$")
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|matches nothing)|^Error|\[ERROR")
 SETUP_WARNING = re.compile(r"^Warning: There (?:is|are) (\d+) (.+?)\.?$")
+
+# FLOORPLAN TARGETS
+PLANNED_UTILIZATION = 53.0  # percent of the core at floorplan
+UTILIZATION_TOLERANCE = 1.0  # points either way
+PLANNED_ASPECT = 2.0  # width over height
 
 
 def run_worker(database, mode, env, timeout):
@@ -74,19 +79,16 @@ def main():
     if done is None or done.returncode or "floorplan_utilization_pct" not in figures or "floorplan_core_um" not in figures:
         record("floorplan_utilization", "FAIL", "the worker did not report it: " + output.strip().splitlines()[-1:][0] if output.strip() else "no output")
     else:
-        # The outline is the frozen RTL's at the planned 53%; later RTL
-        # changes keep it and move the utilization, which is reported.
-        target = 100 * float(os.environ["CORE_UTILIZATION"])
+        # Measured against the planned start, not against the settings that
+        # built the floorplan
         value = float(figures["floorplan_utilization_pct"])
         aspect = float(figures["floorplan_aspect"])
-        wanted_aspect = float(os.environ["CORE_ASPECT"])
         width, height = (float(number) for number in figures["floorplan_core_um"].split())
-        wanted = (float(os.environ["CORE_WIDTH"]), float(os.environ["CORE_HEIGHT"]))
-        ok = (abs(width - wanted[0]) < 1e-3 and abs(height - wanted[1]) < 1e-3
-              and abs(aspect - wanted_aspect) <= 0.05 * wanted_aspect and abs(target - 53.0) < 1e-9)
+        off = value - PLANNED_UTILIZATION
+        ok = abs(off) <= UTILIZATION_TOLERANCE and abs(aspect - PLANNED_ASPECT) <= 0.05 * PLANNED_ASPECT
         record("floorplan_utilization", "PASS" if ok else "FAIL",
-               f"core {width:.3f} x {height:.3f} um (fixed {wanted[0]:.3f} x {wanted[1]:.3f}), aspect {aspect:.3f}, "
-               f"{value:.2f}% at floorplan against the planned 53% ({value - 53.0:+.2f} points)")
+               f"{value:.2f}% at floorplan against the planned {PLANNED_UTILIZATION:.0f}% ({off:+.2f} points, "
+               f"at most {UTILIZATION_TOLERANCE:.0f}), core {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
 
     # Constraints in each mode, then the layout on the flow mode's session
     for mode in ("flow", "func", "shift"):

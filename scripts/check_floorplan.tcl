@@ -27,7 +27,7 @@ if {$mode eq "floorplan"} {
     }
   }
   lassign [bbox_um [$block getCoreArea]] x0 y0 x1 y1
-  puts [format "FIGURE floorplan_utilization_pct %.2f" [expr {100 * $cell_area / (($x1 - $x0) * ($y1 - $y0))}]]
+  puts [format "FIGURE floorplan_utilization_pct %.4f" [expr {100 * $cell_area / (($x1 - $x0) * ($y1 - $y0))}]]
   puts [format "FIGURE floorplan_aspect %.3f" [expr {($x1 - $x0) / ($y1 - $y0)}]]
   puts [format "FIGURE floorplan_core_um %.3f %.3f" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
   exit
