@@ -49,6 +49,9 @@ Clocks, resets and readiness
      - in
      - AHB reset, synchronous to ``hclk``, active low
 
+``hclk`` may stop while no AHB access is in progress, and the core side runs
+without it.
+
 Both resets are synchronous and must be held low for at least four edges of
 their own clock. Each reset can be asserted alone, at any time. Each reset is
 registered once at its pin, so it takes hold at the second edge at which it
@@ -81,10 +84,14 @@ While ``hresetn`` is low, the AHB slave ignores the bus: no transfer is
 accepted, ``hreadyout`` is high and ``hresp`` is OKAY. The core side keeps
 its registers and counters. An access cut by ``hresetn`` can still be served
 by the core side with its own address and data, so a write cut that way may
-or may not take effect, and its response is lost. After ``hresetn`` rises,
-the slave waits a quiet period of 8 ``hclk`` cycles and then until it sees
-the acknowledge of any earlier exchange low. An access in that time waits
-with ``hreadyout`` low, and then completes normally.
+or may not take effect, and its response is lost. The slave can start that
+request at the first ``hclk`` edge at which ``hresetn`` is low, with the
+write data then on the bus. The master must therefore hold its transfer,
+``hwdata`` included, up to that edge, as a master reset by the same
+synchronous ``hresetn`` does. After ``hresetn`` rises, the slave waits a
+quiet period of 8 ``hclk`` cycles and then until it sees the acknowledge of
+any earlier exchange low. An access in that time waits with ``hreadyout``
+low, and then completes normally.
 
 Port timing
 -----------
@@ -231,13 +238,18 @@ w+2, takes an early entry only if all of these hold:
 - the predictor port was free for its lookup (no predictor sweep).
 
 ``EARLY_ENTRIES`` entries are shared by the speculative queue, the check
-queue and the preload result buffer. An entry executes its load in a pipe
-slot that no in-order op, miss handling or forced store-buffer drain uses,
-oldest entry first. An early op does not issue while a miss is handled. If
-the load hits in the cache or the store buffer, its data is kept in the entry
-and the entry is done. A miss, or a squash by a miss or parity error of an
-older op, marks the entry failed. An early op never allocates a line and
-never sends a miss request.
+queue and the preload result buffer. The oldest waiting entry without a
+register flag issues its load in the first cycle from edge w+2 on that no
+in-order or replayed op, miss handling or forced store-buffer drain takes,
+and that does not start at an edge where a load or a ``win_flush`` was
+captured. The cycle after the capture of a load is lost to early ops even
+when that load is validated, but not after a load that is discarded behind
+a misaligned op. An early op does not issue while a miss is
+handled. An op that issues in the cycle starting at edge e ends at edge
+e+5. If it hit in the cache or the store buffer, its data is then kept in
+the entry and the entry is done. A miss, or a squash by a miss or parity
+error of an older op, marks the entry failed. An early op never allocates a
+line and never sends a miss request.
 
 Register check. From edge w on, the window load's base register number is
 compared with every ``wb_`` lane. A write captured at edge w or later counts
@@ -262,11 +274,17 @@ the following holds:
 - a load in the pipe puts its result in the ``res_`` register at edge n+2,
 - an older load still in the pipe (its result not yet in the ``res_``
   register at edge n+1) has the same destination register,
-- a flush, a squash or a miss is handled in that cycle,
+- a ``win_flush`` is captured at edge n,
+- an older op that would be in the ``res_`` register at edge n+2 misses or
+  finds a tag parity error, or an earlier miss or parity error is still
+  being handled,
 - the load cannot enter the pipe in the cycle after its capture, because an
   older op (a store waiting for the store buffer, or a miss) holds it at the
   input register. An older store that has not passed its store check could
   otherwise be missed.
+
+An older op that finds its miss or parity error in the cycle after edge n or
+later does not refuse the load, which then leaves on ``early_`` ahead of it.
 
 A validated load returns on ``early_`` with its result in the register at edge
 n+2, and does not use the pipe. Any other outcome sends the load through the
@@ -278,8 +296,10 @@ never writes the entry's next occupant.
 A register or store flag on an entry that was done counts as a predictor
 failure. Entries that were not done, or failed, do not count.
 
-The data returned on ``early_`` always equals the data that the in-order load
-would have read through the pipe at its issue.
+The data returned on ``early_`` equals the data that the in-order load would
+have read through the pipe at its issue, with one exception. A load
+validated ahead of an older op that then finds a tag parity error keeps the
+data it read, including the data of a store that the error drops.
 
 West: in-order issue
 --------------------
@@ -751,10 +771,15 @@ an OKAY response. Every register is reset by ``rst_n`` only.
      - Training reports are taken
    * - 2
      - ``PRED_FLUSH``
-     - Writing 1 clears every predictor entry (128 cycles). Reads 1 until done
+     - Writing 1 clears every predictor entry (128 cycles). Reads 1 until
+       done. A write of 1 during a flush restarts it from the first set.
+       Reports and failures that are queued or arrive during the flush are
+       applied after it
    * - 3
      - ``PAR_INJ``
-     - Writing 1 inverts the parity of the next tag write. Reads 1 until used
+     - Writing 1 inverts the parity of the next tag write. Reads 1 until
+       used. Writing 0 leaves an armed bit armed until the tag write that
+       uses it
    * - 4
      - ``PRED_STRICT``
      - Window loads are predicted ready only with a failure counter of 0.
@@ -766,29 +791,32 @@ A counter written in the same cycle as its event takes the written value.
 Writes of CTRL
 ~~~~~~~~~~~~~~
 
-The core side takes a write of ``CTRL`` at one edge of ``clk``, called edge c
-here, and the register holds the new value from that edge on. Edge c comes
-more than one ``hclk`` cycle and two ``clk`` cycles after the address phase
-of the write, and more than three ``hclk`` cycles before the ``hclk`` edge at
-which the write ends.
+The core side takes a write of any register at one edge of ``clk``, called
+edge c here, and the write acts from that edge on. Edge c comes more than
+one ``hclk`` cycle and two ``clk`` cycles after the address phase of the
+write, and more than three ``hclk`` cycles before the ``hclk`` edge at which
+the write ends.
 
 A window load captured at edge w is decided at edge w+2 with the value that
 ``CTRL`` holds after edge w+1. Window loads captured at edge c-1 or later
 therefore see the new ``EARLY_EN`` and ``PRED_STRICT``, and those captured
-at edge c-2 or earlier see the old ones.
+at edge c-2 or earlier see the old ones. Training reports captured at edge c
+or later see the new ``TRAIN_EN``, and those captured at edge c-1 or earlier
+the old one.
 
 Tag parity errors
 ~~~~~~~~~~~~~~~~~
 
 Each tag carries even parity over its tag, valid and dirty bits. A tag write
 with ``PAR_INJ`` armed stores the inverted parity and disarms it. Tag writes
-happen when a fill completes, when a line is invalidated as a victim, and
-when a store is written into a clean line. An op that reads a set with a
+happen when a fill completes, when a valid line is invalidated as a victim,
+and when a store is written into a clean line. An op that reads a set with a
 parity error in a valid way invalidates that way without a write-back, counts
 the error in ``PARITY``, sets ``STATUS.PARITY_ERR`` and is executed again. The
 line's later accesses miss and fetch it again from the L2. A store that was
 written into that line before the error is lost, since the dirty data in it
-cannot be trusted.
+cannot be trusted, and so is a store to that line still in the store buffer
+when the error is found, which is drained into the line first.
 A parity error that only the victim choice of a miss sees (written by a
 store drained after the missing op read the set) drops that way without a
 write-back if it is the victim, and is neither counted nor flagged.
@@ -809,6 +837,8 @@ each way, and an LRU bit per set.
   counter at zero.
 - A failure increments the counter of the way whose tag still matches the
   failed load's PC (not above 3).
+- Every report, and a failure that finds its PC, makes the way it writes
+  the most recently used. Lookups leave the LRU bit unchanged.
 - Lookups take the predictor port ahead of updates. Training reports and
   failures wait in a four-entry queue. A report or failure that finds the
   queue full is dropped and counted in ``PRED_DROP``.
@@ -861,8 +891,9 @@ Where requests meet
        runs in the pipe
    * - ``win_flush`` and an allocation in the same cycle
      - The flush wins and no entry is allocated
-   * - ``win_flush`` and an in-order load of a flushed entry
-     - The load runs in the pipe
+   * - ``win_flush`` and the in-order copy of a load that holds an entry
+     - A flush captured at the edge of the in-order copy or earlier frees the
+       entry, and the load runs in the pipe
    * - Misaligned op and younger ops
      - The fault leaves on ``res_`` in order. Every younger op, a validated
        load included, is discarded until the first ``win_flush`` captured
@@ -885,10 +916,11 @@ Where requests meet
      - The response is lost. A write may or may not take effect. The next
        access waits 8 ``hclk`` cycles and until the earlier exchange has
        ended
-   * - Write of ``CTRL`` and window loads in their lookup
-     - Loads captured at edge c-1 or later, where c is the edge at which the
-       core side takes the write, are decided with the new value (see Writes
-       of CTRL)
+   * - Write of ``CTRL`` and window loads in their lookup or training
+       reports
+     - Window loads captured at edge c-1 or later and reports captured at
+       edge c or later, where c is the edge at which the core side takes the
+       write, see the new value (see Writes of CTRL)
    * - Two AHB writes to one counter and its event
      - The written value wins
    * - ``PAR_INJ`` write and the tag write that disarms it

@@ -244,8 +244,8 @@ These go into the specification.
    (scenario P2).
 #. At a miss, a drain already in M completes and retires its entry, and a
    drain at A is dropped with its entry left in the buffer. An in-order load
-   squashed at A frees its entry and later goes through the pipe. A load
-   squashed at I keeps its entry until it reaches A.
+   squashed in the A register frees its entry and later goes through the
+   pipe. A load held at I keeps its entry until it reaches A.
 
 Bench scenarios
 ---------------

@@ -320,10 +320,12 @@ forward from the buffer at H by doubleword address and way.
 Miss handling
 ~~~~~~~~~~~~~
 
-The cache is blocking. A miss at H squashes the younger ops in the pipe into
-a three-entry replay queue, holds the op in the west input register and
-drops ``iss_ready``. Squashed early ops go on down the pipe as dead ops and
-report a failure at L. The sequence is then:
+The cache is blocking. A miss or tag parity error found at H is registered
+with the op in the H register, and the squash follows in the next cycle. The
+missing op and the younger in-order ops in the M and A registers go to a
+three-entry replay queue in program order, the op at I is held, and
+``iss_ready`` drops. Squashed early ops go on down the pipe as dead ops and
+report a failure at L. For a miss the sequence is then:
 
 #. The store buffer drains.
 #. The victim is chosen, an invalid way first, else by pseudo-LRU. It is
@@ -335,15 +337,16 @@ report a failure at L. The sequence is then:
 #. ``miss_`` sends the line address, once.
 #. Each fill beat writes both banks of the way at its index. Beats that
    match no outstanding miss are accepted and dropped.
-#. After the fourth beat the tag is written, and the missing op, the replay
-   queue and the op held at I re-enter at A in program order.
+#. After the fourth beat the tag is written, and the replay queue, led by
+   the missing op, and then the op held at I re-enter at A in program order.
 
 Victim beats leave on ``vic_`` as soon as they are in the buffer. No early op
 issues while a miss is handled.
 
 A tag parity error in a valid way at H is handled like a miss without a
-fill: the way is invalidated without a write-back, the error is counted,
-``STATUS.PARITY_ERR`` is set and the op is replayed.
+fill: the store buffer drains, the way is invalidated without a
+write-back, the error is counted, ``STATUS.PARITY_ERR`` is set and the op
+is replayed.
 
 ``CTRL.PAR_INJ`` sits in ``lsu_ctrl`` in the south-west corner. The pipe
 registers the tag write that uses it, and ``lsu_ctrl`` clears the bit one
@@ -408,8 +411,9 @@ and are part of this specification:
 - The store admission rule of DR-4 also holds for ops leaving the replay
   queue, with a forced drain taking the slot of a store held back.
 - At a miss, a drain already past A completes and retires its entry, and a
-  drain at A is dropped with its entry kept. An in-order load squashed at A
-  has already freed its early entry and later runs through the pipe.
+  drain at A is dropped with its entry kept. An in-order load squashed in
+  the A register has already freed its early entry and later runs through
+  the pipe.
 
 Floorplan
 ---------

@@ -357,8 +357,8 @@ On the base RTL only the three runs that carry the new tests fail, each on
 ``strict_switch`` finds it from the loads that took entries and holds it to
 its bounds. A design one edge late is caught only at the clock phases where
 that moves c past a bound (5 of 12 writes), and the bounds are checked in
-zero-delay simulation only. When a ``TRAIN_EN`` write reaches training
-reports is not specified and not tested.
+zero-delay simulation only. The edge at which a ``TRAIN_EN`` write reaches
+training reports is not tested.
 
 Protocol-model scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,10 +509,10 @@ the port and latency of every in-order copy and the exact change of
        address and must be validated, so the ended op must not have written
        entry k. ``EARLY_FAIL`` does not change
 
-The idle-slot cases rest on one reading of the note: an entry that is
-waiting takes the first pipe slot that no in-order op, miss handling or
-forced drain uses, and an in-order op captured at edge m uses the slot after
-it.
+The idle-slot cases hold the issue rule of the interface note (Early-load
+rules): a waiting entry takes the first cycle from edge w+2 on that no
+in-order op, miss handling or forced drain takes, and never the cycle after
+the capture of a load or a ``win_flush``.
 
 The workload prints ``FIGURE load_to_use_cycles`` as the largest number of
 edges from the capture of a load in the back-to-back run to its ``res_``
@@ -646,9 +646,6 @@ Not covered
   parity error on X is found. Such a store writes no tag, so ``PAR_INJ``
   cannot reach the tag of X while X stays valid. The reachable case is the
   one in ``parity_buffered``.
-- A store still in the buffer when the tag parity error of its line is found
-  is taken as lost with the line. The note names only the stores already
-  written into the line.
 - Whether a discarded load may send a miss request is left open by the
   note, so ``MISSES`` is only held to the requests that the L2 took.
 - The reset of the A-stage victim-read flag in ``lsu_pipe`` shows only after

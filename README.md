@@ -34,14 +34,14 @@ committed inputs. CI holds those inputs to
 
 | Target | 850 MHz, release 1.4 (b500106) | Measured | 950 MHz, release 2.0 (ec4eede) | Measured |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | +22.9 ps routed and extracted, TNS 0 | 1.052 ns | +19.6 ps routed and extracted, TNS 0 |
-| Route allowance of a metal-only change | 13 ps setup, 8 ps hold | met (+22.9, +13.2) | 13 ps setup, 8 ps hold | met (+19.6, +15.2) |
-| Hold | 8 ps uncertainty | +13.2 ps at FF | 8 ps uncertainty | +15.2 ps at FF, +22.6 at SS, +29.1 at TT |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | +22.9 ps routed and extracted, TNS 0 (estimate) | 1.052 ns | +19.6 ps routed and extracted, TNS 0 (estimate) |
+| Route allowance of a metal-only change | 13 ps setup, 8 ps hold | met (+22.9, +13.2, estimates) | 13 ps setup, 8 ps hold | met (+19.6, +15.2, estimates) |
+| Hold | 8 ps uncertainty | +13.2 ps at FF (estimate) | 8 ps uncertainty | +15.2 ps at FF, +22.6 at SS, +29.1 at TT (estimates) |
 | Slew | 0.32 ns | no pin over | 0.32 ns | no pin over |
 | Clock slew, TT | 60 ps | flops 42.5 ps, SRAM clock pins 28.7 ps | 60 ps | flops 49.0 ps, SRAM clock pins 28.7 ps (48.4 and 28.7 ps on the route, before the ECO) |
 | Port budgets | west 470, east 470/530, north 640 ps | met | west 421, east 421/475, north 591 ps | met |
 | DRC, LVS | no error beyond a stock block's | 0 router markers, 0 deck errors, LVS passes | the same | 0 router markers, 0 deck errors, LVS passes |
-| Power, IR drop | 2.5% drop | 58.13 mW at TT; 2.06% | 2.5% drop, macros 2.24/0.68/1.35 mW | 64.98 mW at TT; 2.31% VDD, 2.28% VSS |
+| Power, IR drop | 2.5% drop | 58.13 mW at TT, 2.06% (estimates) | 2.5% drop, macros 2.24/0.68/1.35 mW | 64.98 mW at TT, 2.31% VDD, 2.28% VSS (estimates) |
 | Equivalence, gate simulation, crossings | pass | pass | pass | pass |
 | Pins and outline | die 206.496 x 102.600 um | as release 1.3 | those of release 1.4 | `[frozen]` ports, pins, pin order and outline pass against the 1.4 DEF |
 | Load-to-use, loads per cycle | at most 5, at least 1.0 | 5, 1.00 | the same | 5, 1.00 (bench at 1.052 ns) |
@@ -55,6 +55,11 @@ committed inputs. CI holds those inputs to
 | Withdrawn `fakeram_256x128` | never instantiated | passes on every netlist, fails on the fixture | the same | passes on every netlist of the grade |
 | Four-state reset run | no unknown control output | passes on RTL and netlist | the same | passes on the RTL and the final netlist |
 | Bench seeds | valid at every seed | seeds 1 to 400 pass (65d4c3d) | the same bench | as release 1.4 |
+
+Setup, hold, power and IR drop are estimates, because the SRAMs have a
+typical-only Liberty model. Every SRAM path is timed at typical under a 10%
+derate, and power and IR drop count the SRAMs at their stated figures
+(doc/integration.rst).
 
 ## Release
 
@@ -162,8 +167,8 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
   ran beside both builds of the release clone.
 - The `CTRL.PRED_STRICT` bench catches a design one edge late only at the
   clock phases where that moves the write's edge past a bound (5 of 12
-  writes), and when a `TRAIN_EN` write reaches training reports is neither
-  specified nor tested (doc/verification.rst).
+  writes), and the edge at which a `TRAIN_EN` write reaches training
+  reports is not tested (doc/verification.rst).
 - The patch script proves its CTRL-side nets over all values of the
   registers they read, but finds the predictor's decision and its counter
   pins by 4,096 random patterns with near misses; only sign-off's
