@@ -158,8 +158,9 @@ The outline is fixed at that of the frozen RTL (commit 33f2aeb): core
 with each ``DFFHQNx1`` already swapped for the larger ``SDFHx1``, at a
 starting utilization of 53.0% and an aspect of 2.03. It no longer follows
 the cell area, so that an RTL change for timing keeps the floorplan, and
-``check_floorplan`` holds the utilization at floorplan to 53% within one
-point.
+``check_floorplan`` holds the utilization measured at floorplan to 53%
+within one point. The base starts at 53.17% and the 950 MHz grade, whose
+synthesis is larger, at 53.98% (run ``2026-12-23-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +878,9 @@ Checks
 - ``make check_floorplan`` runs ``scripts/check_floorplan.py`` on the placed
   database. It reads the SDC in the flow's reading and in each mode, and fails
   on a name that matches nothing or an unconstrained endpoint. It also holds
-  the floorplan to 53% utilization and a 2:1 outline, the macros to their
+  the utilization measured on the floorplan database (cell and macro area
+  over the core, taps left out) to 53% within one point and the outline to
+  2:1 within 5%, the macros to their
   rows, columns and orientations, the halos and channel blockages, each pin to
   its edge and layers, every supply pin to its net, the signal layers to M7
   and the scan flops to ``scan_en``. It walks each chain from ``scan_out``
@@ -886,6 +889,9 @@ Checks
   ``3_place.odb`` with ``--unstitched-ok``, and the chain item reads SKIP.
 - ``make check_floorplan_fault`` turns one bank by 180 degrees in a copy of
   the placed database and expects the check to fail.
+- ``make check_floorplan_utilization_fault`` adds unplaced decap cells to a
+  copy of the floorplan database up to 54.2% and expects the utilization
+  item to fail. CI runs it on the base.
 - ``make check_floorplan_chain_fault`` leaves one SI undriven in a copy of the
   stitched database and expects the chain item to fail.
 - ``make check_spares`` holds a netlist's spare cells to ``spares.txt``

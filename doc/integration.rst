@@ -136,7 +136,12 @@ database, and fails if any of them is missing or empty, if the LEF lacks a
 pin of the netlist or a supply pin on M8 or M9, if a Liberty file lacks the
 cell, a port or its supply pins, if a min library differs from its model in
 more than earlier clock-to-output tables, or if the netlist instantiates the
-withdrawn ``fakeram_256x128``.
+withdrawn ``fakeram_256x128``. It also fails if an SDC reads another file or
+asks the timer for a clock arrival, and times each SDC with the hand-off
+netlist and SPEF in ``sta``. That run fails on an error, a warning while the
+SDC is read or a port without its delay, and every port's setup and hold
+slack must equal, within 0.01 ps, the slack under the flow's SDC on the
+database.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +163,10 @@ withdrawn ``fakeram_256x128``.
      - Gate-level netlist without fill, decap and tap cells
    * - ``lsu_early.spef``
      - Parasitics of the routed database (OpenRCX, the kit's rules)
-   * - ``lsu_early_func.sdc``, ``lsu_early_shift.sdc``
-     - Constraints of each mode as the block was closed
+   * - ``lsu_early_func_slow.sdc``, ``lsu_early_func_fast.sdc``,
+       ``lsu_early_shift_slow.sdc``, ``lsu_early_shift_fast.sdc``
+     - Constraints of each mode as the block was closed, at SS and FF, with
+       every port delay given as a number (Port budgets)
    * - ``lsu_early_arcs.rpt``
      - Port arcs of the models against the routed database
 
@@ -346,11 +353,27 @@ of doc/interface.rst (Clocks, resets and readiness).
 Port budgets
 ------------
 
-The block was closed against these budgets, in ``lsu_early_func.sdc`` and
-``lsu_early_shift.sdc``. They count from the mean clock arrival at the
-block's registers (``at_mean_arrival``), with a minimum delay of zero on
-every port. Every input is driven by a ``BUFx2_ASAP7_75t_R``, every output
-drives 4 fF, and a 5% OCV derate applies to cells and nets.
+The block was closed against these budgets. They count from the mean clock
+arrival at the block's registers, with a minimum delay of zero on every
+port. Every input is driven by a ``BUFx2_ASAP7_75t_R``, every output drives
+4 fF, and a 5% OCV derate applies to cells and nets.
+
+The flow's SDC takes as reference the register whose clock arrives nearest
+the mean at the corner being timed, so its port delays depend on the
+database loaded. The hand-off SDCs are written by the timer from the
+signed-off database instead, one for each mode and corner, read as sign-off
+reads them. Each port delay is a number against ``clk`` or ``hclk``. An
+input delay is the budget plus the clock arrival at the reference register,
+the late arrival for ``-max`` and the early one for ``-min``, and an output
+delay is the budget less that arrival. The header of each file names the
+register and its arrivals. The files set propagated clocks and on-chip
+variation, and read no other file.
+
+The kit's clock gates carry their clock-to-``GCLK`` arcs under the condition
+``(ENA) + (!ENA * SE)``, and OpenSTA passes no clock edge through a gate
+whose ``SE`` is held at 1. The block was timed, and the SDCs were written,
+with those arcs read without the condition. Read with the stock library,
+OpenSTA leaves the registers behind the gates untimed in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +627,8 @@ Port budgets
 ~~~~~~~~~~~~
 
 ``lsu_early_950_func.sdc`` and ``lsu_early_950_shift.sdc`` carry the
-budgets of doc/interface.rst (Port timing). West and east keep their share
+budgets of doc/interface.rst (Port timing), and the hand-off SDCs in
+``build/handoff_950`` are written from the grade's database as above. West and east keep their share
 of the period, and north keeps the 170 ps of wire to the L2.
 
 .. list-table::

@@ -11,10 +11,11 @@ HANDOFF_LOG_DIR   ?= $(HANDOFF_DIR)/logs
 HANDOFF_ARC_PORTS ?= win_valid win_base fill_valid fill_data haddr hwdata early_valid early_data res_valid res_data
 
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner)_min.lib)
+HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_LIBERTY) \
-  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+  $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_SDC)
 HANDOFF_ARCS = $(HANDOFF_DIR)/$(DESIGN)_arcs.rpt
-handoff_check = python3 scripts/check_handoff.py $(1) --design $(DESIGN) --corners $(HANDOFF_CORNERS)
+handoff_check = python3 scripts/check_handoff.py $(1) --design $(DESIGN) --corners $(HANDOFF_CORNERS) --records $(HANDOFF_DIR)/work
 
 define run_handoff
 mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_LOG_DIR)
@@ -50,13 +51,17 @@ $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_SOURCE)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(SDC_FUNC)
-	mkdir -p $(@D)
-	cp $< $@
+# Each mode and corner is read as sign-off reads it, and written by the timer
+# with the reference register's clock arrival as a number. The writer also
+# records the port slacks and libraries that check_handoff.py times against.
+HANDOFF_SDC_INPUTS = $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef $(KIT_DIR)/memories.txt \
+  flow/scripts/load.tcl flow/scripts/liberty_copy.tcl flow/scripts/handoff_sdc.tcl
 
-$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SDC_SHIFT)
-	mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/$(DESIGN)_func_%.sdc: $(SDC_FUNC) $(HANDOFF_SDC_INPUTS)
+	$(call run_handoff,sdc_func_$*,handoff_sdc.tcl,VIEW_CORNER=$* SDC_MODE=func SDC_FILE='$(SDC_FUNC)')
+
+$(HANDOFF_DIR)/$(DESIGN)_shift_%.sdc: $(SDC_SHIFT) $(HANDOFF_SDC_INPUTS)
+	$(call run_handoff,sdc_shift_$*,handoff_sdc.tcl,VIEW_CORNER=$* SDC_MODE=shift SDC_FILE='$(SDC_SHIFT)')
 
 # TIMING MODELS
 # write_timing_model leaves VDD and VSS as plain pins and gives each output
@@ -139,6 +144,7 @@ HANDOFF_DROP_M8 = sed '/^  PIN VDD$$/,/^  END VDD$$/{/LAYER M8 ;/,/^    END$$/{/
 HANDOFF_DROP_LIB_PIN = sed '/pin("fill_valid")/,/^    }$$/d'
 HANDOFF_EMPTY = true
 HANDOFF_LATE_MIN = sed '/cell_rise(template_/,/values(/s/values("/values("9/'
+HANDOFF_SOURCES_HELPER = sed '1i source /opt/signoff/sdc.tcl'
 HANDOFF_DROP_LIB_SUPPLY = sed -e '/^ *voltage_map *(/d' -e '/^ *related_\(power\|ground\)_pin *:/d' -e '/^ *pg_pin(/,/^ *}$$/d'
 
 # fault, view, edit, check item that must fail
@@ -163,4 +169,5 @@ check_handoff_fault: $(HANDOFF_VIEWS)
 	$(call handoff_fault,missing_port,$(DESIGN)_$(lastword $(HANDOFF_CORNERS)).lib,$(HANDOFF_DROP_LIB_PIN),liberty_ports/$(lastword $(HANDOFF_CORNERS)))
 	$(call handoff_fault,empty_spef,$(DESIGN).spef,$(HANDOFF_EMPTY),view/$(DESIGN).spef)
 	$(call handoff_fault,late_min_library,$(DESIGN)_$(lastword $(HANDOFF_CORNERS))_min.lib,$(HANDOFF_LATE_MIN),liberty_min/$(lastword $(HANDOFF_CORNERS)))
+	$(call handoff_fault,sdc_sources_helper,$(DESIGN)_func_$(firstword $(HANDOFF_CORNERS)).sdc,$(HANDOFF_SOURCES_HELPER),sdc_standalone/func_$(firstword $(HANDOFF_CORNERS)))
 	$(call handoff_fault,liberty_without_supply,$(DESIGN)_$(lastword $(HANDOFF_CORNERS)).lib,$(HANDOFF_DROP_LIB_SUPPLY),liberty_supply/$(lastword $(HANDOFF_CORNERS)))

@@ -25,7 +25,7 @@ RELEASE_PATCH_SCRIPTS = scripts/base_hash.py \
   $(addprefix flow/scripts/,netsim.py session.py metal_patch.py metal_route.py metal_db.tcl metal_base_drc.tcl new_markers.py)
 
 # hand-off views
-RELEASE_HANDOFF_SCRIPTS = scripts/liberty_model.py $(addprefix flow/scripts/,abstract.tcl views.tcl handoff_arcs.tcl)
+RELEASE_HANDOFF_SCRIPTS = scripts/liberty_model.py $(addprefix flow/scripts/,abstract.tcl views.tcl handoff_arcs.tcl liberty_copy.tcl handoff_sdc.tcl)
 
 RELEASE_INPUTS = $(RELEASE_SETTINGS) $(RELEASE_RTL) $(RELEASE_BASE_SCRIPTS) $(RELEASE_PATCH_SCRIPTS) $(RELEASE_HANDOFF_SCRIPTS)
 

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import pathlib
 import re
 import struct
+import subprocess
 import sys
+import tempfile
+from multiprocessing.pool import ThreadPool
 
 # VERILOG PORTS
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([\w$]+)\s*;", re.M)
@@ -18,6 +22,93 @@ RECT = re.compile(r"RECT\s+(?:MASK \d+\s+)?([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]
 LIBERTY_PIN = re.compile(r'\bpin\("([^"]+)"\)\s*\{')
 TIMING_TYPE = re.compile(r"timing_type\s*:\s*(\w+)")
 LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"[^"]*"|[{}();:,]|[^\s{}();:,"]+', re.S)
+
+# SDC
+# A hand-off SDC is one file of numbers: it reads no other file and asks the
+# timer for no arrival.
+OUTSIDE = re.compile(r"^\s*(source|read_sdc|include|exec|open|load|package)\b|at_mean_arrival|mean_clock_arrival|-reference_pin"
+                     r"|::clock_arrival|\$::env|/opt/|\$FLOW_HOME|\$PDK_ROOT", re.M)
+SLACK_TOLERANCE = 0.01  # ps
+
+TIMER = """
+suppress_msg 1212
+foreach library [split [string trim [read [open {libraries}]]] \\n] {{ read_liberty $library }}
+read_verilog {netlist}
+link_design {design}
+read_spef {spef}
+puts SDC_READ_START
+if {{[catch {{ read_sdc {sdc} }} message]}} {{
+  puts "SDC_ERROR $message"
+  exit 1
+}}
+puts SDC_READ_END
+read_spef {spef}
+check_setup -verbose -no_input_delay -no_output_delay
+puts SETUP_CHECKED
+foreach port [concat [all_inputs] [all_outputs]] {{
+  puts [list PORT [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+}}
+puts TIMED
+"""
+MISSING_DELAY = re.compile(r"^Warning: There (?:is|are) (\d+) (input|output) ports? missing set_(?:input|output)_delay")
+
+
+def slack_value(text):
+    return math.inf if text.upper() in ("INF", "1E+30", "1.0E+30") or float(text) >= 1e29 else float(text)
+
+
+def time_sdc(folder, design, sdc, libraries, timeout):
+    """Problems of an SDC read with the hand-off netlist and SPEF, and the port slacks"""
+    with tempfile.TemporaryDirectory() as work:
+        script = pathlib.Path(work) / "time.tcl"
+        script.write_text(TIMER.format(libraries=libraries.resolve(), netlist=(folder / f"{design}.v").resolve(),
+                                       design=design, spef=(folder / f"{design}.spef").resolve(), sdc=sdc.resolve()))
+        try:
+            done = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(script)], cwd=work,
+                                  capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return [f"sta timed out after {timeout} s"], {}, ""
+        except OSError as error:
+            return [f"cannot start sta: {error}"], {}, ""
+    output = done.stdout + done.stderr
+    lines = output.splitlines()
+    problems = []
+    if done.returncode:
+        problems.append(f"sta exited with {done.returncode}")
+    for marker in ("SDC_READ_END", "SETUP_CHECKED", "TIMED"):
+        if marker not in lines:
+            problems.append(f"sta stopped before {marker}")
+            break
+    problems += [line for line in lines if line.startswith("SDC_ERROR") or re.search(r"^Error|\[ERROR", line)][:5]
+    if "SDC_READ_START" in lines and "SDC_READ_END" in lines:
+        reading = lines[lines.index("SDC_READ_START") + 1:lines.index("SDC_READ_END")]
+        problems += [f"while reading: {line}" for line in reading if re.match(r"^(Warning|\[WARNING)", line)][:5]
+    current = None
+    for line in lines:
+        match = MISSING_DELAY.match(line)
+        if match:
+            current = match.group(2)
+            problems.append(f"{match.group(1)} {current} ports without a delay")
+        elif current and line.startswith("  "):
+            problems.append(f"  {line.strip()}")
+        else:
+            current = None
+    slacks = {}
+    for line in lines:
+        if line.startswith("PORT "):
+            _, port, late, early = line.split()
+            slacks[port.strip("{}")] = (slack_value(late), slack_value(early))
+    if not slacks and not problems:
+        problems.append("no port slack reported")
+    return problems, slacks, output
+
+
+def read_slacks(path):
+    slacks = {}
+    for line in path.read_text().splitlines():
+        port, late, early = line.split()
+        slacks[port.strip("{}")] = (slack_value(late), slack_value(early))
+    return slacks
 
 
 def netlist_ports(text, design):
@@ -227,6 +318,8 @@ def main():
     parser.add_argument("--supply-layers", nargs="+", default=["M8", "M9"])
     parser.add_argument("--power-pin", default="VDD")
     parser.add_argument("--ground-pin", default="VSS")
+    parser.add_argument("--records", help="folder of the SDC writer's library lists and port slacks; default: FOLDER/work")
+    parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
 
     folder = pathlib.Path(args.folder)
@@ -243,7 +336,7 @@ def main():
         models[corner] = f"{design}_{corner}.lib"
         models[f"{corner}_min"] = f"{design}_{corner}_min.lib"
     names += list(models.values())
-    names += [f"{design}_{mode}.sdc" for mode in args.modes]
+    names += [f"{design}_{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners]
     texts = {}
     for name in names:
         path = folder / name
@@ -369,11 +462,53 @@ def main():
         named = re.search(r'^\*DESIGN\s+"?' + re.escape(design) + r'"?\s*$', spef, re.M)
         nets = len(re.findall(r"^\*D_NET ", spef, re.M))
         record("spef", bool(named) and nets > 0, f"design {'named' if named else 'not named'}, {nets} nets")
+    records = pathlib.Path(args.records) if args.records else folder / "work"
+    timed = {}
     for mode in args.modes:
-        sdc = texts.get(f"{design}_{mode}.sdc")
-        if sdc is not None:
+        for corner in args.corners:
+            name = f"{design}_{mode}_{corner}.sdc"
+            sdc = texts.get(name)
+            if sdc is None:
+                continue
             clocks = re.findall(r"^\s*create_clock\b.*-name (\S+)", sdc, re.M)
-            record(f"sdc/{mode}", bool(clocks), f"clocks {clocks}")
+            outside = sorted({match.group(0).strip() for match in OUTSIDE.finditer(sdc)})
+            record(f"sdc_standalone/{mode}_{corner}", bool(clocks) and not outside,
+                   f"clocks {clocks}" + (f", reads or asks for what the hand-off does not hold: {outside}" if outside else ", numbers only"))
+            libraries = records / f"{design}_{corner}_libraries.txt"
+            if not libraries.is_file() or f"{design}.v" not in texts or f"{design}.spef" not in texts:
+                record(f"sdc_timer/{mode}_{corner}", False, f"no {libraries} or no netlist and SPEF to time it on")
+                continue
+            timed[(mode, corner)] = (folder / name, libraries)
+
+    # The timer runs of every mode and corner, side by side
+    with ThreadPool(len(timed) or 1) as pool:
+        runs = dict(zip(timed, pool.starmap(lambda sdc, libraries: time_sdc(folder, design, sdc, libraries, args.timeout),
+                                            timed.values())))
+    for (mode, corner), (problems, slacks, output) in runs.items():
+        record(f"sdc_timer/{mode}_{corner}", not problems,
+               "; ".join(problems[:8]) if problems else f"read with the netlist and SPEF, {len(slacks)} ports, every port with its delay")
+        closed = records / f"{design}_{mode}_{corner}_ports.txt"
+        if problems:
+            continue
+        if not closed.is_file():
+            record(f"sdc_budgets/{mode}_{corner}", False, f"no {closed}")
+            continue
+        wanted = read_slacks(closed)
+        missing = sorted(set(wanted) - set(slacks))
+        moved = []
+        largest = 0.0
+        for port in sorted(set(wanted) & set(slacks)):
+            for side, got, was in zip(("setup", "hold"), slacks[port], wanted[port]):
+                if math.isinf(got) or math.isinf(was):
+                    if got != was:
+                        moved.append(f"{port} {side} {got} against {was}")
+                    continue
+                largest = max(largest, abs(got - was))
+                if abs(got - was) > SLACK_TOLERANCE:
+                    moved.append(f"{port} {side} {got:.3f} against {was:.3f} ps")
+        record(f"sdc_budgets/{mode}_{corner}", not missing and not moved,
+               f"missing {missing[:5]}, {len(moved)} port slacks moved: {moved[:5]}" if missing or moved else
+               f"{len(wanted)} port slacks as closed (largest difference {largest:.4f} ps)")
 
     failed = [row for row in results if row[1] == "FAIL"]
     for name, verdict, detail in results:
