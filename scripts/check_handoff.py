@@ -475,8 +475,10 @@ def main():
             record(f"sdc_standalone/{mode}_{corner}", bool(clocks) and not outside,
                    f"clocks {clocks}" + (f", reads or asks for what the hand-off does not hold: {outside}" if outside else ", numbers only"))
             libraries = records / f"{design}_{corner}_libraries.txt"
-            if not libraries.is_file() or f"{design}.v" not in texts or f"{design}.spef" not in texts:
-                record(f"sdc_timer/{mode}_{corner}", False, f"no {libraries} or no netlist and SPEF to time it on")
+            absent = [str(libraries)] if not libraries.is_file() else []
+            absent += [view for view in (f"{design}.v", f"{design}.spef") if view not in texts]
+            if absent:
+                record(f"sdc_timer/{mode}_{corner}", False, f"nothing to time it on: no {', '.join(absent)}")
                 continue
             timed[(mode, corner)] = (folder / name, libraries)
 
