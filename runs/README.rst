@@ -281,3 +281,16 @@ Liberty with a 10% derate, so every slack here is an estimate.
      - 0 router markers, 0 deck errors
      - 5,695.6 (routed)
      - 36,327 (routed)
+   * - `2026-12-23-checks <2026-12-23-checks.rst>`_
+     - aeb809e
+     - release 1.4 (``make signoff``, every step passed) and the 950 MHz
+       grade rebuilt on a new machine to their signed-off DEFs and
+       netlists; utilization at floorplan 53.17% (base), 53.98% (grade);
+       stand-alone hand-off SDCs, ``check_handoff.py`` 50 of 50 on both
+     - +22.9 (1.4), +19.6 (grade), extracted, SS
+     - 0
+     - +13.2 (1.4), +15.2 (grade), FF
+     - 0
+     - 0 router markers, 0 deck errors
+     - as run 2026-12-23-release-2.0
+     - as run 2026-12-23-release-2.0

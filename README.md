@@ -32,6 +32,20 @@ b500106 with a79ae2b), and both clones repeated its sign-off from the same
 committed inputs. CI holds those inputs to
 `flow/release-1.4-inputs.sha256`.
 
+Run `2026-12-23-checks` (commits aeb809e and c76f968,
+runs/2026-12-23-checks.rst) rebuilt both releases on a new machine, the
+base to `flow/base-1.3.sha256` and the grade to the DEF and netlist of
+release 2.0, and signed both off again (SIGNOFF PASS 29 each, lock
+compared, `make signoff` and `make grade_signoff` every step passed). Their
+hand-off views now carry stand-alone SDCs, one for each mode and corner
+(`lsu_early_func_slow.sdc` and so on), written by the timer from the
+signed-off database with every port delay a number. `check_handoff.py`
+read each with the hand-off netlist and SPEF in `sta` and found every port
+slack as closed (50 of 50 items for each release), and the new fault case
+failed. `check_floorplan` now holds the measured utilization at floorplan
+to 53% within one point: the base starts at 53.17% and the grade at
+53.98%, and a floorplan grown to 54.2% fails (in CI).
+
 | Target | 850 MHz, release 1.4 (b500106) | Measured | 950 MHz, release 2.0 (ec4eede) | Measured |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.176 ns | +22.9 ps routed and extracted, TNS 0 (estimate) | 1.052 ns | +19.6 ps routed and extracted, TNS 0 (estimate) |
@@ -48,7 +62,7 @@ committed inputs. CI holds those inputs to
 | Coverage | 90% of lines and branches | 98.8%, 98.4% | the same | 99.0%, 98.7% |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; 12 of 12 hand mutants | the same | 30 of 30, 18 of 20 |
 | Planned size | 52,000 cells | 33,462 placed | 52,000 cells | 27,831 synthesized, 36,327 placed (5,695.6 um2) |
-| Utilization | 53% at the start | 57.8% at the end | the same outline | 58.6% at the end |
+| Utilization | 53% at the start | 53.17% at floorplan, 57.8% at the end | the same outline | 53.98% at floorplan, 58.6% at the end |
 | Port registers | within 5% of the period of the mean arrival | 42.4 ps (limit 58.8) | the same | 40.9 ps in sign-off, 42.0 ps in `physical_checks` (limit 52.6) |
 | SLVT share | at most 28% | 6.8% | at most 28% | 7.8% |
 | Layers | signals M1 to M7 | M2 to M7, 1.4 changes M1 to M4 only | signals M1 to M7 | M2 to M7, no global-routing overflow |
@@ -159,6 +173,17 @@ corner-spacing markers stayed (runs/2026-12-20-release.rst).
   tree where the 1.3 base inserted 2,585 at 10 ps.
 - The grade's synthesis script repeats the library and elaboration steps
   of `synth.tcl`, which is an input of release 1.4 and stays as it is.
+- The grade starts 0.98 points above the planned 53% utilization at
+  floorplan, 0.02 points inside the bound, because its synthesis is larger
+  than the base's on the same outline.
+- `flow/scripts/liberty_copy.tcl`, which reads the clock gates' Liberty
+  without their condition for the hand-off SDC writer, repeats the same
+  procedure of `corner_timing.tcl`, an input of release 1.4 that stays as
+  it is.
+- Only OpenSTA has read the hand-off SDCs. They name the kit's
+  `BUFx2_ASAP7_75t_R` as the input driver and each SRAM's Liberty library
+  and cell in its derate, and in shift mode they time as closed only with
+  the clock gates read without their condition (doc/integration.rst).
 - CI runs beside no `../shared`, so sign-off's `lock` check reads N/A
   there; only a run beside the project folder, as the release runs are,
   compares the locked limits and testbench.
@@ -251,8 +276,9 @@ the ECO's margin reader failing on their bad inputs
 (`check_withdrawn_fixture`, `check_margins_fault`), runs signoff's lock, design, bench,
 coverage and mutants checks, runs the testbench with RTL assertions on and
 the four-state reset run on the RTL, builds the flow through placement, and
-runs `signoff run --early` on the placed database, the floorplan check and
-the spare-cell check with its fault case, and runs `make eco_mutants`, the
+runs `signoff run --early` on the placed database, the floorplan check with
+a floorplan grown past the utilization bound as its fault case, the
+spare-cell check with its fault case, and runs `make eco_mutants`, the
 hand mutants of the `CTRL.PRED_STRICT` logic. The flow stages that CI runs
 build the release 1.3 base from `base/1.3/rtl`. CI also holds the inputs of
 the release 1.4 build to `flow/release-1.4-inputs.sha256` and shows that
@@ -267,7 +293,8 @@ make bench_seeds SEEDS="3 13"  # every bench run at each seed (CI runs ten)
 make seed_sweep     # every bench run at seeds 1 to 100, outside CI
 make place          # synthesis, floorplan, power grid, placement
 make early          # signoff --early on the placed database
-make check_floorplan
+make check_floorplan  # floorplan and scan targets, utilization at floorplan 53% within one point
+make check_floorplan_utilization_fault  # the check must fail on a floorplan grown to 54.2%
 make cts            # scan stitching, clock tree, repair at both corners
 make grt            # global route and repair on its parasitics
 make route          # detailed route and fill
@@ -278,7 +305,7 @@ make patch_final    # release 1.4: resynthesized netlist and final views in buil
 make patch_layers   # the DEF sections and masks that the patch changed (and patch_layers_fault)
 make patch_paths    # worst slack through every changed net, base against patch
 make signoff        # everything to the 1.4 GDS, signoff run, the own checks and the hand-off views
-make handoff        # hand-off views of a final database in build/handoff (FLOW_DIR)
+make handoff        # hand-off views of a final database in build/handoff (FLOW_DIR), SDCs by mode and corner
 make release        # signoff run --release on the 1.4 database
 make signoff ECO_ROUTE=incremental  # the ECO reroutes only the touched nets among the routed ones
 make scan_sim       # scan shift through every chain of the stitched netlist
