@@ -30,8 +30,10 @@ signoff`` printed "every step passed". The grade wrote ``6_final.def`` and
 +19.6 ps at SS, hold +15.2 ps at FF). ``make grade_signoff`` then read
 ``SIGNOFF PASS lsu_early_950: 29 passed`` with the lock compared and
 printed "every step passed", with the grade's hand-off and fault cases run
-again at c76f968. Both layout pictures are byte for byte those of the
-release runs.
+again at c76f968. ``make release`` and ``make grade_release`` read
+``SIGNOFF PASS lsu_early: 30 passed`` and ``SIGNOFF PASS lsu_early_950: 30
+passed``. Both layout pictures are byte for byte those of the release
+runs.
 
 .. image:: 2026-12-23-release-2.0.png
    :width: 640

@@ -284,8 +284,8 @@ Liberty with a 10% derate, so every slack here is an estimate.
    * - `2026-12-23-checks <2026-12-23-checks.rst>`_
      - aeb809e
      - release 1.4 (``make signoff``, every step passed) and the 950 MHz
-       grade rebuilt on a new machine to their signed-off DEFs and
-       netlists; utilization at floorplan 53.17% (base), 53.98% (grade);
+       grade rebuilt on a new machine and signed off again (SIGNOFF PASS
+       29, release bars 30, each); utilization at floorplan 53.17% (base), 53.98% (grade);
        stand-alone hand-off SDCs, ``check_handoff.py`` 50 of 50 on both
      - +22.9 (1.4), +19.6 (grade), extracted, SS
      - 0

@@ -36,7 +36,8 @@ Run `2026-12-23-checks` (commits aeb809e and c76f968,
 runs/2026-12-23-checks.rst) rebuilt both releases on a new machine, the
 base to `flow/base-1.3.sha256` and the grade to the DEF and netlist of
 release 2.0, and signed both off again (SIGNOFF PASS 29 each, lock
-compared, `make signoff` and `make grade_signoff` every step passed). Their
+compared, `make signoff` and `make grade_signoff` every step passed,
+release bars SIGNOFF PASS 30 each). Their
 hand-off views now carry stand-alone SDCs, one for each mode and corner
 (`lsu_early_func_slow.sdc` and so on), written by the timer from the
 signed-off database with every port delay a number. `check_handoff.py`
